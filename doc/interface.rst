@@ -6,7 +6,7 @@ remaining and total length of up to 4,092 messages, and sends grant
 descriptors for the messages with the least remaining length. Everything
 that this page states can be seen at the ports of ``gsch_top`` and is what
 the testbench checks. Behaviour inside the partitions is in the
-specification (``doc/spec.rst``).
+specification.
 
 Clocks and resets
 -----------------
@@ -33,7 +33,9 @@ north edge clocks its side of the link with this output.
 
 Both resets are synchronous and active low. ``rst_n`` resets the core
 (arrival and grant FIFOs, engine and slices). ``s_axil_aresetn`` resets the
-register file. The clock divider is held only while both are asserted, so
+register file. Its release must be synchronous to ``s_axil_aclk``, while its
+assertion may come at any time, because the clock is stopped while both
+resets are asserted. The clock divider is held only while both are asserted, so
 ``s_axil_aclk`` keeps running through a reset of either domain alone.
 
 Power-up order: assert both resets, release ``rst_n`` first, and hold
@@ -60,13 +62,18 @@ Power-up order: assert both resets, release ``rst_n`` first, and hold
        (see Grants).
      - CONTROL and WINDOW return to their reset values. A transaction in
        progress is dropped without a response. ``awready``, ``wready``
-       and ``arready`` stay low until the reset has been released.
+       and ``arready`` fall within two cycles of ``s_axil_aclk`` after the
+       assertion and rise two cycles after the release.
 
 No port accepts a transfer while the logic behind it is in reset or in its
 clearing sweep: ``arr_ready`` is low from the assertion of ``rst_n`` until
 the sweep has finished, and the AXI4-Lite ready outputs are low while the
-register file is in reset. The first cycle after either condition ends
+register file is in reset. The first cycle in which ready is high again
 accepts transfers as usual.
+
+During scan shift ``s_axil_aresetn`` must be held high, because the core
+reset pipeline is on a scan chain and the divider would otherwise stop
+whenever the shifted pattern asserts the core reset.
 
 Ports of gsch_top
 -----------------
@@ -261,8 +268,9 @@ completion has been processed; descriptors already in the grant FIFO are
 still delivered.
 
 The grant FIFO holds 16 descriptors and never drops one. While
-``gnt_ready`` is low the block keeps granting until the FIFO is full and
-then merges further grants as above.
+``gnt_ready`` is low the engine keeps granting until fewer than 8 places are
+free, and then merges further grants as above, so the FIFO holds between 9
+and 16 descriptors once it has filled.
 
 Order
 -----
@@ -273,11 +281,12 @@ equal remaining length the order is free.
 Every active message is either in the list or in the slice that its ID
 selects (``id[1:0]``). A message enters the list, by an arrival or by a
 pull from its slice, only when its remaining length is no greater than a
-lower bound of every slice's smallest remaining length, and either the list
+lower bound of the smallest remaining length in every other slice (and, for
+an arrival, in its own), and either the list
 has room or the message is smaller than the last listed message, which
 then goes back to its slice. This keeps every listed message no larger than
 every message in a slice, apart from the short time in which a decrease
-climbs a slice's heap (up to 16 cycles). In particular a new large message
+travels to a slice and climbs its heap (about 20 cycles). In particular a new large message
 never enters a list that has room while a slice still holds smaller ones.
 
 These rules give the following, which the testbench checks:

@@ -1,0 +1,1051 @@
+Specification of the grant scheduler
+====================================
+
+The grant scheduler decides which inbound messages of the receiver-driven
+transport may send next. It keeps the remaining and total length of up to
+4,092 messages, orders the active ones by remaining length, and sends grant
+descriptors for the smallest one to eight of them. Arrival reports come in
+from the receive pipeline on the west edge, descriptors leave for the
+transmit scheduler on the east edge, and software reaches the registers over
+AXI4-Lite on the north edge. What is seen at the ports and registers is
+fixed by the interface specification. This page describes how the block
+produces it and how it is built. The kit is ASAP7 and the core clock runs at
+900 MHz (period 1.111 ns).
+
+The design
+----------
+
+The block has three levels. The slice and the engine are hardened
+partitions, and the top integrates them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+     - Cells planned
+     - Macros
+   * - ``gsch_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - a heap of 1,023 messages, held as a tournament
+     - 24,000 each
+     - 5 fakeregfile_128x64, 1 fakeregfile_64x64
+   * - ``gsch_engine``
+     - ``u_engine``
+     - length banks, sorted list of 32 messages, grant selection
+     - 20,000
+     - 4 fakeram_256x128
+   * - ``gsch_top``
+     -
+     - arrival and grant FIFOs, register file, clock divider, reset
+       pipelines
+     - 10,000
+     - none
+
+That is about 126,000 cells and 28 macros. Every SRAM is reached through a
+wrapper module (``gsch_ram256x128``, ``gsch_rf128x64``, ``gsch_rf64x64``),
+every clock gate through ``gsch_clock_gate`` and every synchronizer through
+``gsch_sync``.
+
+An arrival word enters the top's arrival FIFO, crosses to the engine and
+takes one two-cycle slot there. In its slot the engine reads the message's
+remaining length from the length banks (and its total, for a later packet),
+writes back the new remaining length and decides where the message belongs.
+Every active message lives in one of two places: the engine's sorted list of
+32, or the slice that its ID selects. The engine is the only writer of the
+slices. It sends each slice ``SET`` operations that place a key at a
+message's slot, and each slice reports its smallest key, the root, back to
+the engine. When the list has room, or a root is smaller than the last
+listed message, the engine pulls that root into the list. The first
+``degree`` places of the list are granted, and their descriptors go through
+the grant FIFO to the east port.
+
+Every partition port is registered on both sides, with a flop at the
+sender's output and another at the receiver's input, so a signal takes two
+cycles to cross a boundary. The operation and root buses between the engine
+and the slices have no other stage.
+
+Message IDs and slices
+----------------------
+
+Message IDs are 12 bits wide, and IDs 0 to 4,091 are valid. Lengths and
+payload sizes are 16-bit byte counts. The ID bits are used as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Use
+   * - ``id[1:0]``
+     - slice that holds the message when it is not listed
+   * - ``id[11:2]``
+     - local ID inside that slice (0 to 1,022)
+   * - ``id[3]``
+     - length bank pair (banks 0 and 2, or banks 1 and 3)
+   * - ``id[11:4]``
+     - word in the bank
+   * - ``id[2:0]``
+     - 16-bit lane in the word
+
+Local ID 1,023 would belong to IDs 4,092 to 4,095, which are rejected at the
+engine (ERR_ID), so it names no message. For example, ID 0x2B7 lives
+in slice 3 at local ID 173 when it is not listed. Its remaining length is
+lane 7 of word 0x2B in bank 0, and its total is in the same place in bank 2.
+
+Arrivals and the length banks
+-----------------------------
+
+The engine holds the remaining length of every message in banks 0 and 1,
+and the total length in banks 2 and 3. Each bank is a fakeram_256x128 with
+256 words of eight 16-bit lanes, so a pair of banks covers all 4,096 IDs.
+A remaining length of zero means that the message is not active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Holds
+     - IDs
+   * - 0
+     - remaining length
+     - ``id[3]`` = 0
+   * - 1
+     - remaining length
+     - ``id[3]`` = 1
+   * - 2
+     - total length
+     - ``id[3]`` = 0
+   * - 3
+     - total length
+     - ``id[3]`` = 1
+
+The arrival slot
+~~~~~~~~~~~~~~~~
+
+The engine takes one arrival in every two-cycle slot, which is line rate at
+112-byte packets. In the first cycle of the slot it reads the remaining
+word of the arrival's ID, and for a later packet it also reads the total
+word in the same cycle. In the second cycle it computes the new remaining
+length and writes the whole word back. The banks have no write mask, so
+every update is a read-modify-write of 128 bits. Because each arrival
+finishes its own write before the next slot reads, any mix of IDs fits,
+including every arrival to one ID, and the remaining banks need no
+forwarding.
+
+The new remaining length follows the rules of the interface specification,
+checked in this order:
+
+#. An ID of 4,092 or more is counted in ERR_ID and ignored.
+#. A first packet of an active message is counted in ERR_ACTIVE and
+   ignored. Otherwise the new remaining length is ``length - size``, or 0
+   with ERR_OVERSIZE when ``size`` is larger. A result of 0 changes nothing
+   else, so no total is written and no slice is touched. Any other result
+   writes the remaining length and the total.
+#. A later packet of an inactive message is counted in ERR_INACTIVE and
+   ignored. Otherwise the new remaining length is ``remaining - size``, or
+   0 with ERR_OVERSIZE when ``size`` is larger.
+
+An accepted arrival then goes to the list decision below.
+
+The total banks and their write buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The total banks see three kinds of access. A later packet reads its total
+in the first cycle of its slot. A first packet writes its total, which is
+a read-modify-write and so takes two bank cycles. A message pulled from a
+slice enters the list with its total pending, and the engine reads that
+total in a free cycle of its total bank.
+
+Pending-total reads come before first-packet writes, so that a pulled
+message can be granted within a slot or two. A first-packet write that
+loses its cycles to such a read waits in the write buffer of its total
+bank. Each of the two total banks has a write buffer of four words, and
+writes to a word that is already waiting are merged into its entry. Every
+read of a total bank looks at the buffer and takes the buffered word instead
+of the bank's for a word that has a write waiting, so a later packet or a
+pull always sees the newest total. A buffered word is written back in the
+bank's free cycles. Pending-total reads wait in a queue of two per total
+bank.
+
+Only pulls can delay a first-packet write, one write each. So a pull is
+started only when the buffer of its total bank has room for the write that
+it may delay. In numbers, the buffered words plus the pulls on that bank
+whose total read has not yet happened must be at most one, which also leaves
+room for one arrival already in flight. This keeps the buffer from
+overflowing under any mix of IDs, and arrivals do not stall. The cost falls
+on the refill rate. Under a long run of first packets to one total bank the
+bank has few free cycles, and pulls that need that bank wait for them. The
+order rules still hold, since a message that cannot be pulled stays in its
+slice.
+
+The clearing sweep
+~~~~~~~~~~~~~~~~~~
+
+After reset the engine writes zero into every word of all four banks, which
+takes 256 cycles. The slices clear their own storage at the same time (see
+`The slice`_). The engine raises ``stat_ready`` once its own sweep has ended
+and it has seen ``root_ready`` from all four slices, and it takes no
+arrival before that (``arr_ready`` stays low).
+
+The list and message ownership
+------------------------------
+
+The engine keeps up to 32 active messages in a list sorted by remaining
+length, smallest first. Equal remaining lengths may stand in either order,
+and a new entry may go after its equals. The list makes one insert, update
+or remove per cycle. Arrivals use the second cycle of their slot, and pulls
+use the other cycle.
+
+.. list-table:: List entry
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``id``
+     - 12
+     - message ID
+   * - ``remaining``
+     - 16
+     - remaining length
+   * - ``total``
+     - 16
+     - total length
+   * - ``total_pending``
+     - 1
+     - the total has not been read yet (pulled messages)
+   * - ``last_sent``
+     - 16
+     - offset of the last descriptor sent for this entry
+   * - ``valid``
+     - 1
+     - the place is in use
+
+The sorted insert fans one key out to 32 comparators in one cycle, so the
+key and the list are registered on both sides of that cycle.
+
+Ownership
+~~~~~~~~~
+
+Every active message is either in the list or in its slice. A
+listed message has the empty key (0xFFFF) at its slice slot. A message in a
+slice has key ``remaining - 1`` there, since a message with zero remaining
+is not kept in a slice. Keys only fall while a message is active, so a stale
+key in a slice is never smaller than the bank's value.
+
+The engine numbers the ``SET`` operations that it sends each slice, modulo
+64. A slice reports with its root the number of ``SET`` operations whose
+effect the root includes (``root_tag``), so the engine knows which of its
+operations are still climbing. For each slice it keeps a table of 32 entries
+with the local ID of every ``SET`` that has not landed, counting those still
+waiting in its own queue. For each group of eight entries it also keeps the
+smallest real key (any key other than 0xFFFF) queued into the group since
+the group last emptied, which is never above the smallest key still climbing
+there. Two rules use this record:
+
+* A root is usable only when no ``SET`` for the root's own local ID is
+  climbing. The root's key then equals the bank's remaining length minus
+  one.
+* The floor of a slice, ``floor_s``, is the smaller of ``root_key + 1`` and
+  the group minima plus one. The floor of the block is the smallest
+  ``floor_s``. Only ``SET`` operations with real keys can lower a slice's
+  minimum, so the floor is a lower bound on the remaining length of every
+  message in every slice. It is 17 bits wide, so an empty slice gives
+  65,536, above any remaining length.
+
+A slice takes one ``SET`` per cycle. One decision can make two ``SET``
+operations, sometimes to the same slice, and a pull can follow in the next
+cycle. The engine therefore keeps a queue of four ``SET`` operations per
+slice. A pull starts only when every queue that it writes holds at most one
+``SET``. The queue drains one a cycle, so the next arrival's two operations
+always fit and arrivals do not wait for a queue.
+
+The decision
+~~~~~~~~~~~~
+
+For an accepted arrival with new remaining length ``new``, the engine
+makes exactly one of these decisions against the current list:
+
+#. The message is listed. Its entry is updated and re-sorted, and at zero
+   it is removed.
+#. The message is not listed and ``new`` is zero. The message is retired
+   with ``SET(local, 0xFFFF)`` to its slice. A first packet that completes
+   at once sends nothing.
+#. The message is not listed, ``new`` is no greater than the floor, and
+   either the list has room or ``new`` is below the remaining length of the
+   last listed entry. The message enters the list with a known total (from
+   the arrival for a first packet, from the bank read for a later one). A
+   later packet also empties its slot with ``SET(local, 0xFFFF)``. If the
+   list was full, its last entry goes back to its slice with
+   ``SET(local, remaining - 1)`` and its ``last_sent`` is dropped.
+#. Otherwise the slice gets the new key with ``SET(local, new - 1)``.
+
+The floor is what stops a large message from jumping ahead of smaller ones
+just because the list has room. Suppose the list has drained to six
+entries while slice 0 still holds 460 messages of 1,000 bytes, and the first
+packet of a 60,000-byte message arrives. Slice 0's root gives a floor of
+1,000, so the new message goes to its own slice, and the list fills from
+slice 0 instead. Pulls obey the same bound (see below).
+
+Refill and exchange
+-------------------
+
+In a cycle in which the list takes no arrival update, the engine looks at
+the smallest usable root over the slices whose ``root_ready`` is high and
+whose root key is not 0xFFFF. Say that root has key ``k``, so its message
+has ``k + 1`` bytes remaining. The engine pulls it when all of these hold:
+
+* ``k + 1`` is no greater than the floor of every other slice,
+* the list has room, or ``k + 1`` is below the remaining length of the last
+  listed entry,
+* the write buffer of the message's total bank has room (see `The total
+  banks and their write buffers`_),
+* the ``SET`` queues have room (see `Ownership`_).
+
+A pull inserts an entry with remaining length ``k + 1``, the total pending
+and ``last_sent`` at zero, sends ``SET(local, 0xFFFF)`` to empty the slot,
+and schedules the total read. If the list was full, its last entry goes
+back to its slice as in decision 3. The exchange needs a strictly smaller
+key, so equal keys never swap and entries do not move back and forth.
+
+A root can still hide a smaller key that is climbing in the same slice.
+That key reaches the root within one climb and is then pulled by the same
+rule.
+
+Refill rate
+~~~~~~~~~~~
+
+A slice yields one pull per round trip, because the emptying ``SET`` must
+reach the root before the next root is known. The round trip is the
+engine's queue and output register, the slice latency of 11 cycles, the
+engine's input register and one cycle to use the new root, about 15 cycles,
+or 16 when the ``SET`` waits in the queue. Four
+slices together refill the list at about one message every 4 cycles. The
+24 places beyond the largest ``degree`` cover about 50 cycles of
+back-to-back completions fed from a single slice.
+
+The refill run of the testbench measures the rate with arrivals that follow
+the grants. Its figure is filled in from that run (see `Figures from
+runs`_).
+
+Grants
+------
+
+An entry in one of the first ``degree`` places is due when its total is
+known and its offset ``min(total, total - remaining + window)`` is above
+``last_sent``. The offset is computed with 17 bits, so that a large window
+cannot wrap it. In every cycle in which the grant credit allows (see `Credit
+across the partition boundary`_), the due entry in the lowest place sends a
+descriptor with its ID, offset, remaining length, its place as the rank, and
+``last`` set when the offset equals the total. Its ``last_sent`` then takes
+the offset.
+
+Merging follows from this rule. Several arrivals for one message between
+two descriptors give one descriptor, and while the credit is low the
+entries simply stay due. A change of ``degree`` or ``window``, whether by a
+register write or by a reset of the AXI domain, makes entries due without
+waiting for an arrival. Descriptors are sent in place order, so the list
+order decides which message is granted first among those that are due.
+
+``last_sent`` belongs to the list entry and restarts at zero every time a
+message enters the list. The slice keeps only a key and the banks keep only
+lengths, so the offset already sent is lost when a message goes back to its
+slice. Take a window of 20,000 and a message with a total of 60,000 and
+50,000 remaining, granted up to 30,000. It is pushed back to its slice by
+smaller messages, software lowers the window to 5,000, and later the
+message is pulled again. Its next descriptor then carries 15,000. With an
+unchanged window it would repeat 30,000, and ``last`` can repeat too. The
+transmit scheduler keeps the highest offset it has seen for each message,
+and the testbench's model accepts repeated and lower offsets after a
+return. Restarting from the current offset instead would leave a message
+that had not been granted yet without any grant.
+
+Credit across the partition boundary
+------------------------------------
+
+Valid and ready are both registered on each side of a partition boundary,
+so a plain "ready when not full" would lose transfers. The receiver
+therefore drives ready high when it has at least 8 free places, and the
+sender sends at most one transfer per cycle while its registered copy of
+ready is high. The receiver takes every transfer that arrives. This holds
+for grants (grant FIFO in the top, ready to the engine on ``gnt_ready``)
+and for arrivals (input buffer in the engine, ready to the top on
+``arr_ready``).
+
+The count that sets ready misses every transfer that is already on its way,
+and it also permits the one transfer that the sender starts when the ready
+arrives. The table counts these for each link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage in the loop
+     - Grant link
+     - Arrival link
+   * - ready back to the sender (receiver's flop, sender's flop)
+     - 2
+     - 2
+   * - sender's stage before its output flop
+     - 1 (descriptor register)
+     - 0
+   * - data forward (sender's flop, receiver's flop)
+     - 2
+     - 2
+   * - write into the buffer, after which it is counted
+     - 1
+     - 1
+   * - transfers the receiver may still get after counting
+     - 6
+     - 5
+
+So 6 free places cover the grant link and 5 the arrival link, and the
+threshold of 8 leaves two and three places to spare, enough for one more
+register stage on either path without changing the rule. The grant FIFO has
+16 places and the engine's input buffer 12, so the credit falls only when
+the receiver falls behind (the grant FIFO while ``gnt_ready`` is low, the
+engine's buffer during a burst faster than one arrival every two cycles) and
+costs no throughput otherwise.
+
+Without this rule, a grant FIFO with one free place and ``gnt_ready`` low
+would receive about five descriptors after it filled, and the lost ones
+would never be sent again, because their entries already record the
+offsets as sent.
+
+Engine ports
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock, synchronous active-low reset
+   * - ``arr_valid``, ``arr_data``
+     - in
+     - 1, 48
+     - arrival word from the arrival FIFO
+   * - ``arr_ready``
+     - out
+     - 1
+     - the input buffer has at least 8 free places
+   * - ``gnt_valid``, ``gnt_data``
+     - out
+     - 1, 48
+     - grant descriptor
+   * - ``gnt_ready``
+     - in
+     - 1
+     - the grant FIFO has at least 8 free places
+   * - ``op0_valid`` to ``op3_valid``
+     - out
+     - 1 each
+     - a ``SET`` to slice 0 to 3
+   * - ``op0_id`` to ``op3_id``
+     - out
+     - 10 each
+     - local ID
+   * - ``op0_key`` to ``op3_key``
+     - out
+     - 16 each
+     - new key
+   * - ``root0_key`` to ``root3_key``
+     - in
+     - 16 each
+     - smallest key of each slice
+   * - ``root0_id`` to ``root3_id``
+     - in
+     - 10 each
+     - local ID of that key
+   * - ``root0_tag`` to ``root3_tag``
+     - in
+     - 6 each
+     - number of ``SET`` operations in the root, modulo 64
+   * - ``root0_ready`` to ``root3_ready``
+     - in
+     - 1 each
+     - the slice's sweep has ended
+   * - ``cfg_degree``, ``cfg_window``
+     - in
+     - 4, 16
+     - CONTROL and WINDOW, degree already clamped to 1 to 8
+   * - ``stat_ready``
+     - out
+     - 1
+     - sweep ended and all four ``root_ready`` seen
+   * - ``stat_list_count``
+     - out
+     - 6
+     - listed messages, 0 to 32
+   * - ``stat_err_id``, ``stat_err_inactive``, ``stat_err_active``,
+       ``stat_err_oversize``
+     - out
+     - 16 each
+     - saturating error counters
+   * - ``stat_arrivals``, ``stat_grants``
+     - out
+     - 32 each
+     - wrapping counters
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan
+
+The slice
+---------
+
+A heap whose entries move would have to rewrite its message-to-slot map for
+every entry that moves, up to ten per operation, against two write ports.
+We avoid this by keeping each message at a fixed slot and holding the heap
+as a tournament. The slot store holds every message's current key at its
+slot. Each node of levels 0 to 9 holds the smaller of its two children as a
+key and local ID (26 bits). Level 9 has 512 nodes over the 1,024 slots, and
+the root at level 0 is the slice's smallest message. The empty key is
+0xFFFF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Storage
+     - Organization
+     - Macros
+   * - slots
+     - 256 words of four keys, word = ``local_id[9:2]``, macro =
+       ``local_id[9]``
+     - 2 fakeregfile_128x64
+   * - level 9
+     - 256 sibling pairs, pair = ``local_id[9:2]``
+     - 2 fakeregfile_128x64
+   * - level 8
+     - 128 sibling pairs, pair = ``local_id[9:3]``
+     - 1 fakeregfile_128x64
+   * - level 7
+     - 64 sibling pairs, pair = ``local_id[9:4]``
+     - 1 fakeregfile_64x64
+   * - levels 0 to 6
+     - 127 nodes
+     - flops
+
+.. list-table:: Slice ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock, synchronous active-low reset
+   * - ``op_valid``
+     - in
+     - 1
+     - a ``SET`` in this cycle, at most one per cycle, never stalled
+   * - ``op_id``
+     - in
+     - 10
+     - local ID (``id[11:2]``)
+   * - ``op_key``
+     - in
+     - 16
+     - new key, ``remaining - 1`` or 0xFFFF
+   * - ``root_key``
+     - out
+     - 16
+     - smallest key, 0xFFFF when the slice is empty
+   * - ``root_id``
+     - out
+     - 10
+     - local ID of that key (0 when the slice is empty)
+   * - ``root_tag``
+     - out
+     - 6
+     - number of ``SET`` operations, modulo 64, that the root includes
+   * - ``root_ready``
+     - out
+     - 1
+     - the clearing sweep has ended
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan
+
+Operation
+~~~~~~~~~
+
+A ``SET`` writes its slot with the write mask and then climbs one level per
+cycle. At each level it reads the sibling of the node that it brings up,
+writes its own node, compares the two keys and passes the smaller one up.
+The path is fixed by the local ID, so every macro read address is known when
+the operation enters, and each read is issued one cycle before its data is
+used.
+
+The slice accepts one ``SET`` per cycle and does not stall. A ``SET`` held
+in the input register in cycle 0 is in the root output registers from cycle
+11 on, after one cycle for the slot read, one for the slot compare and one
+for each of levels 9 to 1. The root node is the output register itself. The
+latency L is therefore fixed at 11 cycles. ``SET`` operations take effect in
+order, and ``root_tag`` counts them as they reach the output register.
+``SET`` operations received before ``root_ready`` are ignored, and the
+engine sends none.
+
+On equal keys the lower local ID wins. The left child always covers the
+lower local IDs, so a node takes its right child only when the right key is
+strictly smaller.
+
+Forwarding
+~~~~~~~~~~
+
+An operation that enters one cycle after another meets it at every shared
+level one cycle later. At a flop level the earlier write is already in the
+flops when the later operation reads. At a macro level the later
+operation's read was issued in the same cycle as the earlier write, and the
+two-port macro returns the old word, so the slice forwards the write data
+of the operation one cycle ahead. The slots need the same forwarding. An
+operation two or more cycles behind reads after the write has landed and
+needs none.
+
+Sweep
+~~~~~
+
+After reset the slice writes the empty key into every slot and node. Each
+node gets the lowest local ID below it, so the empty slice reports key
+0xFFFF with local ID 0. All macros are written in parallel (128 words at
+most) while the flop levels reset directly, and ``root_ready`` rises when
+the sweep has ended.
+
+Flop levels
+~~~~~~~~~~~
+
+The parameter ``FLOP_LEVELS`` sets how many tournament levels are held in
+flops. It moves the slice's size more than anything else. The default is 7
+(levels 0 to 6 in flops), and 6 is accepted if the first synthesis shows
+that it comes nearer the planned 24,000 cells. With 6, level 6 (32 sibling
+pairs) moves into one more fakeregfile_64x64 per slice. The slice then has
+seven macros (32 in the block) and about 1,660 fewer flops, and the
+widest flop-level read becomes a 16-to-1 pair select. Level 6 becomes a
+macro stage with forwarding, one cycle like any other level, so the
+latency stays 11 cycles. The top instantiates the slices without a
+parameter override, so the value is set by the default in the slice.
+
+The top
+-------
+
+The top holds the arrival FIFO (16 entries, on the west side), the grant
+FIFO (16 entries, on the east side, with the credit rule above toward the
+engine), the AXI4-Lite register file on the divided clock, the clock
+divider and the reset pipelines. The arrival FIFO forwards arrivals to the
+engine under the engine's credit. The register file drives ``cfg_degree``
+and ``cfg_window`` to the engine and samples the engine's ``stat_``
+outputs for reads.
+
+The arrival ready at the block's port is the FIFO's registered ready gated
+by ``rst_n``, so the port accepts nothing in a cycle in which ``rst_n`` is
+low. The AXI4-Lite readies need no such gate, because an AXI manager keeps
+its valids low while it holds ``s_axil_aresetn`` low.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Sinks
+   * - ``clk``
+     - top port
+     - engine, slices, top FIFOs and reset pipeline, divider, synchronizer
+   * - ``clk_axi``
+     - divide-by-two register in the top, synchronous to ``clk``
+     - register file, AXI reset pipeline
+   * - ``s_axil_aclk``
+     - ``clk_axi`` forwarded on an output port
+     - the north neighbour
+
+The AXI4-Lite ports are timed against the forwarded clock, so the north
+neighbour sees the divided clock at the boundary. Paths between ``clk`` and
+``clk_axi`` are ordinary synchronous paths.
+
+Resets
+~~~~~~
+
+Both resets are synchronous and active low, and no flop in the design has
+an asynchronous reset. ``rst_n`` passes two flops on ``clk`` in the top and
+then a third at each partition's input. ``s_axil_aresetn`` passes two flops
+on ``clk_axi`` before the register file.
+
+The divider is reset only while both resets are asserted, so a reset of
+either domain alone never stops ``clk_axi`` or ``s_axil_aclk``. Its reset is
+asserted when the core reset from the top's pipeline and
+``s_axil_aresetn``, passed through a two-flop synchronizer on ``clk``, are
+both asserted. The synchronizer is
+needed because ``s_axil_aresetn`` may arrive 1,100 ps after a ``clk_axi``
+edge, later than the next ``clk`` edge, and the divider samples on every
+``clk`` edge. Registering the reset on ``clk_axi`` first does not help,
+since that register and the divider would each wait for the other at
+power-up. The path into the first synchronizer flop is the design's only
+timing exception. It is not timed, because that flop may go metastable by
+design and the second flop resolves it. The paths from the first flop
+onward are timed as usual. While both resets are asserted the divider holds
+``clk_axi`` low.
+
+At power-up both resets are asserted, ``rst_n`` is released first, and
+``s_axil_aresetn`` stays low for the number of ``s_axil_aclk`` edges that
+the interface specification gives. ``rst_n`` must be low long enough for
+the core pipeline and the synchronizer to reset the divider, which takes
+about four ``clk`` cycles. Once ``rst_n`` is released the divider starts,
+and the AXI domain's synchronous reset then sees ``clk_axi`` edges.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Core domain
+     - AXI4-Lite domain
+   * - ``rst_n`` alone
+     - The FIFOs, the list, the ``SET`` queues and the counters are
+       cleared, and the engine and slices run their sweeps. ``arr_ready``
+       is low from the first cycle of the reset until ``stat_ready`` is
+       seen, and descriptors in the grant FIFO are dropped.
+     - The register file keeps CONTROL and WINDOW and serves accesses.
+       ``clk_axi`` keeps running. STATUS and the counters read as reset a
+       few cycles later.
+   * - ``s_axil_aresetn`` alone
+     - Messages, FIFOs and counters are kept. The engine sees the reset
+       values of CONTROL and WINDOW within 8 cycles and grants follow them
+       by the due rule.
+     - CONTROL and WINDOW return to their reset values, a transaction in
+       progress is dropped, and the readies stay low until the release.
+       ``clk_axi`` keeps running.
+
+Modes
+~~~~~
+
+There are two modes, ``func`` and ``shift``. In ``shift`` the clock is
+10 ns and the divider keeps toggling, so ``clk_axi`` runs at 20 ns. Every
+level has its own constraints for each mode.
+
+Scan
+----
+
+Scan is full. Chains stay within one clock domain and are planned at no
+more than about 1,200 flops. Every clock gate has its test enable on
+``scan_en``, so all gated clocks run while shifting. ASAP7 scan flops have
+only an inverted output (QN) and no asynchronous reset, so every flop in a
+chain inverts. A chain with an odd number of flops returns its input
+pattern inverted, and the shift simulation takes the parity of each chain
+from the stitched netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - Chains
+   * - [3:0]
+     - slice 0 (``u_slice0``)
+   * - [7:4]
+     - slice 1
+   * - [11:8]
+     - slice 2
+   * - [15:12]
+     - slice 3
+   * - [19:16]
+     - engine (``u_engine``)
+   * - [20]
+     - the top's ``clk`` flops
+   * - [21]
+     - the top's ``clk_axi`` flops
+
+The partitions' chains are stitched inside each partition after placement,
+and their RTL ties ``scan_out`` to 0 until then. Three flops are left off
+the chains as scan exceptions: the divider and the two synchronizer flops.
+A scanned divider would stop ``clk_axi`` during shift, and shift data in
+the synchronizer could assert the divider's reset. The ``clk_axi``
+chain shifts once every two ``clk`` cycles, so loading it takes two ``clk``
+cycles per flop.
+
+``s_axil_aresetn`` must be held high during shift. The core reset pipeline
+is scanned and holds shift data, so with ``s_axil_aresetn`` low the
+divider's reset could assert and stop ``clk_axi`` in the middle of a load.
+
+At the flop counts estimated before synthesis a slice has about 4,000 flops
+(about 1,000 per chain). The engine has about 6,000 (list 2,000, records of
+climbing ``SET`` operations 1,500, total write buffers 1,100, input buffer
+500) and its chains come to
+about 1,500, and the top's ``clk`` chain holds about 1,800, mostly the two
+FIFOs. Those two are above the planned length. The chain count is fixed by
+the interface, so we accept the longer chains, which at 100 MHz still load
+in under 20 us. The first synthesis replaces these counts.
+
+Floorplan
+---------
+
+The engine sits in the centre column with two slices on each side of it:
+slice 0 north-west, slice 1 north-east, slice 2 south-west and slice 3
+south-east. Every slice's operation and root buses then cross one channel.
+Each slice has its signal pins and its clock pin on its inner edge, the one
+facing the engine, with the clock pin at the middle of that edge. The west
+slices are mirror images of the east ones about the vertical axis, so one
+slice database serves all four places.
+
+Arrivals enter on the west edge at the height of the channel between the
+two west slices, and the arrival FIFO lies in that channel. Grants leave on
+the east edge at the same height, through the grant FIFO in the channel
+between the east slices. The AXI4-Lite pins, ``rst_n`` and the scan pins
+are on the north edge, with the register file, the divider and the
+synchronizer at the north end of the centre column, under their pins. The
+clock pin is at the north centre. The trunk feeds the divider and the
+engine's clock pin on the engine's north edge, and runs down each vertical
+channel to a split at the height of the horizontal channel, from which
+equal branches reach the clock pins of the north and south slices. No pin
+is placed on the south edge.
+
+Macros sit at partition edges with their pins (all on M4, on one long edge)
+facing the logic. In a slice they stand along the outer, north and south
+edges, leaving the inner edge to the pins. In the engine the four banks
+stand two to a column along the west and east edges, and the engine's
+signal pins on those edges reach the logic over the banks on the upper
+partition layers, since the banks block only M1 to M4. Channels between
+partitions are at most 12 um wide.
+
+The south 10% of the height is kept free of partitions, macros and pins in
+the base revision, and the west and east pins lie above it. In the second
+revision the packet buffer takes that strip. The die's south edge moves up
+by the strip's height while the coordinate origin stays, so every west,
+east and north pin keeps its exact coordinates. The four slice databases
+are reused untouched in the same places, the engine keeps its area and
+utilization (its shape may change), and the top is placed and routed again.
+The width is fixed by the pins, so the base outline is about 1.52:1 and the
+second about 1.69:1, both within about 6% of 1.6:1. A base outline of
+exactly 1.6:1 would have become 1.78:1 after the strip was given up.
+
+Budgets
+-------
+
+Latency
+~~~~~~~
+
+An arrival that leaves its message the smallest goes straight into the list
+by decision 3 and does not wait for a slice. Its total is known at once (from
+the arrival, or read with the remaining length), so its grant needs no
+further bank access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - port register and arrival FIFO (top)
+     - 2
+   * - boundary, top to engine
+     - 2
+   * - input buffer and slot start
+     - 1
+   * - remaining read
+     - 1
+   * - new remaining and write back
+     - 1
+   * - decision
+     - 1
+   * - list insert
+     - 1
+   * - grant selection
+     - 1
+   * - descriptor register
+     - 1
+   * - boundary, engine to top
+     - 2
+   * - grant FIFO and port register (top)
+     - 1
+   * - total
+     - 14
+
+An arrival that just misses a slot adds one cycle. That is about half of
+the 28 cycles allowed. The latency run measures the largest latency seen.
+
+Timing
+~~~~~~
+
+At SS (0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty, a
+register-to-register path has about 1.076 ns. The estimates below use the
+kit's SS library for flops (clock-to-output about 90 ps, setup about 25 ps)
+and the macros' typical figures with a 10% derate (clock-to-output 0.218 ns
+becomes 0.240 ns, setup 0.050 ns becomes 0.055 ns).
+
+.. list-table:: Stage estimates at SS
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+     - Made of
+   * - slice flop level (level 6, 32 pairs)
+     - 0.6 ns
+     - 32-to-1 pair select, 16-bit compare, winner select, write fan-out
+   * - slice macro level
+     - 0.6 ns
+     - macro output, forwarding mux, 16-bit compare, macro setup
+   * - engine sorted insert
+     - 0.6 ns
+     - key fan-out to 32 comparators, compare, shift select
+   * - engine bank read-modify-write
+     - 0.8 ns
+     - macro output, lane select, 16-bit subtract and checks, merge,
+       128-bit write fan-out, macro setup
+   * - boundary path
+     - 0.4 ns plus skew
+     - flop, up to 250 um of buffered channel wire (about 0.2 ns), flop
+
+The bank read-modify-write is the longest path, with about 0.25 ns to
+spare. The boundary paths have up to 100 ps of skew between partitions on
+top of their delay.
+
+The partition ports are registered, so the budget of a port is only its
+flop and the wire to the pin. We give each partition a quarter of the
+period on each side of a boundary. That sets the input and output delays
+of every partition port at 0.75 of the period (833 ps) for setup and 0 for
+hold, counted from the mean clock arrival at the partition's registers.
+Inside the partition this leaves 1.111 - 0.833 - 0.035 = 0.243 ns from the
+clock to an output pin, where a flop and a buffer need about 0.15 ns, and
+the same from an input pin to a flop's setup. The top's channel then has
+1.111 - 0.035 - 2 x 0.243 - 0.100 = 0.490 ns for up to 250 um of buffered
+wire, about twice the estimate. Hold across a boundary is fixed in the top's
+channel, where the skew between partitions is known. In ``shift`` the same
+shares of the 10 ns period apply.
+
+Block-based timing loses accuracy at the boundaries (Continuing Challenges
+in Static Timing Analysis, slide 8), so besides each level's own sign-off we
+time the boundary paths flat across the hierarchy.
+
+The top's own ports face the neighbours. The arrival ports have 450 ps of
+input and output delay (the adjacent receive pipeline), the grant ports
+610 ps (the transmit scheduler across a channel), and the AXI4-Lite ports
+1,100 ps each way against the forwarded clock. An arrival input then has
+1.111 - 0.450 - 0.035 = 0.626 ns to its port register, a grant output
+0.466 ns from its register, and an AXI4-Lite port about 1.09 ns of its
+2.222 ns period.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Insertion delay is measured from the clock pin to every sink through the
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - ``clk`` port to partition clock pins (top trunk)
+     - at most 300 ps
+   * - partition clock pin to its sinks
+     - at most 250 ps
+   * - ``clk`` to every sink
+     - at most 595 ps, leaving 45 ps of margin over the two above
+   * - top registers on ``clk``
+     - balanced to the partitions' sinks
+   * - ``clk`` port to divider, divider output, ``clk_axi`` tree
+     - at most 714 ps to every ``clk_axi`` sink and to ``s_axil_aclk``
+   * - skew within a clock, across the hierarchy
+     - at most 100 ps
+
+The divider is a ``clk`` sink like any other and stays within the skew, so
+it sits at the early end of the window, at about 450 ps. With about 90 ps
+for its clock-to-output, the ``clk_axi`` tree has about 170 ps. The register
+file is small and placed next to the divider to keep that tree short. The
+``clk_axi`` sinks then land up to about 250 ps after the ``clk`` sinks, and
+the status paths from ``clk`` into the register file need hold buffers for
+that.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Static IR drop is limited to 3% per rail, and the levels' drops add. Each
+partition takes 1%, measured from its own M6 supply pins, and the top takes
+2% from M9 down to the partition pins and its own cells. The top's share is
+larger because its grid carries the whole block's current. Each two-port
+macro is counted at 2 mW and each fakeram_256x128 at 4 mW, so a slice has
+12 mW of macros (14 mW with ``FLOP_LEVELS`` at 6), the engine 16 mW and the
+block 64 mW. The logic's power comes from the activity of the workload run.
+
+Layers and cells
+~~~~~~~~~~~~~~~~
+
+The partitions route on M1 to M6 and have their supply pins on M6. The top
+routes on M1 to M7 and puts its grid on M8 and M9, with vias through M7
+onto the partitions' M6 supply pins. SLVT cells are kept to at most 25% of
+the cells at every level.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The first sizes assume about 0.13 um2 per cell. Utilization counts the
+standard cells over the core less the macros and their halos, and the
+halos are 2 um. These figures are replaced by the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Macros
+     - Cells
+     - Core at target utilization
+     - With halos
+   * - slice
+     - 1,640 um2
+     - 3,100 um2
+     - 7,600 um2 at 52%
+     - 8,700 um2
+   * - engine
+     - 5,620 um2
+     - 2,600 um2
+     - 11,300 um2 at 46%
+     - 12,900 um2
+
+A slice of about 103 x 84.5 um and an engine about 72 um wide give the
+first top outline. The width is two slices, the engine, two 12 um channels
+and about 4 um at the pins, about 306 um. The height is two slices, the
+12 um channel between them and the 20 um strip, about 201 um. The second
+revision is then about 306 x 181 um.
+
+The engine's banks, two to a column with halos, need about 176 um of
+height. At these sizes that leaves only about 5 um at the north end of the
+centre column for the register file, the divider and the synchronizer. The
+first floorplan run decides whether they fit there or spread into the north
+ends of the two vertical channels.
+
+Figures from runs
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Measured
+   * - largest arrival-to-grant latency
+     - about 14 cycles
+     - to be filled in from the latency run
+   * - refill rate, four slices
+     - about 1 message every 4 cycles
+     - to be filled in from the refill run
+   * - sustained arrival rate
+     - 1 every 2 cycles
+     - to be filled in from the workload run
+
+What is estimated
+-----------------
+
+Every macro view in the kit is typical-only (0.7 V, 25 C). The SS and FF
+timing of the SRAMs is the typical figure with our derate, so every SRAM
+timing figure here and in the timing reports is an estimate. The kit's
+register file views have no usable simulation model, so the testbench uses
+our own behavioural models, in which a read in the same cycle as a write to
+the same word returns the old word. The stage delays, the channel wire
+delay, the cell and flop counts, the chain lengths and the areas above are
+estimates until the first synthesis and floorplan replace them.
