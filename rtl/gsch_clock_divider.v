@@ -28,7 +28,13 @@ module gsch_clock_divider (
       phase_q <= ~phase_q;
   end
 
-  assign divided_clk = divided_clk_q;
+  // clk_axi is defined at this buffer's output, not at the register's own,
+  // because the tree builder fails on a clock generated at a divider output.
+  BUFx4_ASAP7_75t_R u_clock_buffer (
+    .A (divided_clk_q),
+    .Y (divided_clk)
+  );
+
   assign divided_low_next = ~phase_q;
 
 endmodule

@@ -32,12 +32,16 @@ module gsch_grant_fifo (
   wire write;
   wire load;
   wire [4:0] count_after_write;
+  wire [4:0] count_after_load;
   wire [4:0] count_next;
 
+  // gnt_ready arrives late in the cycle, so both counts are formed ahead of
+  // it and the pop only selects between them.
   assign write = input_valid_q;
   assign load = (count_q != 5'd0) & (~out_valid_q | out_ready);
   assign count_after_write = count_q + {4'd0, write};
-  assign count_next = count_after_write - {4'd0, load};
+  assign count_after_load = count_after_write - 5'd1;
+  assign count_next = load ? count_after_load : count_after_write;
 
   // Engine port register
   always @(posedge clk) begin
