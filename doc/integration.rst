@@ -51,8 +51,8 @@ abstract gives the exact figures.
      - ``gnt_valid``, ``gnt_ready``, ``gnt_data[47:0]``, at the same height
    * - north
      - ``clk`` at the centre, the AXI4-Lite port with ``s_axil_aclk`` and
-       ``s_axil_aresetn``, ``rst_n``, ``scan_en``, ``scan_in[21:0]``,
-       ``scan_out[21:0]``
+       ``s_axil_aresetn``, ``rst_n``, ``scan_en``, ``scan_in[26:0]``,
+       ``scan_out[26:0]``
    * - south
      - none
 
@@ -109,8 +109,8 @@ low, before it takes arrivals.
 Scan
 ----
 
-The block has 22 scan chains on ``scan_in`` and ``scan_out``, each within
+The block has 27 scan chains on ``scan_in`` and ``scan_out``, each within
 one clock domain. Every scan flop inverts, so a chain with an odd number of
-flops returns its pattern inverted. The chain on ``scan_in[21]`` is clocked
+flops returns its pattern inverted. The chain on ``scan_in[26]`` is clocked
 by the divided clock and shifts on every second ``clk`` cycle. Hold
 ``s_axil_aresetn`` high during shift, so that the divider keeps running.

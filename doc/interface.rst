@@ -66,8 +66,9 @@ Power-up order: assert both resets, release ``rst_n`` first, and hold
        assertion and rise two cycles after the release.
 
 No port accepts a transfer while the logic behind it is in reset or in its
-clearing sweep: ``arr_ready`` is low from the assertion of ``rst_n`` until
-the sweep has finished, and the AXI4-Lite ready outputs are low while the
+clearing sweep: ``arr_ready`` is low from the first clock edge at which
+``rst_n`` is sampled low until the sweep has finished (an arrival taken in
+the cycle in which ``rst_n`` is first asserted is forgotten by the reset), and the AXI4-Lite ready outputs are low while the
 register file is in reset. The first cycle in which ready is high again
 accepts transfers as usual.
 
@@ -143,7 +144,7 @@ Ports of gsch_top
      - scan shift enable, low in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 22, 22
+     - 27, 27
      - scan chains (see the specification for their order)
 
 Both handshakes follow the AXI rules: a sender that raises valid keeps it

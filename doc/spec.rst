@@ -755,11 +755,11 @@ from the stitched netlist.
      - slice 2
    * - [15:12]
      - slice 3
-   * - [19:16]
+   * - [23:16]
      - engine (``u_engine``)
-   * - [20]
+   * - [25:24]
      - the top's ``clk`` flops
-   * - [21]
+   * - [26]
      - the top's ``clk_axi`` flops
 
 The partitions' chains are stitched inside each partition after placement,
@@ -774,14 +774,10 @@ cycles per flop.
 is scanned and holds shift data, so with ``s_axil_aresetn`` low the
 divider's reset could assert and stop ``clk_axi`` in the middle of a load.
 
-At the flop counts estimated before synthesis a slice has about 4,000 flops
-(about 1,000 per chain). The engine has about 6,000 (list 2,000, records of
-climbing ``SET`` operations 1,500, total write buffers 1,100, input buffer
-500) and its chains come to
-about 1,500, and the top's ``clk`` chain holds about 1,800, mostly the two
-FIFOs. Those two are above the planned length. The chain count is fixed by
-the interface, so we accept the longer chains, which at 100 MHz still load
-in under 20 us. The first synthesis replaces these counts.
+The chain counts follow the first synthesis. A slice has 3,182 flops, about
+800 per chain. The engine has 7,304, so it takes eight chains of about 910,
+and the top's 1,919 ``clk`` flops take two chains. The ``clk_axi`` chain
+holds under 100 flops.
 
 Floorplan
 ---------

@@ -62,11 +62,11 @@ module gsch_engine (
   output reg  [31:0] stat_grants,
 
   input  wire        scan_en,
-  input  wire [3:0]  scan_in,
-  output wire [3:0]  scan_out
+  input  wire [7:0]  scan_in,
+  output wire [7:0]  scan_out
 );
 
-  assign scan_out = 4'd0;
+  assign scan_out = 8'd0;
 
   // Input registers
   reg        rst_n_q;

@@ -32,8 +32,8 @@ module gsch_top (
   output wire [1:0]  s_axil_rresp,
 
   input  wire        scan_en,
-  input  wire [21:0] scan_in,
-  output wire [21:0] scan_out
+  input  wire [26:0] scan_in,
+  output wire [26:0] scan_out
 );
 
   wire clk_axi;
@@ -231,10 +231,9 @@ module gsch_top (
     .out_ready     (engine_arr_ready_q)
   );
 
-  // The reset pipeline is two cycles late, so rst_n itself closes the port
-  // from the first cycle of a reset. This is the only path from an input to
-  // an output, and rst_n needs an input delay that leaves it room.
-  assign arr_ready = arrival_ready & rst_n;
+  // The FIFO's ready register samples rst_n directly, so the port closes one
+  // cycle into a reset although the reset pipeline is two cycles long.
+  assign arr_ready = arrival_ready;
 
   // Grants
   gsch_grant_fifo u_grant_fifo (
@@ -298,8 +297,8 @@ module gsch_top (
     .stat_arrivals      (stat_arrivals),
     .stat_grants        (stat_grants),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[19:16]),
-    .scan_out           (scan_out[19:16])
+    .scan_in            (scan_in[23:16]),
+    .scan_out           (scan_out[23:16])
   );
 
   gsch_slice u_slice0 (
@@ -363,6 +362,6 @@ module gsch_top (
   );
 
   // The top's own chains are stitched after placement.
-  assign scan_out[21:20] = 2'b00;
+  assign scan_out[26:24] = 3'b000;
 
 endmodule
