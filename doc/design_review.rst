@@ -46,8 +46,11 @@ The plan review
        2 to 4 cycles. The list can drain below ``degree``.
      - risk (refill rate)
      - No FIFO stage on the operation and root paths, only the port
-       registers, for a round trip of about 16 cycles. The specification
-       states the refill rate. The arrival rate is not affected.
+       registers, for a round trip of about 16 cycles. The admission rule
+       of the second reading's first case serialises pulls across slices,
+       so the whole list refills at one message per round trip (16.07
+       cycles per message in the refill run). The specification states
+       this. The arrival rate is not affected.
      - refill run, whose figure the specification quotes
    * - R4
      - The total banks have no write mask, so first packets take both

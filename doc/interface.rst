@@ -68,7 +68,8 @@ Power-up order: assert both resets, release ``rst_n`` first, and hold
 No port accepts a transfer while the logic behind it is in reset or in its
 clearing sweep: ``arr_ready`` is low from the first clock edge at which
 ``rst_n`` is sampled low until the sweep has finished (an arrival taken in
-the cycle in which ``rst_n`` is first asserted is forgotten by the reset), and the AXI4-Lite ready outputs are low while the
+the cycle in which ``rst_n`` is first asserted is forgotten by the reset),
+and the AXI4-Lite ready outputs are low while the
 register file is in reset. The first cycle in which ready is high again
 accepts transfers as usual.
 
@@ -300,8 +301,9 @@ These rules give the following, which the testbench checks:
   other active message, in an otherwise idle block with ``gnt_ready`` high,
   gives that message a descriptor with rank 0 within 28 cycles of the
   arrival's transfer, if its offset rises.
-- Refill. A slice yields one message about every 16 cycles, so four slices
-  refill the list at about one message every 4 cycles. A run of the
+- Refill. After a pull the list waits for the yielding slice to show its
+  next root before it takes another message from any slice, so the list
+  refills at one message about every 16 cycles. A run of the
   testbench whose arrivals follow the grants measures the rate.
 
 Registers

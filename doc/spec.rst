@@ -320,10 +320,18 @@ A slice yields one pull per round trip, because the emptying ``SET`` must
 reach the root before the next root is known. The round trip is the
 engine's queue and output register, the slice latency of 11 cycles, the
 engine's input register and one cycle to use the new root, about 15 cycles,
-or 16 when the ``SET`` waits in the queue. Four
-slices together refill the list at about one message every 4 cycles. The
-24 places beyond the largest ``degree`` cover about 50 cycles of
-back-to-back completions fed from a single slice.
+or 16 when the ``SET`` waits in the queue.
+
+The floor makes the whole list refill at that rate, not four times faster.
+Right after a pull the yielding slice still shows the pulled key as its
+root, which is a lower bound on what it holds next, and every other root is
+at least as large. So no other slice may yield until the first one shows
+its next root. We accept this because the alternative, pulling from all
+four slices at once, is what lets a large message overtake smaller ones in
+the slice that just yielded. The refill run measured 16.07 cycles per
+message (seed 1, 15.87 to 16.37 over seeds 1 to 9). The 24 places beyond
+the largest ``degree`` then cover about 27 cycles of back-to-back
+completions, one every two cycles, before the granted places can run dry.
 
 The refill run of the testbench measures the rate with arrivals that follow
 the grants. Its figure is filled in from that run (see `Figures from
@@ -1026,13 +1034,13 @@ Figures from runs
      - Measured
    * - largest arrival-to-grant latency
      - about 14 cycles
-     - to be filled in from the latency run
-   * - refill rate, four slices
-     - about 1 message every 4 cycles
-     - to be filled in from the refill run
+     - 15 cycles (latency run, seed 1, largest of 24 probes)
+   * - refill rate, whole list
+     - 1 message every 16 cycles
+     - 16.07 cycles per message (refill run, seed 1)
    * - sustained arrival rate
      - 1 every 2 cycles
-     - to be filled in from the workload run
+     - 200 cycles per 100 arrivals (workload run, seed 1)
 
 What is estimated
 -----------------
