@@ -98,11 +98,13 @@ module gsch_engine_grant (
       assign offset_now[i] = capped ? total : reach[15:0];
       assign last_now[i] = capped;
       // The offset is the smaller of total and reach, so it is above the
-      // last-sent offset exactly when both are.
-      wire [17:0] margin = {2'b00, total} + {2'b00, window} - {2'b00, remaining} - {2'b00, last_sent} - 18'd1;
+      // last-sent offset exactly when both are. Reach is compared as two sums
+      // formed side by side, which is shorter than one four-row sum.
+      wire [16:0] total_window = {1'b0, total} + {1'b0, window};
+      wire [16:0] sent_remaining = {1'b0, last_sent} + {1'b0, remaining};
 
       assign due_now[i] = head_valid[i] && !head_pending[i] && !sending
-                       && (total > last_sent) && !margin[17];
+                       && (total > last_sent) && (total_window > sent_remaining);
     end
   endgenerate
 

@@ -277,6 +277,11 @@ module gsch_engine_list (
   wire        p_capped = (window >= p_remaining);
   wire [15:0] p_offset = p_capped ? p_total : p_reach[15:0];
 
+  // An entering arrival has 0 < remaining <= total, so its offset is zero
+  // only when nothing has been received and the window is zero. We test that
+  // instead of the offset to keep the adder off the due flag.
+  wire        p_offset_zero = (p_total == p_remaining) && (window == 16'd0);
+
   always @(posedge clk) begin
     if (reset)
       x_valid <= 1'b0;
@@ -292,7 +297,7 @@ module gsch_engine_list (
     x_total <= p_total;
     x_from_slice <= p_from_slice;
     x_floor_ok <= p_pull ? pull_ok : floor_ok;
-    x_due <= !p_pull && (p_offset != 16'd0);
+    x_due <= !p_pull && !p_offset_zero;
     x_offset <= p_offset;
     x_last <= p_capped;
   end
