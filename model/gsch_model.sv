@@ -463,6 +463,7 @@ package gsch_model_pkg;
       int behind_limit;
       int allowed_degree;
       string problem;
+      int candidates [$];
 
       grant = unpack_grant(word);
       problem = "";
@@ -508,13 +509,27 @@ package gsch_model_pkg;
         if (history[grant.id][i].remaining == grant.remaining && valid_from <= now) begin
           if (window_fits(grant.offset, grant.remaining, history[grant.id][i].total, made_after, now)
               && grant.last == (grant.offset == history[grant.id][i].total)) begin
-            matched = i;
-            break;
+            candidates.push_back(i);
+            continue;
           end
           if (problem == "")
             problem = $sformatf("offset or last flag wrong for total %0d, windows%s: %s",
                                 history[grant.id][i].total, window_list(made_after, now), grant_text(grant));
         end
+      end
+      // The engine trails the port, so a descriptor can belong to an older
+      // life with the same state. Take the oldest life that it fits.
+      if (candidates.size() > 0)
+        matched = candidates[0];
+      for (int c = candidates.size() - 1; c >= 0; c--) begin
+        int i;
+        i = candidates[c];
+        if (granted[grant.id] && grant_life[grant.id] == history[grant.id][i].life
+            && grant.offset <= grant_offset[grant.id]
+            && !could_leave(grant.id, grant_made_after[grant.id] - ENGINE_LAG, now))
+          continue;
+        matched = i;
+        break;
       end
       if (matched < 0) begin
         if (problem != "")
