@@ -25,6 +25,10 @@ MACRO_LIBS := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x1
 
 hardened_of = $(if $(filter gsch_top,$(1)),$(HARDENED))
 
+# Four-state simulation without timing, at most two threads, for tests/checks.mk
+CHECK_SEED ?= 1
+CHECK_SIM ?= poppy sim --seed $(CHECK_SEED) --threads 2 --build-threads 2 -nospecify
+
 .PHONY: FORCE tool-versions tools-present tool-logs
 FORCE:
 
