@@ -5,17 +5,19 @@ SHELL := /bin/bash
 
 include flow/layout.mk
 include tools/tools.mk
+include tests/checks.mk
 
 .PHONY: bench ci signoff early $(foreach level,$(LEVELS),signoff-$(level))
 
-# Testbench on the RTL
+# Testbench and mutants on the RTL
 bench:
-	signoff run signoff/gsch_top.toml -j 4 --only lock,design,bench --out build/signoff/gsch_top.bench
+	signoff run signoff/gsch_top.toml -j 4 --only lock,design,bench,mutants --out build/signoff/gsch_top.bench
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
-# Every landing: the testbench, the slice through global placement with its netlist proved
-# against the RTL, the constraints of every level, and the floorplan and scan targets.
+# Every landing: the testbench and its mutants, the slice through global placement with
+# its netlist proved against the RTL, the constraints of every level, and the floorplan
+# and scan targets.
 # Each step runs even after a failure, and the last line counts them.
 CI_STEPS := tools-present bench place-gsch_slice eq-placed-gsch_slice \
     early-gsch_slice early-gsch_engine early-gsch_top check-floorplan-gsch_slice

@@ -1,0 +1,67 @@
+# Project checks: scan shift through every chain, four-state reset, SLVT share
+# Reads BUILD, LEVELS, PLACED_NETLIST and PLACED_DEF from tools/tools.mk.
+
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_SEED ?= 1
+
+# CHECK_SIM, the four-state simulator's command line, comes from tools/tools.mk.
+
+MACRO_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeregfile_128x64.v tb/macros/fakeregfile_64x64.v
+
+.PHONY: checks check-xreset check-xreset-placed check-xreset-rtl \
+    $(foreach level,$(LEVELS),check-scan-$(level) check-slvt-$(level))
+
+checks: $(foreach level,$(LEVELS),check-scan-$(level)) check-xreset \
+    $(foreach level,$(LEVELS),check-slvt-$(level))
+
+# Scan shift
+
+# The stitched netlist of each level, the top's with its partitions'
+SCAN_NETLISTS_gsch_slice ?= $(call PLACED_NETLIST,gsch_slice)
+SCAN_NETLISTS_gsch_engine ?= $(call PLACED_NETLIST,gsch_engine)
+SCAN_NETLISTS_gsch_top ?= $(foreach level,gsch_top gsch_slice gsch_engine,$(call PLACED_NETLIST,$(level)))
+
+# Chains that shift on clk_axi, which the top forwards as s_axil_aclk
+SCAN_DIVIDED_gsch_top ?= 26
+
+define scan_check
+check-scan-$(1):
+	@tclsh tests/scan/scan_shift.tcl prepare $(CHECKS_BUILD)/scan/$(1) $(1) "$(SCAN_DIVIDED_$(1))" \
+	    $(SCAN_NETLISTS_$(1)) $(MACRO_MODELS)
+	@$(CHECK_SIM) -f $(CHECKS_BUILD)/scan/$(1)/files.f --top scan_shift_tb > $(CHECKS_BUILD)/scan/$(1)/sim.log 2>&1 \
+	    || { tail -5 $(CHECKS_BUILD)/scan/$(1)/sim.log; echo "FAIL scan_shift $(1): the simulation stopped"; exit 1; }
+	@tclsh tests/scan/scan_shift.tcl judge $(CHECKS_BUILD)/scan/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_check,$(level))))
+
+# Four-state reset of the top
+
+XRESET_NETLISTS ?= $(foreach level,gsch_top gsch_slice gsch_engine,$(BUILD)/$(level)/synth/$(level).v)
+XRESET_PLACED_NETLISTS ?= $(foreach level,gsch_top gsch_slice gsch_engine,$(call PLACED_NETLIST,$(level)))
+XRESET_RTL := $(filter rtl/% tb/macros/%,$(shell cat tb/gsch_tb.f))
+
+# The testbench prints its own verdict. A run that stops without one fails.
+define xreset_check
+check-xreset$(1):
+	@tclsh tests/xreset/xreset.tcl $(CHECKS_BUILD)/xreset/$(2) $(3) $(4)
+	@status=0; \
+	$(CHECK_SIM) -f $(CHECKS_BUILD)/xreset/$(2)/files.f --top xreset_tb > $(CHECKS_BUILD)/xreset/$(2)/sim.log 2>&1 || status=$$$$?; \
+	grep -E '^(unknown|arr_ready|s_axil_aclk|FIGURE|PASS|FAIL)' $(CHECKS_BUILD)/xreset/$(2)/sim.log; \
+	if [ $$$$status -ne 0 ] || ! grep -q '^PASS xreset' $(CHECKS_BUILD)/xreset/$(2)/sim.log; then \
+	    grep -q '^FAIL xreset' $(CHECKS_BUILD)/xreset/$(2)/sim.log || \
+	        { tail -5 $(CHECKS_BUILD)/xreset/$(2)/sim.log; echo "FAIL xreset: the simulation stopped without a verdict"; }; \
+	    exit 1; \
+	fi
+endef
+$(eval $(call xreset_check,,netlist,netlist,$(XRESET_NETLISTS) $(MACRO_MODELS)))
+$(eval $(call xreset_check,-placed,placed,netlist,$(XRESET_PLACED_NETLISTS) $(MACRO_MODELS)))
+$(eval $(call xreset_check,-rtl,rtl,rtl,$(XRESET_RTL)))
+
+# SLVT share of each level's own cells
+
+define slvt_check
+SLVT_INPUT_$(1) ?= $(call PLACED_DEF,$(1))
+check-slvt-$(1):
+	@tclsh tests/slvt/slvt_share.tcl $$(SLVT_INPUT_$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call slvt_check,$(level))))
