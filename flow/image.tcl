@@ -12,7 +12,7 @@ foreach master {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128} {
 }
 if {$level eq "gsch_top"} {
   foreach partition {gsch_slice gsch_engine} {
-    read_lef $::env(FLOW_BUILD)/$partition/place/$partition.lef
+    read_lef $::env(FLOW_BUILD)/$partition/[expr {[info exists ::env(FLOW_PARTITION_STAGE)] ? $::env(FLOW_PARTITION_STAGE) : "place"}]/$partition.lef
   }
 }
 read_def $::env(FLOW_RESULTS)/$stage/$level.def

@@ -6,6 +6,7 @@ LAYOUT_LEVELS := gsch_slice gsch_engine gsch_top
 LAYOUT_BUILD ?= $(abspath build)
 LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 LAYOUT_LIBRARY := $(wildcard flow/lib/*.tcl)
 
 gsch_slice_NETLIST ?= $(LAYOUT_BUILD)/gsch_slice/synth/gsch_slice.v
@@ -18,14 +19,18 @@ gsch_top_SDC ?= $(abspath constraints/gsch_top.func.sdc)
 # The engine faces its pins to the slice's, and the top reads both
 # partitions as placed abstracts.
 gsch_engine_FLOORPLAN_INPUTS := $(LAYOUT_BUILD)/gsch_slice/floorplan/gsch_slice.def
-gsch_top_FLOORPLAN_INPUTS := $(foreach partition,gsch_slice gsch_engine,\
-  $(LAYOUT_BUILD)/$(partition)/place/$(partition).lef $(LAYOUT_BUILD)/$(partition)/place/$(partition).ss.lib)
+# The top is laid out on the routed partitions' abstracts, or with
+# PARTITION_STAGE=place on the placed ones.
+PARTITION_STAGE ?= final
+PARTITION_VIEWS := $(foreach partition,gsch_slice gsch_engine,$(foreach view,lef ss.lib tt.lib ff.lib,\
+  $(LAYOUT_BUILD)/$(partition)/$(PARTITION_STAGE)/$(partition).$(view)))
+gsch_top_FLOORPLAN_INPUTS := $(PARTITION_VIEWS)
 
 # The constraints leave scan enable free in layout, so that shift paths are
 # timed and repaired too.
 layout_environment = FLOW_LEVEL=$(1) FLOW_RESULTS=$(LAYOUT_BUILD)/$(1) FLOW_BUILD=$(LAYOUT_BUILD) \
   FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) FLOW_PLATFORM=$(LAYOUT_PLATFORM) \
-  FLOW_SCRIPTS=$(abspath flow) SCAN_ENABLE_FREE=1
+  FLOW_SCRIPTS=$(abspath flow) SCAN_ENABLE_FREE=1 FLOW_PARTITION_STAGE=$(PARTITION_STAGE)
 
 define layout_level
 floorplan-$(1): $(LAYOUT_BUILD)/$(1)/floorplan/$(1).odb $(LAYOUT_BUILD)/$(1)/floorplan/$(1).png
@@ -73,3 +78,83 @@ $(foreach level,gsch_slice gsch_engine,$(foreach corner,$(LAYOUT_CORNERS),$(eval
 $(foreach level,gsch_slice gsch_engine,$(eval $(call layout_abstract,$(level))))
 
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level) place-$(level) check-floorplan-$(level)) abstract-gsch_slice abstract-gsch_engine
+
+# Stages after placement: the tree, routing, an ECO round and the final
+# database with its GDS. Each stage has a stamp with the hashes of what it
+# reads, rewritten only when one changes, so a stage is redone for a change
+# of content and not for a new date.
+LAYOUT_SHA = sha256sum $(1)
+gsch_top_STAGE_VIEWS = $(PARTITION_VIEWS)
+
+cts_SCRIPT = flow/$(1)/clock.tcl
+cts_FROM := place
+route_SCRIPT = flow/route.tcl
+route_FROM := cts
+eco_SCRIPT = flow/eco.tcl
+eco_FROM := route
+final_SCRIPT = flow/finish.tcl
+final_FROM := eco
+
+define layout_stage
+$(LAYOUT_BUILD)/$(1)/$(2)/inputs.sha256: FORCE $(LAYOUT_BUILD)/$(1)/$($(2)_FROM)/$(1).odb
+	@mkdir -p $$(@D)
+	@$$(call LAYOUT_SHA,$(call $(2)_SCRIPT,$(1)) $(LAYOUT_LIBRARY) $($(1)_SDC) $($(1)_STAGE_VIEWS) \
+	    $(LAYOUT_BUILD)/$(1)/$($(2)_FROM)/$(1).def) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_BUILD)/$(1)/$(2)/$(1).odb: $(LAYOUT_BUILD)/$(1)/$(2)/inputs.sha256
+	$(call run_router,$(call layout_environment,$(1)),$(call $(2)_SCRIPT,$(1)),$(LAYOUT_BUILD)/$(1)/$(2).log)
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(foreach stage,cts route eco final,$(eval $(call layout_stage,$(level),$(stage)))))
+
+# GDS from the final DEF, with the kit's cells and, at the top, the
+# partitions' own GDS. The kit's fake memories have no layout, so their
+# cells may stay empty.
+LAYOUT_GDS_CELLS := $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128,$(LAYOUT_PLATFORM)/lef/$(macro).lef)
+gsch_top_GDS_BLOCKS = $(foreach partition,gsch_slice gsch_engine,$(LAYOUT_BUILD)/$(partition)/final/$(partition).gds)
+gsch_top_GDS_LEFS = $(foreach partition,gsch_slice gsch_engine,$(LAYOUT_BUILD)/$(partition)/$(PARTITION_STAGE)/$(partition).lef)
+
+define layout_gds
+$(LAYOUT_BUILD)/$(1)/final/$(1).gds: $(LAYOUT_BUILD)/$(1)/final/$(1).odb flow/merge_gds.py $($(1)_GDS_BLOCKS)
+	$(PYTHON_EXE) flow/merge_gds.py --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt --top $(1) \
+	  --def $(LAYOUT_BUILD)/$(1)/final/$(1).def --lef $(LAYOUT_LEFS) $($(1)_GDS_LEFS) \
+	  --gds $(LAYOUT_GDS_CELLS) $($(1)_GDS_BLOCKS) --allow-empty 'fake.*' --out $$@.new \
+	  > $(LAYOUT_BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/$(1)/gds.log; exit 1; }
+	mv $$@.new $$@
+
+cts-$(1): $(LAYOUT_BUILD)/$(1)/cts/$(1).odb $(LAYOUT_BUILD)/$(1)/cts/$(1).png
+route-$(1): $(LAYOUT_BUILD)/$(1)/route/$(1).odb $(LAYOUT_BUILD)/$(1)/route/$(1).png
+eco-$(1): $(LAYOUT_BUILD)/$(1)/eco/$(1).odb
+gds-$(1): $(LAYOUT_BUILD)/$(1)/final/$(1).gds $(LAYOUT_BUILD)/$(1)/final/$(1).png $($(1)_FINAL_VIEWS)
+.PHONY: cts-$(1) route-$(1) eco-$(1) gds-$(1)
+endef
+
+gsch_slice_FINAL_VIEWS = $(foreach view,lef ss.lib tt.lib ff.lib,$(LAYOUT_BUILD)/gsch_slice/final/gsch_slice.$(view))
+gsch_engine_FINAL_VIEWS = $(foreach view,lef ss.lib tt.lib ff.lib,$(LAYOUT_BUILD)/gsch_engine/final/gsch_engine.$(view))
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_gds,$(level))))
+
+# Routed abstracts of the partitions, one corner a session
+define routed_corner
+$(LAYOUT_BUILD)/$(1)/final/$(1).$(call layout_lower,$(2)).lib: $(LAYOUT_BUILD)/$(1)/final/$(1).odb flow/abstract.tcl $(LAYOUT_LIBRARY)
+	$(call run_router,$(call layout_environment,$(1)) FLOW_STAGE=final FLOW_CORNER=$(2),flow/abstract.tcl,$(LAYOUT_BUILD)/$(1)/final.abstract.$(call layout_lower,$(2)).log)
+endef
+
+$(foreach level,gsch_slice gsch_engine,$(foreach corner,$(LAYOUT_CORNERS),$(eval $(call routed_corner,$(level),$(corner)))))
+$(LAYOUT_BUILD)/gsch_slice/final/gsch_slice.lef: $(LAYOUT_BUILD)/gsch_slice/final/gsch_slice.ss.lib
+$(LAYOUT_BUILD)/gsch_engine/final/gsch_engine.lef: $(LAYOUT_BUILD)/gsch_engine/final/gsch_engine.ss.lib
+
+views-gsch_slice: $(gsch_slice_FINAL_VIEWS)
+views-gsch_engine: $(gsch_engine_FINAL_VIEWS)
+.PHONY: views-gsch_slice views-gsch_engine
+
+# Insertion and skew through the partitions, against the specification's
+# limits
+check-clock: $(LAYOUT_BUILD)/gsch_top/final/gsch_top.odb
+	$(call run_router,$(call layout_environment,gsch_top),flow/check_clock.tcl,$(LAYOUT_BUILD)/gsch_top/check_clock.log)
+	grep -E '^(CLOCK|CHECK|FAIL|PASS)' $(LAYOUT_BUILD)/gsch_top/check_clock.log
+.PHONY: check-clock

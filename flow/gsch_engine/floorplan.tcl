@@ -136,7 +136,7 @@ set row_width [engine_core_width]
 # Bank boxes for a core of the given width, with the pairs at its west and
 # east edges
 proc planned_banks {core_width} {
-  global banks macros plan_core_space plan_macro_channel plan_site_width
+  global banks macros plan_core_space plan_macro_channel plan_macro_gap plan_site_width
   lassign [master_size fakeram_256x128] bank_width bank_height
   set row_width [engine_core_width]
   set x $plan_core_space
@@ -154,11 +154,11 @@ proc planned_banks {core_width} {
     if {[llength $matches] != 1} {
       error "bank pattern $pattern matches [llength $matches] macros"
     }
-    set left [snap_down $x $plan_site_width]
+    set left [clear_of_m5_tracks [snap_down $x $plan_site_width] $bank_width $orientation]
     lappend planned [list [lindex $matches 0] $orientation $left $y [expr {$left + $bank_width}] [expr {$y + $bank_height}]]
     set x [expr {$x + $bank_width}]
     if {$index % 2 == 0} {
-      set x [expr {$x + $plan_macro_channel}]
+      set x [expr {$x + $plan_macro_channel + $plan_macro_gap}]
     } else {
       set x [expr {$x + $core_width - $row_width}]
     }
@@ -215,6 +215,7 @@ foreach entry [planned_banks $core_width] {
   place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation -exact
   $macro setPlacementStatus FIRM
 }
+block_pin_edge_vias $macros
 
 # West and east pins above the banks
 set low [expr {[snap_up $space 0.048] + $bank_height + $halo + 1.0}]

@@ -22,7 +22,7 @@ set macro_plan {
 
 # Macro boxes for a core whose right edge, bottom and top are given
 proc planned_macros {macros core_right core_bottom core_top} {
-  global macro_plan plan_macro_channel plan_site_width
+  global macro_plan plan_macro_channel plan_site_width plan_macro_gap
   lassign [master_size fakeregfile_128x64] macro_width macro_height
   set planned {}
   foreach entry $macro_plan {
@@ -38,7 +38,8 @@ proc planned_macros {macros core_right core_bottom core_top} {
     }
     set macro [lindex $matches 0]
     set height [ord::dbu_to_microns [[$macro getMaster] getHeight]]
-    set x [snap_down [expr {$core_right - ($widths + 1) * $macro_width - $channels * $plan_macro_channel}] $plan_site_width]
+    set x [snap_down [expr {$core_right - ($widths + 1) * $macro_width - $channels * $plan_macro_channel - $widths * $plan_macro_gap}] $plan_site_width]
+    set x [clear_of_m5_tracks $x $macro_width $orientation]
     if {$edge eq "north"} {
       set y [snap_down [expr {$core_top - $height}] 0.048]
     } else {
@@ -64,7 +65,7 @@ set core_area [expr {$cell_area / $plan_utilization(gsch_slice) + $macro_area}]
 
 lassign [master_size fakeregfile_128x64] macro_width macro_height
 set core_width [snap_up [expr {$core_area / $core_height}] $plan_site_width]
-set least_width [expr {3 * $macro_width + $plan_macro_channel + $halo + 14.0}]
+set least_width [expr {3 * $macro_width + $plan_macro_channel + 2 * $plan_macro_gap + $halo + 14.0}]
 if {$core_width < $least_width} {
   puts "FLOOR: the macros need a core $least_width um wide, above the $core_width um that the area gives"
   set core_width [snap_up $least_width $plan_site_width]
@@ -89,10 +90,15 @@ foreach entry [planned_macros $macros [expr {$space + $core_width}] $space [expr
 if {[llength [lsort -unique $placed]] != [llength $macros]} {
   error "placed [llength [lsort -unique $placed]] of [llength $macros] macros"
 }
+block_pin_edge_vias $macros
 
 # Pins on the inner (west) edge, which the mirrored west copies turn east
-place_pin_group left {op_valid op_id* op_key* scan_in* rst_n clk scan_en scan_out* root_ready root_tag* root_id* root_key*} \
+place_pin_group left {op_valid op_id* op_key* scan_in* rst_n scan_en scan_out* root_ready root_tag* root_id* root_key*} \
   [expr {$plan_pin_share * $die_height}] $plan_pin_pitch $plan_pin_layers
+
+# The clock pin stands apart at the middle of the edge, so the top's branches
+# to a north and a south slice come out the same length.
+place_pin -pin_name clk -layer M6 -location [list 0.0 [snap_down [expr {$die_height / 2.0}] $plan_track_step]] -force_to_die_boundary
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo

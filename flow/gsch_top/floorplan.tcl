@@ -32,9 +32,9 @@ source $platform/openRoad/make_tracks.tcl
 
 # Partitions. The west slices are mirror images, so every slice has its pins
 # on the edge that faces the engine.
-set west [snap_down $margin $plan_site_width]
-set middle [snap_down [expr {$margin + $slice_width + $channel}] $plan_site_width]
-set east [snap_down [expr {$middle + $engine_width + $channel}] $plan_site_width]
+set west [snap_down $margin $plan_partition_step]
+set middle [snap_down [expr {$margin + $slice_width + $channel}] $plan_partition_step]
+set east [snap_down [expr {$middle + $engine_width + $channel}] $plan_partition_step]
 set upper [expr {$base + $north}]
 foreach {name x y orientation} [list \
     u_slice0 $west $upper MY \

@@ -32,12 +32,40 @@ set plan_site_width 0.054
 # tracks, so that their pins stay on the top's tracks in either orientation.
 set plan_track_step 0.192
 
+# In x they sit on 0.432 um, the common step of the sites and the M5 tracks,
+# so that the engine's north pins on M5 stay on the top's tracks.
+set plan_partition_step 0.432
+
 # slice pin group centre, as a share of the slice height
 set plan_pin_share 0.6
 
 # Signal pins alternate between M4 and M6, so a group takes half the edge.
 set plan_pin_pitch 0.096
 set plan_pin_layers {M4 M6}
+
+# Macro pins are 24 nm squares on M4 at the macro's edge. With the pin
+# column under an M5 track the router drops vias on the pins, whose M4
+# enclosure then reaches the macro's own supply rails. So a macro is moved
+# towards its pin side, a site at a time, until its pins lie between M5
+# tracks (offset 0.012 um, pitch 0.048 um). The channels in front of the
+# pins are one gap wider than planned to leave room for that.
+proc clear_of_m5_tracks {x width orientation} {
+  global plan_site_width
+  set step [expr {$orientation in {MY R180} ? $plan_site_width : -$plan_site_width}]
+  for {set tries 0} {$tries < 8} {incr tries} {
+    set pin [expr {$orientation in {MY R180} ? $x + $width - 0.012 : $x + 0.012}]
+    set offset [expr {fmod($pin - 0.012 + 1000 * 0.048, 0.048)}]
+    if {$offset >= 0.012 - 1e-6 && $offset <= 0.036 + 1e-6} {
+      return $x
+    }
+    set x [expr {$x + $step}]
+  }
+  error "no place for a macro at $x clear of the M5 tracks"
+}
+
+# Macros that stand back to back keep this gap, so that their obstructions
+# keep the metal spacing. Channels in front of macro pins get it too.
+set plan_macro_gap 0.432
 
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
@@ -77,9 +105,9 @@ proc macros_of {master} {
 # The engine's least width follows from its row of banks: two facing pairs,
 # each with a logic channel between the pins.
 proc engine_core_width {} {
-  global plan_macro_channel
+  global plan_macro_channel plan_macro_gap
   lassign [master_size fakeram_256x128] bank_width bank_height
-  return [expr {4 * $bank_width + 2 * $plan_macro_channel}]
+  return [expr {4 * $bank_width + 2 * ($plan_macro_channel + $plan_macro_gap)}]
 }
 
 # The north slices stand one partition channel above the south ones; the
@@ -147,4 +175,28 @@ proc blocked_area {boxes halo window} {
     }
   }
   return $area
+}
+
+# An M5 strip over the pin edge of each macro. Without it the router climbs
+# from a pin straight to M5, and that via's M4 enclosure runs into the
+# macro's own supply rails, one pin pitch away. The pins are then reached on
+# M4 and leave upward in the halo.
+set plan_pin_strip 0.25
+
+proc block_pin_edge_vias {macros} {
+  global plan_pin_strip
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer M5]
+  set strip [ord::microns_to_dbu $plan_pin_strip]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$macro getOrient] in {MY R180}} {
+      set x0 [expr {[$box xMax] - $strip}]
+      set x1 [$box xMax]
+    } else {
+      set x0 [$box xMin]
+      set x1 [expr {[$box xMin] + $strip}]
+    }
+    odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]
+  }
 }

@@ -5,6 +5,9 @@ set results $::env(FLOW_RESULTS)
 set platform $::env(FLOW_PLATFORM)
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
 
+# Stage whose abstracts of the partitions the top reads
+set partition_stage [expr {[info exists ::env(FLOW_PARTITION_STAGE)] ? $::env(FLOW_PARTITION_STAGE) : "place"}]
+
 set_thread_count 6
 
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128}
@@ -14,7 +17,7 @@ if {$level eq "gsch_top"} {
 }
 
 proc read_physical {} {
-  global platform macro_masters partitions
+  global platform macro_masters partitions partition_stage
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -23,32 +26,48 @@ proc read_physical {} {
     read_lef $platform/lef/$master.lef
   }
   foreach partition $partitions {
-    read_lef $::env(FLOW_BUILD)/$partition/place/$partition.lef
+    read_lef $::env(FLOW_BUILD)/$partition/$partition_stage/$partition.lef
   }
 }
 
 # Every macro view is typical only, so the same file serves each corner.
-proc read_timing {} {
-  global platform macro_masters partitions corner
+# With a list of corners, each gets its own scene.
+proc read_timing {{scenes {}}} {
+  global platform macro_masters partitions corner partition_stage
+  set named [expr {[llength $scenes] > 0}]
+  if {$named} {
+    define_corners {*}[string tolower $scenes]
+  } else {
+    set scenes [list $corner]
+  }
   set dir $platform/lib/NLDM
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
-      read_liberty $dir/asap7sc7p5t_[string map [list % ${vt}_${corner}_nldm] $group]
+  foreach scene $scenes {
+    set option [expr {$named ? [list -corner [string tolower $scene]] : {}}]
+    foreach vt {RVT LVT SLVT} {
+      foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
+        read_liberty {*}$option $dir/asap7sc7p5t_[string map [list % ${vt}_${scene}_nldm] $group]
+      }
     }
-  }
-  foreach master $macro_masters {
-    read_liberty $dir/$master.lib
-  }
-  foreach partition $partitions {
-    read_liberty $::env(FLOW_BUILD)/$partition/place/$partition.[string tolower $corner].lib
+    foreach master $macro_masters {
+      read_liberty {*}$option $dir/$master.lib
+    }
+    foreach partition $partitions {
+      read_liberty {*}$option $::env(FLOW_BUILD)/$partition/$partition_stage/$partition.[string tolower $scene].lib
+    }
   }
 }
 
 proc read_constraints {} {
-  global platform
+  global platform level
   read_sdc $::env(FLOW_SDC)
   source $platform/setRC.tcl
   set_extraction_rules_file $platform/rcx_patterns.rules
+  if {$level eq "gsch_top"} {
+    # The platform leaves M8 and M9 without resistance, which stops the
+    # supply analysis. These are sign-off's extraction values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+  }
 }
 
 # Repairs keep off the cells that the platform bars, and off flops without
@@ -67,10 +86,10 @@ proc load_netlist {} {
   set_cell_choice
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {scenes {}}} {
   global level results
   read_physical
-  read_timing
+  read_timing $scenes
   read_db $results/$stage/$level.odb
   read_constraints
   set_cell_choice

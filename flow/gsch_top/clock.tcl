@@ -1,0 +1,41 @@
+source $::env(FLOW_SCRIPTS)/lib/setup.tcl
+source $::env(FLOW_SCRIPTS)/lib/stages.tcl
+source $::env(FLOW_SCRIPTS)/lib/scan.tcl
+
+load_stage place $stage_corners
+set_level_layers
+set_clock_wires
+
+# clk_axi is defined on the buffer behind the divider, so the buffer stays.
+set_dont_touch [get_cells u_clock_divider.u_clock_buffer]
+
+# The tree starts at the clk pin at the north centre. The partitions' clock
+# pins are sinks with their own tree delay from their timing models, and
+# the top's registers are balanced against that.
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew 40
+
+# The tree builder clocks the divider from high up the trunk, about 200 ps
+# ahead of the registers. The divider is a clk sink like any other and must
+# stay within the skew, so it moves onto the nearest leaf of the register
+# tree.
+set dividers {}
+foreach name [clock_source_flops] {
+  set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
+  lappend dividers [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+hang_on_leaves $dividers
+detailed_placement
+
+read_built_constraints
+estimate_parasitics -placement
+report_figures cts built
+
+repair_setup_and_hold
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+save_stage cts
+report_stage_timing cts
+report_figures cts

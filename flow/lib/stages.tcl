@@ -1,0 +1,280 @@
+# Steps shared by the stages after placement
+
+set stage_corners {SS FF}
+
+# Hold slack kept in hand at every corner. Hold inside a partition reads a
+# few picoseconds worse in flat timing than alone.
+set hold_margin 10
+
+array set routing_top {gsch_slice M6 gsch_engine M6 gsch_top M7}
+
+proc set_level_layers {} {
+  global level routing_top
+  set_routing_layers -signal M2-$routing_top($level) -clock M4-$routing_top($level)
+}
+
+# Clock trees are built of SLVT BUFx12 alone. Against LVT this took the
+# engine's latest routed register at SS from 286 to 255 ps, and the trees
+# add well under 1% of the cells to the SLVT share.
+set clock_buffer BUFx12_ASAP7_75t_SL
+
+# The platform's estimate of clock wire is about 51 ohm/um. The tree is
+# routed on M4 to M6 at about 19, so the estimate follows M5.
+proc set_clock_wires {} {
+  set_wire_rc -clock -layer M5
+}
+
+# Constraints as sign-off reads them once the tree stands: propagated
+# clocks, and port budgets counted from the registers' mean arrival.
+proc read_built_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_clock_wires
+}
+
+# SRAM clock pins, detached before the tree is built and hung on the
+# register tree after it, so that the macros are clocked with the flops
+# that they talk to rather than from a tree of their own.
+set macro_clock_pins {clk wclk rclk}
+
+proc detach_macro_clocks {} {
+  global macro_masters macro_clock_pins
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+      continue
+    }
+    foreach pin $macro_clock_pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lappend detached [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+  puts "CLOCK: [llength $detached] macro clock pins detached"
+  return $detached
+}
+
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each detached pin joins the leaf net nearest to it among the nets of the
+# tree that drive flops. A pin whose tree never got a leaf (a clock net that
+# kept no buffer) goes back on its old net.
+proc hang_on_leaves {detached} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set flops 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && [$master isSequential]} {
+        incr flops
+      }
+    }
+    if {$driver ne "" && $flops > 0} {
+      lappend leaves [list $net [iterm_location $driver]]
+    }
+  }
+  set moved 0
+  foreach entry $detached {
+    lassign $entry iterm old_net
+    lassign [iterm_location $iterm] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net location
+      lassign $location lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      $iterm connect $old_net
+    } else {
+      $iterm connect $best
+      incr moved
+    }
+  }
+  puts "CLOCK: $moved of [llength $detached] clock pins hung on leaf nets"
+}
+
+proc repair_setup_and_hold {} {
+  global hold_margin
+  repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# Clock arrival, early and late, at every register clock pin of a scene:
+# a dict of clock, pin and {early late}. Clock gates, macros and partitions
+# are left out, as sign-off leaves them out of latency and skew. The macros
+# hang on leaf nets of the register tree.
+proc register_clock_arrivals {scene} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    foreach line [split $text "\n"] {
+      if {[regexp {^\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $line -> clock early late]} {
+        dict set found $clock [get_full_name $pin] [list $early $late]
+      }
+    }
+  }
+  return $found
+}
+
+proc count_cells {} {
+  set cells 0
+  set slvt 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return [list $cells $area $slvt]
+}
+
+# Figures of a stage in one file: slack and TNS at each scene, cells, and
+# register clock arrival of each clock. Insertion and skew take each pin
+# midway between its early and late arrival, as sign-off does, and the
+# latest late arrival is given beside them.
+proc report_figures {stage {step ""} {extra {}}} {
+  global level results stage_corners
+  file mkdir $results/$stage
+  set file $results/$stage/$level[expr {$step eq "" ? "" : ".$step"}].figures.rpt
+  set channel [open $file w]
+  foreach scene [string tolower $stage_corners] {
+    puts $channel [format "setup_slack_ps.%s %.1f" $scene [sta::worst_slack -max -scene $scene]]
+    puts $channel [format "setup_tns_ps.%s %.1f" $scene [sta::total_negative_slack -max -scene $scene]]
+    puts $channel [format "hold_slack_ps.%s %.1f" $scene [sta::worst_slack -min -scene $scene]]
+    puts $channel [format "hold_tns_ps.%s %.1f" $scene [sta::total_negative_slack -min -scene $scene]]
+    dict for {clock pins} [register_clock_arrivals $scene] {
+      set middles {}
+      set latest -1e9
+      foreach times [dict values $pins] {
+        lassign $times early late
+        lappend middles [expr {($early + $late) / 2.0}]
+        set latest [expr {max($latest, $late)}]
+      }
+      set low [tcl::mathfunc::min {*}$middles]
+      set high [tcl::mathfunc::max {*}$middles]
+      puts $channel [format "insertion_ps.%s.%s %.1f %.1f latest %.1f" $scene $clock $low $high $latest]
+      puts $channel [format "skew_ps.%s.%s %.1f" $scene $clock [expr {$high - $low}]]
+    }
+  }
+  lassign [count_cells] cells area slvt
+  puts $channel "cells $cells"
+  puts $channel [format "cell_area_um2 %.1f" $area]
+  puts $channel [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / max(1, $cells)}]]
+  dict for {key value} $extra {
+    puts $channel "$key $value"
+  }
+  close $channel
+  set channel [open $file]
+  puts [read $channel]
+  close $channel
+}
+
+# A stage after the tree: constraints as sign-off reads them from the first
+proc load_built_stage {stage} {
+  global stage_corners
+  set ::clock_tree_built 1
+  load_stage $stage $stage_corners
+  set_propagated_clock [all_clocks]
+  set_clock_wires
+  set_level_layers
+}
+
+# Each threshold's implant needs its own fillers.
+proc fill_rows {} {
+  set masters {}
+  foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend masters ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $masters
+  global_connect
+}
+
+# Parasitics of the routed metal, for timing in this session
+proc extract_routed {} {
+  global platform
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
+
+# Pins of every signal net with their places, to find the nets that an
+# edit touched
+proc net_pins {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [iterm_location $iterm]"
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+# Markers of a fresh check of the whole layout by the router's checker
+proc count_markers {file} {
+  drt::check_drc -output_file $file
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Register clock arrivals of every scene, one line a pin, for the check of
+# insertion across the hierarchy
+proc write_clock_arrivals {file} {
+  global stage_corners
+  set channel [open $file w]
+  foreach scene [string tolower $stage_corners] {
+    dict for {clock pins} [register_clock_arrivals $scene] {
+      dict for {pin times} $pins {
+        puts $channel "$scene $clock $pin [join $times { }]"
+      }
+    }
+  }
+  close $channel
+}
+
+# Gcell edges over capacity, from the global router's report, which it
+# writes only where some remain
+proc count_overflow {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type: .*congestion} [read $channel]]
+  close $channel
+  return $count
+}
