@@ -2,7 +2,7 @@ include = "signoff/gsch_engine.limits.toml"
 design = "signoff/designs/gsch_engine.json"
 
 [vars]
-stage = "route"
+stage = "final"
 
 [files]
 synth = "build/gsch_engine/synth/gsch_engine.v"

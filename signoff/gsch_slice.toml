@@ -2,7 +2,7 @@ include = "signoff/gsch_slice.limits.toml"
 design = "signoff/designs/gsch_slice.json"
 
 [vars]
-stage = "route"
+stage = "final"
 
 [files]
 synth = "build/gsch_slice/synth/gsch_slice.v"
@@ -53,3 +53,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# The slice's own testbench, against a model of its 1,024 slots
+[[extra_bench]]
+top = "gsch_slice_tb"
+files = ["tb/gsch_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

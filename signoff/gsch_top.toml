@@ -3,12 +3,12 @@ design = "signoff/designs/gsch_top.json"
 
 # The partitions' views come from their routed layouts, or with -D stage=place from their placed abstracts.
 [vars]
-stage = "route"
+stage = "final"
 
 [files]
 synth = "build/gsch_top/synth/gsch_top.v"
-def = "build/gsch_top/route/gsch_top.def"
-gds = "build/gsch_top/route/gsch_top.gds"
+def = "build/gsch_top/final/gsch_top.def"
+gds = "build/gsch_top/final/gsch_top.gds"
 
 [[mode]]
 name = "func"
@@ -86,6 +86,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# Ports that the register file ties or leaves unread
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 4-byte aligned, so the two low address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+         "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the writable fields (CONTROL.degree and WINDOW.window) lie in the low 16 bits, so the upper data bytes and their strobes are never stored"
 
 # s_axil_aresetn has a maximum delay to the divider's synchronizer, so every register that it
 # reaches counts as a crossing.
