@@ -39,5 +39,5 @@ signoff:
 	$(MAKE) signoff-gsch_engine
 	$(MAKE) signoff-gsch_top
 
-$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: route-%
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-%
 	signoff run signoff/$*.toml
