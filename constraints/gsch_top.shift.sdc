@@ -59,6 +59,15 @@ set_input_delay -clock s_axil_aclk -min 0 $axi_inputs
 set_output_delay -clock s_axil_aclk -max 1100 $axi_outputs
 set_output_delay -clock s_axil_aclk -min 0 $axi_outputs
 
+# Forwarded clock (north)
+# s_axil_aclk leaves as a clock and is also an output endpoint, so the router times it as data
+# against the next edge of clk. An output delay of the period less 714 ps, the insertion cap of
+# the divided clock, holds its edges at the pin within that cap of the clk edge that makes them.
+# The early side allows the 100 ps skew ahead of that edge, so that ideal clocks pass before the
+# tree is built.
+set_output_delay -clock clk -max [expr {10000 - 714}] [get_ports s_axil_aclk]
+set_output_delay -clock clk -min 100 [get_ports s_axil_aclk]
+
 # Scan chains
 # The tester side of each chain gets 40% of the shift period.
 set_input_delay {*}$core -max 4000 [get_ports scan_in*]
