@@ -339,6 +339,29 @@ module gsch_slice_tb;
     empty_all();
   endtask
 
+  // Every node of every level is read as a sibling while it holds the
+  // smallest key, so that a node that missed its write shows at the root
+  task automatic sibling_reads();
+    reg [9:0] base;
+    reg [9:0] other;
+    empty_all();
+    for (int group = 0; group < 64; group = group + 1) begin
+      base = 10'(group * 16) | 10'(random_word() % 16);
+      if (base == 10'd1023)
+        base = 10'd1022;
+      send(base, 16'd100);
+      for (int bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin
+        other = base ^ (10'd1 << bit_index);
+        if (other != 10'd1023) begin
+          send(other, 16'd200);
+          send(other, EMPTY);
+        end
+      end
+      send(base, EMPTY);
+    end
+    drain();
+  endtask
+
   // Random traffic; a pool narrows the IDs so that SETs collide at every level
   task automatic random_traffic(input integer cycles, input [9:0] mask, input integer load);
     reg [9:0] base;
@@ -388,6 +411,7 @@ module gsch_slice_tb;
     @(negedge clk);
     reset_slice(12, 0, EMPTY);
     directed();
+    sibling_reads();
     random_traffic(2000, 10'h3ff, 100);
     random_traffic(1500, 10'h007, 100);
     random_traffic(1500, 10'h0f0, 90);

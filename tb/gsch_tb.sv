@@ -1208,6 +1208,20 @@ module gsch_tb;
     expect_register('h40, 0, "unmapped 0x40");
     expect_register('hfc, 0, "unmapped 0xfc");
 
+    // one read at a time, so arready stays low while a read waits for rready
+    read_hold = 1;
+    axi_read_start(ADDRESS_ID);
+    wait_cycles(12);
+    if (!read_address_done)
+      fail("a read was not accepted while the register file was idle");
+    else if (s_axil_arready === 1'b1)
+      fail("arready high while a read waits for rready");
+    read_hold = 0;
+    while (!read_done)
+      @(tick);
+    if (read_result !== 32'h4753_4801)
+      fail($sformatf("ID read after a held response returns 0x%08h", read_result));
+
     // a read and a write together
     fork
       axi_write(ADDRESS_WINDOW, 32'h2800);
