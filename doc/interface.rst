@@ -33,9 +33,10 @@ north edge clocks its side of the link with this output.
 
 Both resets are synchronous and active low. ``rst_n`` resets the core
 (arrival and grant FIFOs, engine and slices). ``s_axil_aresetn`` resets the
-register file. Its release must be synchronous to ``s_axil_aclk``, while its
-assertion may come at any time, because the clock is stopped while both
-resets are asserted. The clock divider is held only while both are asserted, so
+register file. Both its assertion and its release must be synchronous to
+``s_axil_aclk`` while that clock runs. The clock is stopped only while both
+resets are asserted, and a change of ``s_axil_aresetn`` then takes effect at
+the first edge after the clock starts again. The clock divider is held only while both are asserted, so
 ``s_axil_aclk`` keeps running through a reset of either domain alone.
 
 Power-up order: assert both resets, release ``rst_n`` first, and hold

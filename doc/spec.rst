@@ -512,7 +512,9 @@ every entry that moves, up to ten per operation, against two write ports.
 We avoid this by keeping each message at a fixed slot and holding the heap
 as a tournament. The slot store holds every message's current key at its
 slot. Each node of levels 0 to 9 holds the smaller of its two children as a
-key and local ID (26 bits). Level 9 has 512 nodes over the 1,024 slots, and
+key and a local ID. A node at level ``k`` keeps only the ID bits below it,
+because its position gives the upper ``k`` bits, so the flop nodes are 17 to
+25 bits wide. Level 9 has 512 nodes over the 1,024 slots, and
 the root at level 0 is the slice's smallest message. The empty key is
 0xFFFF.
 
