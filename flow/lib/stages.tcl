@@ -63,9 +63,36 @@ proc iterm_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The net that a clock net hangs from through buffers alone, or "" when a
+# clock gate or any other cell lies on the way.
+proc buffered_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # Each detached pin joins the leaf net nearest to it among the nets of the
-# tree that drive flops. A pin whose tree never got a leaf (a clock net that
-# kept no buffer) goes back on its old net.
+# tree that drive flops and reach the same root as its old net through
+# buffers alone, so that a macro never lands behind a clock gate. A pin
+# whose tree never got such a leaf goes back on its old net.
 proc hang_on_leaves {detached} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -83,17 +110,21 @@ proc hang_on_leaves {detached} {
       }
     }
     if {$driver ne "" && $flops > 0} {
-      lappend leaves [list $net [iterm_location $driver]]
+      lappend leaves [list $net [iterm_location $driver] [buffered_root $net]]
     }
   }
   set moved 0
   foreach entry $detached {
     lassign $entry iterm old_net
     lassign [iterm_location $iterm] x y
+    set old_root [buffered_root $old_net]
     set best ""
     set best_distance 0
     foreach leaf $leaves {
-      lassign $leaf net location
+      lassign $leaf net location root
+      if {$root eq "" || $root ne $old_root} {
+        continue
+      }
       lassign $location lx ly
       set distance [expr {abs($lx - $x) + abs($ly - $y)}]
       if {$best eq "" || $distance < $best_distance} {
@@ -109,6 +140,78 @@ proc hang_on_leaves {detached} {
     }
   }
   puts "CLOCK: $moved of [llength $detached] clock pins hung on leaf nets"
+}
+
+# A register file's two clock pins load a leaf like some eighty flops, and
+# the leaf's slew then breaks the limit at its flops. Each macro therefore
+# gets a buffer of its own on the leaf that it was hung on, placed at its
+# clock pins.
+proc buffer_macro_clocks {} {
+  global macro_masters macro_clock_pins
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+      continue
+    }
+    set iterms {}
+    foreach pin $macro_clock_pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend iterms $iterm
+      }
+    }
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set leaf [[lindex $iterms 0] getNet]
+    set name "clock_buffer_[incr added]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    lassign [iterm_location [lindex $iterms 0]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  global_connect
+  puts "CLOCK: $added macro clock buffers"
+}
+
+# The RTL's clock gates are the smallest ICG. One that drives a whole node
+# of the flop levels (17 to 25 flops) gives a clock slew over the limit,
+# and the tree builder leaves gated nets that short unbuffered, so larger
+# gates take the larger loads.
+proc size_clock_gates {} {
+  set db [ord::get_db]
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^ICGx1_ASAP7_75t_(\w+)$} $name -> flavour]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    if {$sinks > 16} {
+      set size 3
+    } elseif {$sinks > 8} {
+      set size 2
+    } else {
+      continue
+    }
+    $inst swapMaster [$db findMaster ICGx${size}_ASAP7_75t_$flavour]
+    incr resized
+  }
+  puts "CLOCK: $resized clock gates resized"
 }
 
 proc repair_setup_and_hold {} {
