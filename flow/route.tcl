@@ -22,7 +22,12 @@ detailed_placement
 check_placement -verbose
 
 # The repaired placement is routed again in full. It takes seconds here, and
-# its report is the one that the router's start is judged by.
+# its report is the one that the router's start is judged by. The first
+# route's markers stay in the database and would be written into this
+# report again, so they are dropped first.
+foreach category [[ord::get_db_block] getMarkerCategories] {
+  odb::dbMarkerCategory_destroy $category
+}
 file delete -force $congestion
 global_route -congestion_report_file $congestion -verbose
 set overflow [count_overflow $congestion]

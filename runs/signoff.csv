@@ -1,0 +1,16 @@
+name,figure,value
+gsch_slice,bench_cycles_per_100_arrivals,200
+gsch_slice,bench_grant_latency_cycles,15
+gsch_slice,bench_refill_cycles_per_message,16.07
+gsch_slice,cell_area_um2,1700.73
+gsch_slice,core_area_um2,4716.05
+gsch_slice,die_area_um2,5017.91
+gsch_slice,excepted_endpoints,0
+gsch_slice,exceptions,2
+gsch_slice,hold_slack_ns,0.010186
+gsch_slice,period_ns,1.111
+gsch_slice,power_mw,43.3263
+gsch_slice,setup_slack_ns,0.060621
+gsch_slice,synth_cells,6456
+gsch_slice,timed_endpoints,14322
+gsch_slice,wire_length_um,61703.8
