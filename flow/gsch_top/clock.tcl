@@ -19,7 +19,7 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew 4
 # stay within the skew, so it moves onto the nearest leaf of the register
 # tree.
 set dividers {}
-foreach name [clock_source_flops] {
+foreach name [lsort -unique [clock_source_flops]] {
   set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
   lappend dividers [list $iterm [$iterm getNet]]
   $iterm disconnect
