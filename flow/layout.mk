@@ -158,3 +158,50 @@ check-clock: $(LAYOUT_BUILD)/gsch_top/final/gsch_top.odb
 	$(call run_router,$(call layout_environment,gsch_top),flow/check_clock.tcl,$(LAYOUT_BUILD)/gsch_top/check_clock.log)
 	grep -E '^(CLOCK|CHECK|FAIL|PASS)' $(LAYOUT_BUILD)/gsch_top/check_clock.log
 .PHONY: check-clock
+
+# Flat timing of the top on the routed netlists and SPEF of every level, one
+# timer session a mode and corner (make -j 3 flat-timing). A session that
+# does not finish leaves no result line, and the summary then fails.
+FLAT_RESULTS ?= $(LAYOUT_BUILD)/flat
+FLAT_CONSTRAINTS ?= $(abspath constraints)
+FLAT_RUNS := func.SS func.FF shift.SS shift.FF
+FLAT_TIME_LIMIT := 900
+STA ?= sta
+
+# Every session reads one copy of the final files, taken with their dates,
+# so that a level rebuilt meanwhile cannot mix two layouts in one summary.
+$(FLAT_RESULTS)/inputs/copied: FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	-cp -p $(foreach level,$(LAYOUT_LEVELS),$(foreach kind,v spef,$(LAYOUT_BUILD)/$(level)/final/$(level).$(kind))) $(@D)
+	@stamp=$(LAYOUT_BUILD)/gsch_top/final/inputs.sha256; \
+	if [ -f $$stamp ]; then grep -E '/gsch_(slice|engine)/final/' $$stamp | sha256sum -c 2>&1 | grep -v ': OK$$' > $(@D)/views_changed.txt; \
+	else echo "unknown, $$stamp is missing" > $(@D)/views_changed.txt; fi; true
+	touch $@
+
+$(FLAT_RESULTS)/%.log: $(FLAT_RESULTS)/inputs/copied
+	rm -f $(FLAT_RESULTS)/$*.result
+	-env -u SCAN_ENABLE_FREE FLAT_MODE=$(basename $*) FLAT_CORNER=$(subst .,,$(suffix $*)) \
+	  FLAT_SDC=$(FLAT_CONSTRAINTS)/gsch_top.$(basename $*).sdc FLAT_REPORTS=$(FLAT_RESULTS) \
+	  FLAT_INPUTS=$(FLAT_RESULTS)/inputs FLOW_PLATFORM=$(LAYOUT_PLATFORM) \
+	  timeout $(FLAT_TIME_LIMIT) /usr/bin/time -v $(STA) -no_splash -threads 1 -exit flow/flat_timing.tcl > $@ 2>&1
+
+# The summary fails where the top was laid out on another LEF of a
+# partition than the present one, since its wires may then miss the pins. A
+# changed Liberty view is only noted.
+flat-timing: $(FLAT_RUNS:%=$(FLAT_RESULTS)/%.log)
+	@changed=$$(cat $(FLAT_RESULTS)/inputs/views_changed.txt); \
+	{ echo "Flat timing of gsch_top, $$($(STA) -version 2>&1 | head -1)"; \
+	  for level in $(LAYOUT_LEVELS); do \
+	      echo "$$level final SPEF: $$(date -u -r $(FLAT_RESULTS)/inputs/$$level.spef '+%F %T' 2>/dev/null || echo missing)"; done; \
+	  echo "partition views changed since the top was laid out: $${changed:-none}"; \
+	  printf '%-6s %-6s %9s %11s %8s %10s %11s %13s %6s  %s\n' mode corner setup_ps setup_tns_ps hold_ps hold_tns_ps unannotated unconstrained time_s result; \
+	  for run in $(FLAT_RUNS); do \
+	      cat $(FLAT_RESULTS)/$$run.result 2>/dev/null || echo "$${run%.*} $${run#*.} did not finish, see $(FLAT_RESULTS)/$$run.log: FAIL"; done; \
+	} > $(FLAT_RESULTS)/summary.rpt; \
+	passed=$$(grep -c ' PASS$$' $(FLAT_RESULTS)/summary.rpt); \
+	if [ "$$passed" -eq $(words $(FLAT_RUNS)) ] && ! echo "$$changed" | grep -q '\.lef'; then \
+	    echo PASS >> $(FLAT_RESULTS)/summary.rpt; else echo FAIL >> $(FLAT_RESULTS)/summary.rpt; fi; \
+	cat $(FLAT_RESULTS)/summary.rpt; \
+	test "$$(tail -1 $(FLAT_RESULTS)/summary.rpt)" = PASS
+.PHONY: flat-timing
