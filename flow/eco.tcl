@@ -10,7 +10,7 @@ report_figures eco routed
 # Wires are destroyed on the nets whose pins changed or moved, and the router
 # picks them up again from the incremental global routes.
 set violations ""
-if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < $hold_margin / 2.0} {
+if {[sta::worst_slack -max] < $setup_margin / 2.0 || [sta::worst_slack -min] < $hold_margin / 2.0} {
   set before [net_pins]
   remove_fillers
   set masters {}
@@ -18,7 +18,7 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < $hold_margin / 2.
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
   # Only new and resized cells move, so that few nets lose their wires.

@@ -64,6 +64,9 @@ def main():
 
     saving = db.SaveLayoutOptions()
     saving.format = "GDS2"
+    # No timestamps, so that a rebuild of the same layout gives the same
+    # bytes and sign-off can match a partition's GDS to its own run.
+    saving.gds2_write_timestamps = False
     merged.write(args.out, saving)
     print(f"merge_gds: wrote {args.out} with {merged.cells()} cells")
 

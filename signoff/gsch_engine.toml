@@ -53,3 +53,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# Reserved bits of the arrival word
+[[allow]]
+what = "unread_input"
+names = ["arr_data[45]", "arr_data[46]", "arr_data[47]"]
+reason = "bits 47 to 45 of the arrival word are reserved and ignored, as the interface specification states"

@@ -2,9 +2,14 @@
 
 set stage_corners {SS FF}
 
-# Hold slack kept in hand at every corner. Hold inside a partition reads a
-# few picoseconds worse in flat timing than alone.
-set hold_margin 10
+# Slack kept in hand at every corner. Hold inside a partition reads a few
+# picoseconds worse in flat timing than alone. The engine's sign-off
+# extraction read its port paths 18 ps worse than the flow, so it keeps a
+# setup margin. The top's input ports lose about 21 ps of hold in flat
+# timing, where the mean clock arrival that the port budgets count from
+# takes in the partitions' earlier sinks, so the top keeps 30 ps.
+set hold_margin [dict get {gsch_slice 10 gsch_engine 10 gsch_top 30} $level]
+set setup_margin [dict get {gsch_slice 0 gsch_engine 25 gsch_top 0} $level]
 
 array set routing_top {gsch_slice M6 gsch_engine M6 gsch_top M7}
 
@@ -215,9 +220,9 @@ proc size_clock_gates {} {
 }
 
 proc repair_setup_and_hold {} {
-  global hold_margin
+  global hold_margin setup_margin
   repair_design
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 }
 
