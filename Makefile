@@ -11,7 +11,7 @@ include tests/checks.mk
 
 # Testbench and mutants on the RTL
 bench:
-	signoff run signoff/gsch_top.toml -j 4 --only lock,design,bench,mutants --out build/signoff/gsch_top.bench
+	signoff run signoff/gsch_top.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/gsch_top.bench
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
