@@ -305,7 +305,8 @@ These rules give the following, which the testbench checks:
 - Refill. After a pull the list waits for the yielding slice to show its
   next root before it takes another message from any slice, so the list
   refills at one message about every 16 cycles. A run of the
-  testbench whose arrivals follow the grants measures the rate.
+  testbench whose arrivals follow the grants measures the rate. Averaged
+  over that run it must be at most 18 cycles per message.
 
 Registers
 ---------

@@ -334,8 +334,9 @@ the largest ``degree`` then cover about 27 cycles of back-to-back
 completions, one every two cycles, before the granted places can run dry.
 
 The refill run of the testbench measures the rate with arrivals that follow
-the grants. Its figure is filled in from that run (see `Figures from
-runs`_).
+the grants. The rate must average at most 18 cycles per message over the
+run, also while decreases of messages in the slices climb beside the pulls.
+Its figure is filled in from that run (see `Figures from runs`_).
 
 Grants
 ------

@@ -10,6 +10,7 @@ module gsch_tb;
   localparam longint WATCHDOG_CYCLES = 60000;
   localparam int SETTLE_CYCLES = 1000;
   localparam int LATENCY_LIMIT = 28;
+  localparam int REFILL_LIMIT_HUNDREDTHS = 1800;
   localparam int SWEEP_LIMIT = 600;
   localparam int GRANT_RESET_EDGES = 3;
   localparam int AXI_READY_FALL_EDGES = 2;
@@ -879,12 +880,28 @@ module gsch_tb;
     end
     $display("FIGURE grant_latency_cycles %0d", latency_largest);
     settle_and_check("latency");
+
+    // new messages whose remaining length is within a few bytes of the window
+    set_degree(8);
+    set_window(1000);
+    for (int rest = 992; rest < 1008; rest++) begin
+      int id;
+      id = free_id(0, -1);
+      quiet(150);
+      latency_probe(first_packet(id, rest + 500, 500), (rest > 1000) ? 1500 : rest + 500);
+      quiet(150);
+      complete(id);
+    end
+    settle_and_check("latency, remaining near the window");
   endtask
 
   task automatic run_refill();
     longint start_time;
     int messages;
     int figure_hundredths;
+    int shorts [$];
+    int background [$];
+    int completed;
     set_degree(8);
     set_window('hffff);
     fill(480, 15, 200, 2500);
@@ -901,12 +918,54 @@ module gsch_tb;
       @(tick);
     if (model.active_count != 0)
       fail($sformatf("refill: %0d messages never granted", model.active_count));
-    // The rate is printed and not judged, since no limit is given for it
     figure_hundredths = int'((100 * (last_arrival_time - start_time)) / messages);
     $display("FIGURE refill_cycles_per_message %0d.%02d", figure_hundredths / 100, figure_hundredths % 100);
+    if (figure_hundredths > REFILL_LIMIT_HUNDREDTHS)
+      fail($sformatf("refill: %0d.%02d cycles per message, above %0d", figure_hundredths / 100,
+                     figure_hundredths % 100, REFILL_LIMIT_HUNDREDTHS / 100));
     answer_grants = 0;
     settle_and_check("refill");
     check_counters("refill");
+
+    // the same while decreases of unlisted messages climb in the slices
+    fill(480, 15, 200, 2500);
+    foreach (model.active_ids[i])
+      shorts.push_back(model.active_ids[i]);
+    fill(64, 15, 30000, 50000);
+    foreach (model.active_ids[i])
+      if (model.remaining[model.active_ids[i]] >= 30000)
+        background.push_back(model.active_ids[i]);
+    quiet(300);
+    start_time = cycle;
+    answer_grants = 1;
+    foreach (shorts[i])
+      if (model.granted[shorts[i]] && model.grant_life[shorts[i]] == model.life[shorts[i]]) begin
+        answered[shorts[i]] = 1;
+        send(later_packet(shorts[i], model.remaining[shorts[i]]));
+      end
+    completed = 0;
+    while (completed < 400 && cycle - start_time < 20000) begin
+      @(tick);
+      if (cycle % 3 == 0)
+        send(later_packet(background[random.below(background.size())], 1));
+      completed = 0;
+      foreach (shorts[i])
+        if (model.remaining[shorts[i]] == 0)
+          completed++;
+    end
+    if (completed < 400)
+      fail($sformatf("refill with decreases: only %0d of 400 messages completed", completed));
+    figure_hundredths = int'((100 * (cycle - start_time)) / 400);
+    $display("refill: %0d.%02d cycles per message with decreases climbing", figure_hundredths / 100,
+             figure_hundredths % 100);
+    if (figure_hundredths > REFILL_LIMIT_HUNDREDTHS)
+      fail($sformatf("refill with decreases: %0d.%02d cycles per message, above %0d", figure_hundredths / 100,
+                     figure_hundredths % 100, REFILL_LIMIT_HUNDREDTHS / 100));
+    while (model.active_count != 0 && cycle - start_time < 30000)
+      @(tick);
+    answer_grants = 0;
+    settle_and_check("refill, decreases");
+    check_counters("refill, decreases");
   endtask
 
   task automatic run_core_reset();
@@ -1128,6 +1187,15 @@ module gsch_tb;
     end
     settle_and_check("errors, mixed");
     check_counters("errors, mixed");
+
+    // ERR_OVERSIZE counted past 16,384
+    a = free_id(0, -1);
+    for (int burst = 0; burst < 5; burst++) begin
+      for (int i = 0; i < 3300; i++)
+        send(first_packet(a, 10, 11));
+      drain_arrivals();
+    end
+    check_counters("ERR_OVERSIZE past 16,384");
   endtask
 
   task automatic run_backpressure();
@@ -1259,6 +1327,25 @@ module gsch_tb;
     quiet(300);
     set_window(3000);
     settle_and_check("config, window 0 and back");
+
+    // small offsets, with entries moving up through the whole list
+    begin
+      int ids [$];
+      foreach (model.active_ids[i])
+        ids.push_back(model.active_ids[i]);
+      foreach (ids[i])
+        send(later_packet(ids[i], model.remaining[ids[i]]));
+      quiet(200);
+      set_degree(8);
+      set_window(200);
+      for (int i = 0; i < 40; i++)
+        send(first_packet(free_id(0, -1), random.range(2000, 30000), 100));
+      quiet(300);
+      model.sorted_active(ids);
+      for (int i = 0; i < 24; i++)
+        complete(ids[i]);
+      settle_and_check("config, small offsets");
+    end
   endtask
 
   task automatic run_ownership();
@@ -1329,6 +1416,47 @@ module gsch_tb;
     if (!model.granted[root] || model.grant_remaining[root] != model.remaining[root])
       fail($sformatf("ownership: root id %0d last granted with remaining %0d, its remaining is %0d",
                      root, model.grant_remaining[root], model.remaining[root]));
+
+    // A decrease that follows a pull's SET into slice 3 by a cycle or two.
+    // The pulled and hidden messages share a level-9 pair, and the lowered
+    // one sits in the sibling pair, so the decrease meets the pull's write
+    // there. The hidden message must then reach the list ahead of the 40
+    // larger ones waiting in the other slices.
+    for (int gap = 0; gap < 3; gap++) begin
+      int smalls [$];
+      int pulled;
+      int hidden;
+      int lowered;
+      pulled = 16 * gap + 3;
+      hidden = pulled + 4;
+      lowered = pulled + 8;
+      ids.delete();
+      foreach (model.active_ids[i])
+        ids.push_back(model.active_ids[i]);
+      foreach (ids[i])
+        send(later_packet(ids[i], model.remaining[ids[i]]));
+      quiet(200);
+      for (int i = 0; i < 32; i++) begin
+        smalls.push_back(free_id(7, -1));
+        send(first_packet(smalls[i], random.range(1040, 1060), 1000));
+      end
+      send(first_packet(pulled, 1100, 1000));
+      send(first_packet(hidden, 1201, 1000));
+      send(first_packet(lowered, 7000, 1000));
+      for (int i = 0; i < 40; i++)
+        send(first_packet(free_id(7, -1), random.range(1300, 4000), 1000));
+      quiet(300);
+      send(later_packet(smalls[0], model.remaining[smalls[0]]));
+      repeat (gap)
+        send(first_packet(4092, 100, 10));
+      send(later_packet(lowered, 2000));
+      quiet(300);
+      foreach (smalls[i])
+        if (model.remaining[smalls[i]] != 0)
+          send(later_packet(smalls[i], model.remaining[smalls[i]]));
+      send(later_packet(pulled, model.remaining[pulled]));
+      settle_and_check($sformatf("ownership, decrease beside a pull, gap %0d", gap));
+    end
   endtask
 
   task automatic run_totals();
