@@ -119,6 +119,106 @@ sources the run used.
      -
      -
      - 10 of 11 runs pass
+   * - route-1
+     - cdae09b
+     - gsch_slice
+     - routed, GDS
+     - +0.051
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 8,072 cells, 1,691 um2
+   * - route-1
+     - cdae09b
+     - gsch_engine
+     - routed, ECO, GDS
+     - +0.025
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 38,130 cells, 5,972 um2
+   * - route-1
+     - cdae09b
+     - gsch_top
+     - routed, GDS
+     - +0.070
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 7,428 cells, 1,267 um2
+   * - signoff-slice-1
+     - cdae09b
+     - gsch_slice
+     - whole sign-off
+     - +0.064
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - FAIL: equiv, rtl, gatesim, clocks, power, ir
+   * - signoff-slice-2
+     - a4bbf05, before the grid change
+     - gsch_slice
+     - whole sign-off
+     - +0.064
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - FAIL: ir 1.09%, clock slew
+   * - signoff-slice-3
+     - a4bbf05
+     - gsch_slice
+     - whole sign-off
+     - +0.061
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - PASS
+   * - signoff-engine-1
+     - a4bbf05
+     - gsch_engine
+     - whole sign-off
+     - -0.004
+     - -0.005
+     - 
+     - 0
+     - 0
+     - FAIL: slack, structure, mutants
+   * - route-2
+     - 657fab2
+     - all
+     - routed, GDS
+     - slice +0.052, engine +0.025, top +0.022
+     - 0
+     - slice +0.011, engine +0.012, top +0.025
+     - 0
+     - 0
+     - 8,092 / 38,823 / 9,772 cells
+   * - flat-2
+     - route-2
+     - whole block
+     - flat timing
+     - +0.049
+     - 0
+     - +0.001 (FF)
+     - 
+     - 
+     - PASS in both modes
+   * - signoff-slice-5
+     - route-2
+     - gsch_slice
+     - whole sign-off
+     - +0.061
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - PASS
 
 Records
 -------
@@ -126,3 +226,6 @@ Records
 * `First synthesis <synth-1.rst>`_
 * `First placement of every level <place-1.rst>`_
 * `First sign-off testbench run <bench-1.rst>`_
+* `First clock trees, routing and sign-off <route-1.rst>`_
+* `First flat timing <flat-1.rst>`_
+* `RTL freeze <rtl-freeze.rst>`_
