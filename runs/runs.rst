@@ -219,6 +219,16 @@ sources the run used.
      - 0
      - 0
      - PASS
+   * - signoff-engine-2
+     - 657fab2
+     - gsch_engine
+     - whole sign-off
+     - +0.025 (flow)
+     - 0
+     - +0.012 (flow)
+     - 0
+     - 0
+     - OPEN: mutants only (pending)
 
 Records
 -------
