@@ -29,3 +29,19 @@ gsch_slice,setup_slack_ns,0.060621
 gsch_slice,synth_cells,6456
 gsch_slice,timed_endpoints,14322
 gsch_slice,wire_length_um,61703.8
+gsch_top,bench_cycles_per_100_arrivals,200
+gsch_top,bench_grant_latency_cycles,15
+gsch_top,bench_refill_cycles_per_message,16.07
+gsch_top,cell_area_um2,1454.25
+gsch_top,core_area_um2,47381.4
+gsch_top,die_area_um2,53475.6
+gsch_top,excepted_endpoints,4
+gsch_top,exceptions,6
+gsch_top,hold_slack_ns,0.022401
+gsch_top,max_delays_ns,2.222
+gsch_top,period_ns,1.111
+gsch_top,power_mw,207.203
+gsch_top,setup_slack_ns,0.028285
+gsch_top,synth_cells,3825
+gsch_top,timed_endpoints,9016
+gsch_top,wire_length_um,63523
