@@ -229,6 +229,16 @@ sources the run used.
      - 0
      - 0
      - OPEN: mutants only (pending)
+   * - signoff-top-1
+     - 657fab2
+     - gsch_top
+     - whole sign-off
+     - +0.022 (flow)
+     - 0
+     - +0.025 (flow)
+     - 0
+     - 1,996 (M4.W.3)
+     - FAIL: ir 2.47%, drc, port buffers
 
 Records
 -------
