@@ -12,7 +12,7 @@ global_placement -skip_io -density 0.65
 
 scan_stitch {
   clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}
-}
+} {rst_n 0 {rst_n_q$_DFF_P_/QN} 1}
 
 global_placement -timing_driven -routability_driven -density 0.65
 

@@ -14,7 +14,10 @@ global_placement -skip_io -density 0.6
 scan_stitch {
   clk {{scan_in[24] scan_out[24]} {scan_in[25] scan_out[25]}}
   clk_axi {{scan_in[26] scan_out[26]}}
-}
+} {rst_n 0 s_axil_aresetn 0 {core_reset_n_q$_DFF_P_/QN} 1 {axi_reset_n_q$_DFF_P_/QN} 1}
+
+# A buffer behind every input port, so that no port drives logic directly
+buffer_ports -inputs
 
 global_placement -timing_driven -routability_driven -density 0.6
 

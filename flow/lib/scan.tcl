@@ -122,7 +122,12 @@ proc scan_domains {} {
 # from its ports along one band of the die and back along the other half of
 # the band, so both ends lie near the ports. The plan is a dict from clock to
 # a list of {scan_in scan_out} port pairs.
-proc scan_stitch {plan} {
+#
+# A scan output must be known once reset has acted with scan_en low, so each
+# chain ends on a flop whose D input reset alone decides. held is a dict of
+# ports and pins with their values during reset, for the timer's constant
+# propagation.
+proc scan_stitch {plan {held {}}} {
   set block [ord::get_db_block]
   set domains [scan_domains]
   set members {}
@@ -163,6 +168,7 @@ proc scan_stitch {plan} {
     }
     set placed [lsort -real -index 2 $placed]
     set total [llength $placed]
+    set orders {}
     for {set chain 0} {$chain < $count} {incr chain} {
       set band [lrange $placed [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
       set half [expr {[llength $band] / 2}]
@@ -172,6 +178,13 @@ proc scan_stitch {plan} {
       foreach entry [concat $out $back] {
         lappend order [lindex $entry 0]
       }
+      lappend orders $order
+    }
+    if {[dict size $held] > 0} {
+      set orders [scan_end_on_reset $orders $held]
+    }
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set order [lindex $orders $chain]
       lassign [lindex $ports $chain] in_port out_port
       set previous [port_net $in_port]
       foreach inst $order {
@@ -190,6 +203,76 @@ proc scan_stitch {plan} {
     puts "SCAN: chain $line"
   }
   return $summary
+}
+
+proc scan_end_on_reset {orders held} {
+  dict for {name value} $held {
+    if {[string first / $name] >= 0} {
+      set_case_analysis $value [sta::find_pin $name]
+    } else {
+      set_case_analysis $value [get_ports $name]
+    }
+  }
+  set decided {}
+  foreach order $orders {
+    set known {}
+    foreach inst $order {
+      if {[sta::pin_sim_logic_value [sta::find_pin "[$inst getName]/D"]] in {0 1}} {
+        lappend known $inst
+      }
+    }
+    lappend decided $known
+  }
+  dict for {name value} $held {
+    if {[string first / $name] >= 0} {
+      unset_case_analysis [sta::find_pin $name]
+    } else {
+      unset_case_analysis [get_ports $name]
+    }
+  }
+
+  # Each chain ends on the free decided flop nearest to its own last flop,
+  # which lies by the ports, from whichever chain of the clock holds it.
+  set ends {}
+  for {set chain 0} {$chain < [llength $orders]} {incr chain} {
+    lassign [[lindex $orders $chain end] getLocation] x y
+    set best ""
+    set best_chain -1
+    set best_distance 0
+    for {set other 0} {$other < [llength $orders]} {incr other} {
+      foreach inst [lindex $decided $other] {
+        if {[lsearch -exact $ends $inst] >= 0} {
+          continue
+        }
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $inst
+          set best_chain $other
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no flop decided by reset left for the chain from [[lindex $orders $chain 0] getName]"
+    }
+    lappend ends $best
+    if {$best_chain != $chain} {
+      set donor_order [lindex $orders $best_chain]
+      set index [lsearch -exact $donor_order $best]
+      lset orders $best_chain [lreplace $donor_order $index $index]
+      lset orders $chain [concat [lindex $orders $chain] [list $best]]
+      puts "SCAN: chain $chain takes [$best getName] from chain $best_chain, [format %.1f [ord::dbu_to_microns $best_distance]] um from its last flop"
+    }
+  }
+
+  set result {}
+  foreach order $orders last $ends {
+    set index [lsearch -exact $order $last]
+    puts "SCAN: chain ends on [$last getName], moved from place $index of [llength $order]"
+    lappend result [concat [lreplace $order $index $index] [list $last]]
+  }
+  return $result
 }
 
 # Synthesis ties the scan outputs low, behind a port buffer or not. The
