@@ -52,7 +52,8 @@ def main():
     for cell in merged.each_cell():
         if cell.is_empty():
             if allowed and allowed.fullmatch(cell.name):
-                print(f"merge_gds: {cell.name} has no layout, as allowed")
+                drawn = draw_pins(merged, cell, technology, args.lef)
+                print(f"merge_gds: {cell.name} has no layout, as allowed; drew its {drawn} LEF pin shapes")
             else:
                 print(f"merge_gds: ERROR {cell.name} has no layout")
                 faults += 1
@@ -69,6 +70,40 @@ def main():
     saving.gds2_write_timestamps = False
     merged.write(args.out, saving)
     print(f"merge_gds: wrote {args.out} with {merged.cells()} cells")
+
+
+def draw_pins(merged, cell, technology, lef_files):
+    """Draws a black box's LEF pins on the drawing layers.
+
+    A macro without layout would leave the vias that land on its pins with
+    bare enclosures, which break the M4 width rule only in the merged GDS.
+    """
+    pin_datatype = 251
+    options = technology.load_layout_options
+    options.lefdef_config.produce_lef_pins = True
+    for name in lef_files:
+        with open(name) as lef:
+            if f"MACRO {cell.name}\n" not in lef.read():
+                continue
+        abstract = db.Layout()
+        abstract.read(lef_files[0], options)
+        abstract.read(name, options)
+        source = abstract.cell(cell.name)
+        if source is None or source.is_ghost_cell():
+            continue
+        scale = abstract.dbu / merged.dbu
+        drawn = 0
+        for index in abstract.layer_indexes():
+            info = abstract.get_info(index)
+            if info.datatype != pin_datatype:
+                continue
+            target = merged.layer(info.layer, 0)
+            for shape in source.shapes(index).each():
+                if shape.is_box() or shape.is_polygon() or shape.is_path():
+                    cell.shapes(target).insert(shape.polygon.transformed(db.ICplxTrans(scale)))
+                    drawn += 1
+        return drawn
+    sys.exit(f"merge_gds: no LEF macro {cell.name} among the LEF files")
 
 
 if __name__ == "__main__":
