@@ -52,8 +52,7 @@ def main():
     for cell in merged.each_cell():
         if cell.is_empty():
             if allowed and allowed.fullmatch(cell.name):
-                drawn = draw_pins(merged, cell, technology, args.lef)
-                print(f"merge_gds: {cell.name} has no layout, as allowed; drew its {drawn} LEF supply pin shapes")
+                print(f"merge_gds: {cell.name} has no layout, as allowed")
             else:
                 print(f"merge_gds: ERROR {cell.name} has no layout")
                 faults += 1
@@ -70,69 +69,6 @@ def main():
     saving.gds2_write_timestamps = False
     merged.write(args.out, saving)
     print(f"merge_gds: wrote {args.out} with {merged.cells()} cells")
-
-
-def draw_pins(merged, cell, technology, lef_files):
-    """Draws a black box's LEF supply pins on the drawing layers.
-
-    A macro without layout would leave the grid's vias that land on its
-    supply pins with bare 0.096 um enclosures, which break the M4 width rule
-    only in the merged GDS. Signal pins stay out: where nothing connects
-    them, their 24 nm squares would break the width and spacing rules.
-    """
-    pin_datatype = 251
-    options = technology.load_layout_options
-    options.lefdef_config.produce_lef_pins = True
-    for name in lef_files:
-        with open(name) as lef:
-            text = lef.read()
-        if f"MACRO {cell.name}\n" not in text:
-            continue
-        abstract = db.Layout()
-        abstract.read(lef_files[0], options)
-        abstract.read(name, options)
-        layers = {}
-        for index in abstract.layer_indexes():
-            info = abstract.get_info(index)
-            if info.datatype == pin_datatype:
-                layers[info.name.split(".")[0]] = info.layer
-        drawn = 0
-        for layer, box in supply_rects(text, cell.name):
-            if layer not in layers:
-                sys.exit(f"merge_gds: {cell.name} has a supply pin on {layer}, which has no GDS layer")
-            target = merged.layer(layers[layer], 0)
-            cell.shapes(target).insert(db.DBox(*box))
-            drawn += 1
-        return drawn
-    sys.exit(f"merge_gds: no LEF macro {cell.name} among the LEF files")
-
-
-def supply_rects(text, macro):
-    """Yields (layer, (x1, y1, x2, y2)) of each supply pin RECT of a macro."""
-    in_macro = False
-    pin = None
-    supply = False
-    layer = None
-    for line in text.splitlines():
-        words = line.replace(";", " ").split()
-        if not words:
-            continue
-        if words[0] == "MACRO":
-            in_macro = words[1] == macro
-        elif not in_macro:
-            continue
-        elif words[0] == "PIN":
-            pin, supply, layer = words[1], False, None
-        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-            pin = None
-        elif pin and words[0] == "USE":
-            supply = words[1] in ("POWER", "GROUND")
-        elif pin and words[0] == "LAYER":
-            layer = words[1]
-        elif pin and supply and words[0] == "RECT":
-            yield layer, tuple(float(value) for value in words[1:5])
-        elif pin and supply and words[0] == "POLYGON":
-            sys.exit(f"merge_gds: {macro} pin {pin} has a POLYGON, which is not drawn")
 
 
 if __name__ == "__main__":
