@@ -240,6 +240,57 @@ sources the run used.
      - 1,996 (M4.W.3)
      - FAIL: ir 2.47%, drc, port buffers
 
+   * - top-fix1
+     - e2c8857
+     - gsch_top
+     - sign-off ir, electrical, drc only
+     - +0.024 (flow)
+     - 0
+     - +0.022 (flow)
+     - 0
+     - M4.W.5 174, M4.S.2 434
+     - ir 0.32% / 0.30%, ports buffered; pin drawing reverted (see top-fix-1)
+   * - signoff-slice-6
+     - 00b7742
+     - gsch_slice
+     - whole sign-off
+     - +0.054 (flow)
+     - 0
+     - +0.011 (flow)
+     - 0
+     - M4.S.2 228
+     - FAIL: lvs and drc from the drawn memory pins (reverted)
+   * - top-fix2
+     - 00b7742
+     - gsch_top
+     - sign-off drc only
+     - +0.024 (flow)
+     - 0
+     - +0.022 (flow)
+     - 0
+     - M4.S.2 398
+     - pin drawing reverted
+   * - signoff-slice-7
+     - 4c3b388
+     - gsch_slice
+     - whole sign-off
+     - +0.064
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - PASS
+   * - signoff-top-2
+     - 4c3b388
+     - gsch_top
+     - whole sign-off
+     - +0.029
+     - 0
+     - +0.022
+     - 0
+     - 2,064 (M4.W.3, tool row)
+     - OPEN: mutants, drc (tool), levels
+
 Records
 -------
 
@@ -249,3 +300,4 @@ Records
 * `First clock trees, routing and sign-off <route-1.rst>`_
 * `First flat timing <flat-1.rst>`_
 * `RTL freeze <rtl-freeze.rst>`_
+* `Top fixes after the first whole sign-off <top-fix-1.rst>`_

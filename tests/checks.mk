@@ -65,3 +65,20 @@ check-slvt-$(1):
 	@tclsh tests/slvt/slvt_share.tcl $$(SLVT_INPUT_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call slvt_check,$(level))))
+
+# M4.W.3 markers of the top's drc on the memories' supply pins. Sign-off
+# draws a memory's LEF pins only where the DEF places it, so at the top, where
+# the memories sit inside the partitions, the grid vias on their supply pins
+# show bare enclosures. This check reads the markers of the last whole
+# sign-off of the top and fails on any that lies off those pins.
+BLACKBOX_LEFS := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+BLACKBOX_MARKERS ?= $(BUILD)/signoff/gsch_top/drc/violations.txt
+
+.PHONY: check-blackbox-markers check-blackbox-markers-fault
+check-blackbox-markers:
+	$(PYTHON_EXE) tests/blackbox/pin_markers.py --gds $(BUILD)/gsch_top/final/gsch_top.gds \
+	    --violations $(BLACKBOX_MARKERS) --rule M4.W.3 --layer M4 --lef $(BLACKBOX_LEFS)
+
+# The same check on one marker on a pin and one off all pins must fail.
+check-blackbox-markers-fault:
+	! $(MAKE) --no-print-directory check-blackbox-markers BLACKBOX_MARKERS=tests/fixtures/m4w3_off_pin.txt
