@@ -7,7 +7,7 @@ module gsch_tb;
   // cycle later, away from every edge of the block, so that zero-delay
   // netlists and the derived s_axil_aclk give no races.
 
-  localparam longint WATCHDOG_CYCLES = 60000;
+  localparam longint WATCHDOG_CYCLES = 100000;
   localparam int SETTLE_CYCLES = 1000;
   localparam int LATENCY_LIMIT = 28;
   localparam int REFILL_LIMIT_HUNDREDTHS = 1800;
@@ -134,6 +134,9 @@ module gsch_tb;
   int          probe_count;
   longint      probe_last_time;
   bit          answer_grants;
+  int          answer_delay_max;
+  int          answer_waiting [$];
+  longint      answer_due [$];
   bit          answered [4096];
   bit          reserved [4096];
   int          watch_id;
@@ -270,7 +273,12 @@ module gsch_tb;
       watch_time = when;
     if (answer_grants && id < ID_COUNT && model.remaining[id] != 0 && !answered[id]) begin
       answered[id] = 1;
-      arrival_queue.push_back(later_packet(id, model.remaining[id]));
+      if (answer_delay_max == 0) begin
+        arrival_queue.push_back(later_packet(id, model.remaining[id]));
+      end else begin
+        answer_waiting.push_back(id);
+        answer_due.push_back(when + random.range(1, answer_delay_max));
+      end
     end
   endtask
 
@@ -378,7 +386,9 @@ module gsch_tb;
   endfunction
 
   // Seven long first packets and one completion of the smallest message in
-  // every eight arrivals, every ID on total bank 0
+  // every eight arrivals, every ID on one total bank
+  int totals_bank;
+
   function automatic logic [47:0] totals_arrival();
     int id;
     stream_step++;
@@ -387,9 +397,9 @@ module gsch_tb;
       if (id >= 0)
         return later_packet(id, model.remaining[id]);
     end
-    id = free_id(14, 0);
+    id = free_id(14, totals_bank);
     if (id < 0)
-      id = free_id(15, 0);
+      id = free_id(15, totals_bank);
     return first_packet(id, random.range(30000, 60000), 1000);
   endfunction
 
@@ -437,6 +447,14 @@ module gsch_tb;
 
     // inputs for the next edge
     rst_n = !core_reset_request;
+    for (int i = 0; i < answer_due.size(); i++)
+      if (answer_due[i] <= cycle) begin
+        if (model.remaining[answer_waiting[i]] != 0)
+          arrival_queue.push_back(later_packet(answer_waiting[i], model.remaining[answer_waiting[i]]));
+        answer_waiting.delete(i);
+        answer_due.delete(i);
+        i--;
+      end
     if (arrival_queue.size() == 0 && rst_n) begin
       case (generate_mode)
         GENERATE_WORKLOAD:     arrival_queue.push_back(workload_arrival());
@@ -1501,6 +1519,45 @@ module gsch_tb;
                        last_arrival_time - start_time));
     end
     settle_and_check("totals, overbooking");
+
+    // the same on total bank 1, with its own shorts waiting in slice 0
+    fill(40, 1, 200, 400, 1);
+    quiet(300);
+    totals_bank = 1;
+    stream_step = 0;
+    generate_mode = GENERATE_TOTALS;
+    begin
+      longint start_count;
+      start_count = arrival_count;
+      wait (arrival_count >= start_count + 500);
+    end
+    settle_and_check("totals, bank 1");
+
+    // Every message now passes through the granted places, so each total
+    // written under load comes back in a descriptor. Answers wait a few
+    // cycles at random, so that completions meet pulls at every phase.
+    begin
+      longint start_time;
+      int messages;
+      messages = model.active_count;
+      start_time = cycle;
+      answer_delay_max = 24;
+      answer_grants = 1;
+      foreach (model.active_ids[i])
+        if (model.granted[model.active_ids[i]] && model.grant_life[model.active_ids[i]] == model.life[model.active_ids[i]]) begin
+          answered[model.active_ids[i]] = 1;
+          send(later_packet(model.active_ids[i], model.remaining[model.active_ids[i]]));
+        end
+      while (model.active_count != 0 && cycle - start_time < 45000)
+        @(tick);
+      if (model.active_count != 0)
+        fail($sformatf("totals: %0d of %0d messages never granted while the list drained", model.active_count, messages));
+      else
+        $display("totals: %0d messages drained in %0d cycles", messages, cycle - start_time);
+      answer_grants = 0;
+      answer_delay_max = 0;
+    end
+    settle_and_check("totals, read back");
     check_counters("totals");
   endtask
 
@@ -1618,6 +1675,8 @@ module gsch_tb;
     probe_active = 0;
     probe_count = 0;
     answer_grants = 0;
+    answer_delay_max = 0;
+    totals_bank = 0;
     foreach (answered[id]) begin
       answered[id] = 0;
       reserved[id] = 0;
