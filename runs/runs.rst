@@ -291,6 +291,17 @@ sources the run used.
      - 2,064 (M4.W.3, tool row)
      - OPEN: mutants, drc (tool), levels
 
+   * - signoff-engine-3
+     - ab45348
+     - gsch_engine
+     - whole sign-off
+     - +0.011
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - FAIL: mutants over all modules 27 of 30 passed under a stale pending row; control 12 of 20
+
 Records
 -------
 
