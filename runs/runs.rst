@@ -302,6 +302,17 @@ sources the run used.
      - 0
      - FAIL: mutants over all modules 27 of 30 passed under a stale pending row; control 12 of 20
 
+   * - signoff-engine-4
+     - 037ec6c
+     - gsch_engine
+     - whole sign-off
+     - +0.011
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - OPEN: control mutants 12 of 20 only (pending); all modules 27 of 30
+
 Records
 -------
 
