@@ -19,6 +19,8 @@ gsch_top_SDC ?= $(abspath constraints/gsch_top.func.sdc)
 # The engine faces its pins to the slice's, and the top reads both
 # partitions as placed abstracts.
 gsch_engine_FLOORPLAN_INPUTS := $(LAYOUT_BUILD)/gsch_slice/floorplan/gsch_slice.def
+# The slice's floorplan step writes its DEF beside the database.
+$(LAYOUT_BUILD)/gsch_slice/floorplan/gsch_slice.def: $(LAYOUT_BUILD)/gsch_slice/floorplan/gsch_slice.odb
 # The top is laid out on the routed partitions' abstracts, or with
 # PARTITION_STAGE=place on the placed ones.
 PARTITION_STAGE ?= final
