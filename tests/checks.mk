@@ -43,7 +43,7 @@ XRESET_RTL := $(filter rtl/% tb/macros/%,$(shell cat tb/gsch_tb.f))
 # The testbench prints its own verdict. A run that stops without one fails.
 define xreset_check
 check-xreset$(1):
-	@tclsh tests/xreset/xreset.tcl $(CHECKS_BUILD)/xreset/$(2) $(3) $(4)
+	@tclsh tests/xreset/xreset.tcl $(CHECKS_BUILD)/xreset/$(2) $(3) "$(SCAN_DIVIDED_gsch_top)" $(4)
 	@status=0; \
 	$(CHECK_SIM) -f $(CHECKS_BUILD)/xreset/$(2)/files.f --top xreset_tb > $(CHECKS_BUILD)/xreset/$(2)/sim.log 2>&1 || status=$$$$?; \
 	grep -E '^(unknown|arr_ready|s_axil_aclk|FIGURE|PASS|FAIL)' $(CHECKS_BUILD)/xreset/$(2)/sim.log; \

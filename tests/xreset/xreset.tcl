@@ -1,5 +1,9 @@
 # Setup of the four-state reset check of gsch_top
-#   tclsh xreset.tcl FOLDER netlist|rtl FILE...
+#   tclsh xreset.tcl FOLDER netlist|rtl AXI_CHAINS FILE...
+# AXI_CHAINS lists the scan chains that shift on clk_axi. Their outputs
+# belong to the AXI domain, whose reset passes through clk_axi's reset
+# synchronizer, so they are judged with the AXI outputs, once
+# s_axil_aresetn is released.
 
 source [file join [file dirname [info script]] .. scan netlist.tcl]
 
@@ -30,16 +34,25 @@ proc scan_width {files} {
   fail "no scan_in port of gsch_top in the files given"
 }
 
-lassign $argv folder kind
-set files [lrange $argv 2 end]
+lassign $argv folder kind axi_chains
+set files [lrange $argv 3 end]
 if {[llength $files] == 0 || [lsearch -exact {netlist rtl} $kind] < 0} {
-  fail "usage: xreset.tcl FOLDER netlist|rtl FILE..."
+  fail "usage: xreset.tcl FOLDER netlist|rtl AXI_CHAINS FILE..."
 }
 file mkdir $folder
 
 set chains [scan_width $files]
+set axi_mask [string repeat 0 $chains]
+foreach chain $axi_chains {
+  if {![string is integer -strict $chain] || $chain < 0 || $chain >= $chains} {
+    fail "AXI chain '$chain' is not one of the $chains scan chains"
+  }
+  set position [expr {$chains - 1 - $chain}]
+  set axi_mask [string replace $axi_mask $position $position 1]
+}
 set channel [open $folder/xreset_setup.svh w]
 puts $channel "  localparam int SCAN_CHAINS = $chains;"
+puts $channel "  localparam logic \[SCAN_CHAINS-1:0\] AXI_CHAINS = $chains'b$axi_mask;"
 close $channel
 
 set models {}

@@ -3,7 +3,8 @@
 
 module xreset_tb;
 
-  // SCAN_CHAINS, the width of scan_in and scan_out in the design under test
+  // SCAN_CHAINS, the width of scan_in and scan_out in the design under test,
+  // and AXI_CHAINS, a mask of the chains that shift on clk_axi
   `include "xreset_setup.svh"
 
   logic clk = 1'b0;
@@ -98,7 +99,7 @@ module xreset_tb;
       check_known("arr_ready", arr_ready);
       check_known("gnt_valid", gnt_valid);
       check_known("s_axil_aclk", s_axil_aclk);
-      check_known("scan_out", scan_out, 1'b1);
+      check_known("scan_out", scan_out | AXI_CHAINS, 1'b1);
       if (arr_ready === 1'b1 && ready_cycle < 0)
         ready_cycle = cycle - release_cycle;
     end
@@ -108,6 +109,7 @@ module xreset_tb;
       check_known("s_axil_bvalid", s_axil_bvalid);
       check_known("s_axil_arready", s_axil_arready);
       check_known("s_axil_rvalid", s_axil_rvalid);
+      check_known("scan_out of the clk_axi chains", scan_out & AXI_CHAINS, 1'b1);
     end
     if (watch_toggle && (s_axil_aclk === aclk_before || $isunknown(s_axil_aclk))) begin
       toggle_misses++;
