@@ -7,13 +7,13 @@ gsch_engine,core_area_um2,17326.7
 gsch_engine,die_area_um2,17901.7
 gsch_engine,excepted_endpoints,0
 gsch_engine,exceptions,2
-gsch_engine,hold_slack_ns,0.013086
+gsch_engine,hold_slack_ns,0.007212
 gsch_engine,period_ns,1.111
-gsch_engine,power_mw,32.7074
-gsch_engine,setup_slack_ns,0.010631
+gsch_engine,power_mw,32.8614
+gsch_engine,setup_slack_ns,0.026656
 gsch_engine,synth_cells,31619
 gsch_engine,timed_endpoints,31378
-gsch_engine,wire_length_um,264416
+gsch_engine,wire_length_um,279994
 gsch_slice,bench_cycles_per_100_arrivals,200
 gsch_slice,bench_grant_latency_cycles,15
 gsch_slice,bench_refill_cycles_per_message,16.07
