@@ -207,3 +207,10 @@ flat-timing: $(FLAT_RUNS:%=$(FLAT_RESULTS)/%.log)
 	cat $(FLAT_RESULTS)/summary.rpt; \
 	test "$$(tail -1 $(FLAT_RESULTS)/summary.rpt)" = PASS
 .PHONY: flat-timing
+
+# Small copies of the routed pictures for runs/, 600 pixels wide with 32 colours
+LAYOUT_PICTURES := $(foreach level,$(LAYOUT_LEVELS),runs/$(level)_final.png)
+pictures: $(LAYOUT_PICTURES)
+$(foreach level,$(LAYOUT_LEVELS),$(eval runs/$(level)_final.png: $(LAYOUT_BUILD)/$(level)/final/$(level).png ; \
+  magick $$< -resize 600x +dither -colors 32 -strip $$@))
+.PHONY: pictures

@@ -313,6 +313,57 @@ sources the run used.
      - 0
      - OPEN: control mutants 12 of 20 only (pending); all modules 27 of 30
 
+   * - route-3
+     - e987112
+     - all
+     - routed, GDS
+     - slice +0.054, engine +0.031, top +0.010
+     - 0
+     - slice +0.011, engine +0.005, top +0.030 (FF)
+     - 0
+     - 0
+     - 8,148 / 37,312 / 11,242 cells
+   * - flat-3
+     - route-3
+     - whole block
+     - flat timing
+     - +0.044
+     - 0
+     - +0.010 (FF)
+     -
+     -
+     - PASS in both modes
+   * - signoff-engine-5
+     - 5917cab
+     - gsch_engine
+     - whole sign-off
+     - +0.027
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - FAIL: record (wire length +6%, then recorded); open: control mutants 12 of 20
+   * - signoff-slice-8
+     - f9ce8e7
+     - gsch_slice
+     - whole sign-off
+     - +0.064
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - PASS
+   * - signoff-top-3
+     - f9ce8e7
+     - gsch_top
+     - whole sign-off
+     - +0.011
+     - 0
+     - +0.030
+     - 0
+     - 1,996 (M4.W.3, tool row)
+     - FAIL: record (power without the slices' runs, cell area +8%); open: mutants 24 of 30, drc (tool), levels
+
 Records
 -------
 
@@ -323,3 +374,4 @@ Records
 * `First flat timing <flat-1.rst>`_
 * `RTL freeze <rtl-freeze.rst>`_
 * `Top fixes after the first whole sign-off <top-fix-1.rst>`_
+* `Engine scan chain ends and a rebuild from empty <route-3.rst>`_
