@@ -453,6 +453,40 @@ package gsch_model_pkg;
                        grant.id, grant.offset, grant.remaining, grant.rank, grant.last);
     endfunction
 
+    // Port time at which the oldest of the candidate lives began
+    function longint life_began(int id, int candidates [$]);
+      longint began;
+      began = NEVER;
+      foreach (candidates[c]) begin
+        int life_number;
+        life_number = history[id][candidates[c]].life;
+        for (int i = 0; i < history[id].size(); i++)
+          if (history[id][i].life == life_number) begin
+            if (history[id][i].time_start < began)
+              began = history[id][i].time_start;
+            break;
+          end
+      end
+      return began;
+    endfunction
+
+    // Messages of other slices, active in one life since before the given
+    // time and already shorter than the descriptor's remaining length then
+    function int count_smaller_before(grant_t grant, longint began);
+      int count;
+      count = 0;
+      if (began == NEVER)
+        return 0;
+      foreach (active_ids[i]) begin
+        int other;
+        other = active_ids[i];
+        if (other % 4 != grant.id % 4 && remaining[other] < grant.remaining && life_start[other] < began
+            && remaining_at(other, began) < grant.remaining)
+          count++;
+      end
+      return count;
+    endfunction
+
     // Descriptor check at its transfer; returns "" when it fits
     function string check_grant(logic [47:0] word, longint now, bit counted);
       grant_t grant;
@@ -460,6 +494,7 @@ package gsch_model_pkg;
       longint state_after;
       int matched;
       int ahead;
+      int earlier;
       int behind_limit;
       int allowed_degree;
       string problem;
@@ -568,6 +603,15 @@ package gsch_model_pkg;
       if (ahead > grant.rank)
         return $sformatf("granted at rank %0d while %0d smaller messages had been waiting since before cycle %0d: %s",
                          grant.rank, ahead, state_after - CLIMB_MARGIN, grant_text(grant));
+
+      // A message enters the list only when it is no larger than every
+      // message in the other slices, so one in another slice that was
+      // already smaller when this life began stands ahead of it. Its own
+      // slice is left out, since a root may hide a smaller key that climbs.
+      earlier = count_smaller_before(grant, life_began(grant.id, candidates));
+      if (earlier > grant.rank)
+        return $sformatf("granted at rank %0d while %0d messages in other slices were smaller before its first packet: %s",
+                         grant.rank, earlier, grant_text(grant));
 
       granted[grant.id] = 1;
       grant_life[grant.id] = history[grant.id][matched].life;

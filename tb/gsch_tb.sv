@@ -16,6 +16,19 @@ module gsch_tb;
   localparam int AXI_READY_FALL_EDGES = 2;
   localparam int AXI_READY_RISE_EDGES = 2;
   localparam int FAILURE_PRINTS = 40;
+  localparam int LADDER_RUNGS = 128;
+  localparam int LADDER_BASE = 4000;
+  localparam int LADDER_STEP = 400;
+
+  // Rungs are granted every 18 cycles and an arrival decides 7 cycles after
+  // its transfer. So a rung's descriptor comes 8 cycles before the next rung
+  // is pulled and 23 before the root behind that one shows. The lowered
+  // message must decide in between, and the new ones after that root shows
+  // but before the lowered key lands.
+  localparam int LOWER_FROM = 9;
+  localparam int LOWER_TO = 14;
+  localparam int FOLLOW_FROM = 17;
+  localparam int ANSWER_HOLD = 60;
 
   localparam int ADDRESS_ID = 'h00;
   localparam int ADDRESS_CONTROL = 'h04;
@@ -135,6 +148,7 @@ module gsch_tb;
   longint      probe_last_time;
   bit          answer_grants;
   int          answer_delay_max;
+  longint      answer_hold_until;
   int          answer_waiting [$];
   longint      answer_due [$];
   bit          answered [4096];
@@ -273,11 +287,15 @@ module gsch_tb;
       watch_time = when;
     if (answer_grants && id < ID_COUNT && model.remaining[id] != 0 && !answered[id]) begin
       answered[id] = 1;
-      if (answer_delay_max == 0) begin
+      if (answer_delay_max == 0 && when >= answer_hold_until) begin
         arrival_queue.push_back(later_packet(id, model.remaining[id]));
       end else begin
+        longint due;
+        due = (answer_delay_max == 0) ? when : when + random.range(1, answer_delay_max);
+        if (due < answer_hold_until)
+          due = answer_hold_until;
         answer_waiting.push_back(id);
-        answer_due.push_back(when + random.range(1, answer_delay_max));
+        answer_due.push_back(due);
       end
     end
   endtask
@@ -1644,6 +1662,97 @@ module gsch_tb;
       @(tick);
     answer_grants = 0;
     settle_and_check("order, offset repeats");
+
+    // The list refills from a ladder of messages in slices 0 and 2. Around
+    // each pull a message in slice 1 or 3 drops to just above the next rung,
+    // so its key climbs while that rung shows at a root, and new messages
+    // just above it follow in slice 0. With the lowered message still in its
+    // slice, none of them may enter the list. Each new one is shorter than
+    // the one before, so only the next rung can stand ahead of it.
+    begin
+      int ids [$];
+      int ladder [$];
+      int ladder_life [$];
+      int lowered [$];
+      foreach (model.active_ids[i])
+        ids.push_back(model.active_ids[i]);
+      foreach (ids[i])
+        send(later_packet(ids[i], model.remaining[ids[i]]));
+      quiet(200);
+      set_degree(8);
+      set_window('hffff);
+      fill(32, 15, 100, 400);
+      for (int k = 0; k < LADDER_RUNGS; k++) begin
+        ladder.push_back(free_id((k % 2 == 0) ? 1 : 4, -1));
+        send(first_packet(ladder[k], LADDER_BASE + LADDER_STEP * k + 1000, 1000));
+      end
+      for (int k = 0; k < LADDER_RUNGS / 2; k++) begin
+        lowered.push_back(free_id((k % 2 == 0) ? 2 : 8, -1));
+        send(first_packet(lowered[k], 62000, 1000));
+      end
+      quiet(300);
+      foreach (ladder[k])
+        ladder_life.push_back(model.life[ladder[k]]);
+      answer_grants = 1;
+      foreach (model.active_ids[i])
+        if (model.granted[model.active_ids[i]] && !answered[model.active_ids[i]]) begin
+          answered[model.active_ids[i]] = 1;
+          send(later_packet(model.active_ids[i], model.remaining[model.active_ids[i]]));
+        end
+
+      for (int k = 0; k + 2 < LADDER_RUNGS; k += 2) begin
+        int rung;
+        int low_id;
+        int early;
+        int shifts;
+        longint started;
+        longint seen;
+        rung = ladder[k];
+        started = cycle;
+        while (!(model.granted[rung] && model.grant_life[rung] == ladder_life[k])
+               && model.life[rung] == ladder_life[k] && cycle - started < 3000)
+          @(tick);
+        if (cycle - started >= 3000) begin
+          fail($sformatf("order: rung %0d (id %0d) of the ladder never granted", k, rung));
+          break;
+        end
+        if (model.life[rung] != ladder_life[k])
+          continue;
+        seen = model.grant_time[rung];
+        early = random.range(LOWER_FROM, LOWER_TO);
+        low_id = lowered[k / 2];
+
+        // Completions of the next rung and of this round's messages wait, so
+        // that none is still on its way to the engine when the new messages
+        // are granted.
+        answer_hold_until = seen + ANSWER_HOLD;
+
+        // The group that a SET falls in follows the slice's SET count, so a
+        // few 1-byte decreases in the same slice move the lowered one's slot.
+        shifts = random.range(0, 5);
+        for (int j = 1; j <= shifts && k / 2 + 2 * j < lowered.size(); j++)
+          send(later_packet(lowered[k / 2 + 2 * j], 1));
+        while (cycle < seen + early)
+          @(tick);
+        send(later_packet(low_id, model.remaining[low_id] - (LADDER_BASE + LADDER_STEP * (k + 1) + 80)));
+        for (int n = 0; n < 4; n++) begin
+          while (cycle < seen + FOLLOW_FROM + 3 * n)
+            @(tick);
+          send(first_packet(free_id(1, -1), LADDER_BASE + LADDER_STEP * (k + 1) + 360 - 80 * n + 1000, 1000));
+        end
+      end
+      begin
+        longint started;
+        started = cycle;
+        while (model.active_count != 0 && cycle - started < 20000)
+          @(tick);
+        if (model.active_count != 0)
+          fail($sformatf("order: %0d messages of the ladder run never granted", model.active_count));
+      end
+      answer_grants = 0;
+      answer_hold_until = 0;
+      settle_and_check("order, decreases climbing");
+    end
   endtask
 
   // Main
@@ -1676,6 +1785,7 @@ module gsch_tb;
     probe_count = 0;
     answer_grants = 0;
     answer_delay_max = 0;
+    answer_hold_until = 0;
     totals_bank = 0;
     foreach (answered[id]) begin
       answered[id] = 0;
