@@ -620,6 +620,13 @@ module gsch_tb;
       fail("rvalid without a read in progress");
   endtask
 
+  // While arr_ready is still low after a core reset, STATUS.ready reads 0
+  always @(tick)
+    if (sweep_pending && read_busy && read_address == ADDRESS_STATUS
+        && s_axil_rvalid === 1'b1 && s_axil_rdata[0] === 1'b1)
+      fail($sformatf("STATUS.ready returned as 1 while arr_ready is still low, %0d cycles after the release",
+                     cycle - core_release_time));
+
   task automatic wait_cycles(int count);
     repeat (count) @(tick);
   endtask
@@ -1755,6 +1762,112 @@ module gsch_tb;
     end
   endtask
 
+  // STATUS.ready around the end of the sweep. Reads follow each other from
+  // the release on, each reset starting them one cycle later, so that the
+  // last read before arr_ready rises meets every phase of s_axil_aclk.
+  task automatic status_at_sweep_end(int lead);
+    int unsigned value;
+    int reads_after;
+    quiet(100);
+    core_ready_time = -1;
+    core_reset_request = 1;
+    wait_cycles(12);
+    core_reset_request = 0;
+    while (!sweep_pending)
+      @(tick);
+    wait_cycles(200 + lead);
+    reads_after = 0;
+    while (reads_after < 2 && cycle - core_release_time < SWEEP_LIMIT + 50) begin
+      axi_read(ADDRESS_STATUS, value);
+      if (core_ready_time >= 0)
+        reads_after++;
+    end
+    if (core_ready_time < 0)
+      fail($sformatf("corners: arr_ready never rose after the release at cycle %0d", core_release_time));
+    else if (value[0] !== 1'b1)
+      fail($sformatf("corners: STATUS reads 0x%08h after arr_ready rose", value));
+  endtask
+
+  // IDs of one total word: id[11:4] is the word, id[3] the bank, id[2:0] the lane
+  function automatic int word_id(int word, int bank, int lane);
+    return (word << 4) | (bank << 3) | lane;
+  endfunction
+
+  // Every listed message and every grant answered until none is active
+  task automatic drain_by_grants(string what, int limit);
+    longint start_time;
+    int messages;
+    messages = model.active_count;
+    start_time = cycle;
+    answer_grants = 1;
+    foreach (model.active_ids[i])
+      if (model.granted[model.active_ids[i]] && model.grant_life[model.active_ids[i]] == model.life[model.active_ids[i]]) begin
+        answered[model.active_ids[i]] = 1;
+        send(later_packet(model.active_ids[i], model.remaining[model.active_ids[i]]));
+      end
+    while (model.active_count != 0 && cycle - start_time < limit)
+      @(tick);
+    if (model.active_count != 0)
+      fail($sformatf("%s: %0d of %0d messages never granted", what, model.active_count, messages));
+    answer_grants = 0;
+  endtask
+
+  task automatic run_corners();
+    int words [$];
+    int ids [$];
+
+    // STATUS.ready against arr_ready at the end of the sweep
+    for (int lead = 0; lead < 8; lead++)
+      status_at_sweep_end(lead);
+
+    // First packets into a few shared total words of one bank, each word
+    // beside the one that differs in address bit 1, while completions of
+    // listed messages start pulls that take the bank's free cycles, so that
+    // the write buffer holds more than one word. Every eighth message also
+    // gets a later packet at once that brings it into the list. A window of
+    // 0xffff puts the total itself in every descriptor, and every message
+    // passes through the granted places before the next bank.
+    set_degree(8);
+    set_window('hffff);
+    for (int bank = 0; bank < 2; bank++) begin
+      int shorts [$];
+      words.delete();
+      ids.delete();
+      while (words.size() < 4) begin
+        int word;
+        word = 4 * random.below(63) + random.below(2);
+        if (!(word inside {words}))
+          words.push_back(word);
+      end
+      for (int lane = 0; lane < 8; lane++)
+        foreach (words[w])
+          for (int bit_one = 0; bit_one < 2; bit_one++) begin
+            ids.push_back(word_id(words[w] | (bit_one << 1), bank, lane));
+            reserved[ids[ids.size() - 1]] = 1;
+          end
+      fill(48, 15, 200, 400, bank);
+      quiet(200);
+      model.sorted_active(shorts);
+
+      foreach (ids[i]) begin
+        int length;
+        length = random.range(5000, 20000);
+        send(first_packet(ids[i], length, 1000));
+        if (i % 8 == 7)
+          send(later_packet(ids[i], length - 1000 - random.range(20, 150)));
+        if (i % 4 == 3)
+          send(later_packet(shorts[i / 4], model.remaining[shorts[i / 4]]));
+      end
+      drain_arrivals();
+      quiet(200);
+
+      drain_by_grants($sformatf("corners, shared words of bank %0d", bank), 20000);
+      settle_and_check($sformatf("corners, shared words of bank %0d", bank));
+      foreach (ids[i])
+        reserved[ids[i]] = 0;
+    end
+  endtask
+
   // Main
 
   initial begin
@@ -1854,6 +1967,7 @@ module gsch_tb;
       "ownership":    run_ownership();
       "totals":       run_totals();
       "order":        run_order();
+      "corners":      run_corners();
       default:        abort($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

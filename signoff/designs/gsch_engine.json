@@ -56,7 +56,8 @@
       "+test=config",
       "+test=ownership",
       "+test=totals",
-      "+test=order"
+      "+test=order",
+      "+test=corners"
     ],
     "instance": "dut.u_engine"
   },

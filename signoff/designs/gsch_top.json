@@ -63,7 +63,8 @@
       "+test=config",
       "+test=ownership",
       "+test=totals",
-      "+test=order"
+      "+test=order",
+      "+test=corners"
     ]
   },
   "spec": "doc/spec.rst",
