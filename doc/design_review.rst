@@ -205,3 +205,30 @@ sign-off's exception check, and the slice and engine sign-off runs pass
 their timing checks, as does the top's whole sign-off (signoff-top-3). R7 and
 R8 are held by the floorplan check (1.526:1 and 1.696:1, channels of 10 um),
 and R9 by the cell counts in the run table.
+
+The order run also holds the entry rule against the other slices. A
+message enters the list only when it is no larger than every message in
+the other slices, so a descriptor's rank is checked to be at least the
+number of messages in other slices that were already shorter when its life
+began. A ladder of waiting messages, with keys lowered in the other slices
+while they still climb, makes that rule matter. The corners run reads
+STATUS at every phase of ``s_axil_aclk`` around the end of the sweep, and
+every run checks that STATUS.ready reads 0 while ``arr_ready`` is still
+low.
+
+The bench has these known weaknesses:
+
+* The ladder's rounds are timed from the present pipeline delays. If those
+  delays change, a round can miss its window and the run still passes,
+  since nothing at the ports shows whether a round hit it.
+* Entries 2 and 3 of the total banks' write buffers are never used by any
+  run. The pull rule keeps each buffer at two words or fewer, so no legal
+  traffic reaches them, and the buffer's depth of four words is untested
+  beyond two.
+* The workload run counts its rate in whole cycles per 100 arrivals, so it
+  accepts about 0.25% below the stated sustained rate.
+* In the RTL the STATUS check passes with no cycle to spare, since the read
+  data and ``arr_ready`` change at the same edge. It was not run on the
+  gate-level netlists apart from the sign-off's own gate-level runs.
+* The mutants that survive are listed with their analysis in
+  ``signoff/pending``. That analysis is reasoning, not a proof.
