@@ -228,7 +228,6 @@ The bench has these known weaknesses:
 * The workload run counts its rate in whole cycles per 100 arrivals, so it
   accepts about 0.25% below the stated sustained rate.
 * In the RTL the STATUS check passes with no cycle to spare, since the read
-  data and ``arr_ready`` change at the same edge. It was not run on the
-  gate-level netlists apart from the sign-off's own gate-level runs.
+  data and ``arr_ready`` change at the same edge.
 * The mutants that survive are listed with their analysis in
   ``signoff/pending``. That analysis is reasoning, not a proof.
