@@ -364,6 +364,27 @@ sources the run used.
      - 1,996 (M4.W.3, tool row)
      - FAIL: record (power without the slices' runs, cell area +8%); open: mutants 24 of 30, drc (tool), levels
 
+   * - signoff-engine-6
+     - ab84f8e
+     - gsch_engine
+     - whole sign-off
+     - +0.027
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - PASS (control mutants 15 of 20, all 27 of 30)
+   * - signoff-top-4
+     - 200dd88
+     - gsch_top
+     - whole sign-off
+     - +0.011
+     - 0
+     - +0.030
+     - 0
+     - 1,996 (M4.W.3, tool row)
+     - FAIL: record (cell area, then recorded); open: mutants 25 of 30, drc (tool); levels pass
+
 Records
 -------
 
