@@ -385,6 +385,27 @@ sources the run used.
      - 1,996 (M4.W.3, tool row)
      - FAIL: record (cell area, then recorded); open: mutants 25 of 30, drc (tool); levels pass
 
+   * - signoff-slice-9
+     - 9552c25
+     - gsch_slice
+     - whole sign-off
+     - +0.064
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - PASS, with the corners run
+   * - signoff-engine-7
+     - 9552c25
+     - gsch_engine
+     - whole sign-off
+     - +0.027
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - PASS, with the corners run (control mutants 15 of 20, all 27 of 30)
+
 Records
 -------
 
