@@ -406,6 +406,17 @@ sources the run used.
      - 0
      - PASS, with the corners run (control mutants 15 of 20, all 27 of 30)
 
+   * - signoff-top-5
+     - 9552c25
+     - gsch_top
+     - whole sign-off
+     - +0.011
+     - 0
+     - +0.030
+     - 0
+     - 1,996 (M4.W.3, tool row)
+     - OPEN: mutants 25 of 30, drc (tool); levels and record pass
+
 Records
 -------
 
