@@ -70,12 +70,13 @@ path from ``gnt_ready`` to ``u_grant_fifo.out_valid_q`` through eight hold
 buffers. The top now holds 5,329 hold buffers (11,242 cells, 1,571 um2,
 against 1,449 recorded). At the tree stage 2,385 endpoints sat below the
 top's 30 ps hold margin, about 5 ps each on average (TNS -11,577 ps), with
-the worst at a ``clk_axi`` scan input (-239 ps). The last buffers of the
-chains drive cells of the grant FIFO (943 pins) and the arrival FIFO (922)
-more than anything else. A smaller margin would save most of that area;
-it was left at 30 ps, since flat timing reads hold inside a block 4 to 6 ps
-worse than the block alone. The cause of the growth from route-2 was not
-traced further.
+the worst at a ``clk_axi`` scan input (-239 ps). The chains end mostly on scan
+inputs: 871 SI pins in the grant FIFO, 870 in the arrival FIFO and 82 in
+the register file, against 185 D pins in the same three. So most of the
+buffers pad direct Q-to-SI hops of the shift paths up to the 30 ps margin,
+which was meant for the top's input ports. A margin kept for the port paths alone
+would save most of that area. It was left as it is in this run, and the
+growth from route-2 (9,772 cells) was not traced further.
 
 Flat timing and clocks
 ----------------------
