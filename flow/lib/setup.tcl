@@ -67,6 +67,12 @@ proc read_constraints {} {
     # supply analysis. These are sign-off's extraction values.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+
+    # Hold repair keeps 21 ps more in hand at the core clock's inputs. They
+    # lose about that much in flat timing, where the mean clock arrival that
+    # their budgets count from takes in the partitions' earlier sinks.
+    set_input_delay {*}[at_mean_arrival clk] -min -21 -add_delay \
+      [get_ports {rst_n arr_valid arr_data* gnt_ready scan_in* scan_en}]
   }
 }
 

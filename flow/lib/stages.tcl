@@ -5,10 +5,9 @@ set stage_corners {SS FF}
 # Slack kept in hand at every corner. Hold inside a partition reads a few
 # picoseconds worse in flat timing than alone. The engine's sign-off
 # extraction read its port paths 18 ps worse than the flow, so it keeps a
-# setup margin. The top's input ports lose about 21 ps of hold in flat
-# timing, where the mean clock arrival that the port budgets count from
-# takes in the partitions' earlier sinks, so the top keeps 30 ps.
-set hold_margin [dict get {gsch_slice 10 gsch_engine 10 gsch_top 30} $level]
+# setup margin. The top's core inputs keep more hold in hand through their
+# constraints (read_constraints).
+set hold_margin [dict get {gsch_slice 10 gsch_engine 10 gsch_top 10} $level]
 set setup_margin [dict get {gsch_slice 0 gsch_engine 25 gsch_top 0} $level]
 
 array set routing_top {gsch_slice M6 gsch_engine M6 gsch_top M7}
