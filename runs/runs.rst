@@ -417,6 +417,37 @@ sources the run used.
      - 1,996 (M4.W.3, tool row)
      - OPEN: mutants 25 of 30, drc (tool); levels and record pass
 
+   * - top-hold-1
+     - a66f48b
+     - gsch_top
+     - routed, GDS
+     - +0.018
+     - 0
+     - +0.012 (FF, with the input allowance)
+     - 0
+     - 0
+     - 7,825 cells, 1,299 um2
+   * - flat-4
+     - top-hold-1
+     - whole block
+     - flat timing
+     - +0.047
+     - 0
+     - +0.010 (FF)
+     -
+     -
+     - PASS in both modes
+   * - signoff-top-6
+     - a66f48b
+     - gsch_top
+     - whole sign-off
+     - +0.022
+     - 0
+     - +0.011
+     - 0
+     - 1,996 (M4.W.3, tool row)
+     - FAIL: record (cell area and wire length, then recorded); open: mutants 25 of 30, drc (tool)
+
 Records
 -------
 
@@ -428,3 +459,4 @@ Records
 * `RTL freeze <rtl-freeze.rst>`_
 * `Top fixes after the first whole sign-off <top-fix-1.rst>`_
 * `Engine scan chain ends and a rebuild from empty <route-3.rst>`_
+* `Hold margin of the top <top-hold-1.rst>`_

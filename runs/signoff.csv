@@ -32,16 +32,16 @@ gsch_slice,wire_length_um,61703.8
 gsch_top,bench_cycles_per_100_arrivals,200
 gsch_top,bench_grant_latency_cycles,15
 gsch_top,bench_refill_cycles_per_message,16.07
-gsch_top,cell_area_um2,1570.63
+gsch_top,cell_area_um2,1298.66
 gsch_top,core_area_um2,47381.4
 gsch_top,die_area_um2,53475.6
 gsch_top,excepted_endpoints,4
 gsch_top,exceptions,6
-gsch_top,hold_slack_ns,0.029696
+gsch_top,hold_slack_ns,0.011154
 gsch_top,max_delays_ns,2.222
 gsch_top,period_ns,1.111
-gsch_top,power_mw,207.49
-gsch_top,setup_slack_ns,0.011488
+gsch_top,power_mw,207.445
+gsch_top,setup_slack_ns,0.022046
 gsch_top,synth_cells,3840
 gsch_top,timed_endpoints,9016
-gsch_top,wire_length_um,62867.4
+gsch_top,wire_length_um,57889.6
