@@ -191,7 +191,7 @@ State of the cover
 ------------------
 
 Every run of the top-level testbench that the tables name passed in the
-sign-off runs signoff-slice-9, signoff-engine-7 and signoff-top-5, on the frozen RTL, together with the corners run: ownership (R1, R2),
+sign-off runs signoff-slice-9, signoff-engine-7 and signoff-top-7, on the frozen RTL, together with the corners run: ownership (R1, R2),
 totals (R4, case 4), config (R5, case 3), axi_reset and core_reset (R5,
 R6), order (case 1, case 3), backpressure (case 2), refill (R3, with its
 rate judged against 18 cycles per message), latency and workload. For R6
@@ -202,7 +202,7 @@ stitched netlists (route-3), where every chain ends on a flop that reset
 decides. For case 5 the
 maximum delay into the first synchronizer flop matches its path in the
 sign-off's exception check, and the slice and engine sign-off runs pass
-their timing checks, as does the top's whole sign-off (signoff-top-5). R7 and
+their timing checks, as does the top's whole sign-off (signoff-top-7). R7 and
 R8 are held by the floorplan check (1.526:1 and 1.696:1, channels of 10 um),
 and R9 by the cell counts in the run table.
 

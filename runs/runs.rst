@@ -448,6 +448,17 @@ sources the run used.
      - 1,996 (M4.W.3, tool row)
      - FAIL: record (cell area and wire length, then recorded); open: mutants 25 of 30, drc (tool)
 
+   * - signoff-top-7
+     - a8310e5
+     - gsch_top
+     - whole sign-off
+     - +0.022
+     - 0
+     - +0.011
+     - 0
+     - 2,064 (M4.W.3, tool row)
+     - OPEN: mutants 25 of 30, drc (tool); levels and record pass
+
 Records
 -------
 
