@@ -28,3 +28,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 4.0
+
+# Outline at RTL freeze: the engine's core at 46% utilization. Both revisions keep this area.
+[[goal]]
+figure = "die_area_um2"
+min = 17720
+max = 18085

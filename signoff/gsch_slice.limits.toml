@@ -29,3 +29,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_64x64 = 2.0
 macro_mw.fakeregfile_128x64 = 2.0
+
+# Outline at RTL freeze: the slice's core at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5045

@@ -69,3 +69,8 @@ max = 200
 [[goal]]
 figure = "bench_max_grant_latency_cycles"
 max = 28
+
+# Outline at RTL freeze: the partitions at their utilization, 10 um channels and the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 53750
