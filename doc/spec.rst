@@ -24,29 +24,38 @@ partitions, and the top integrates them.
    * - Level
      - Instances
      - Contents
-     - Cells planned
+     - Cells after synthesis
      - Macros
    * - ``gsch_slice``
      - ``u_slice0`` to ``u_slice3``
      - a heap of 1,023 messages, held as a tournament
-     - 24,000 each
+     - 6,456 each
      - 5 fakeregfile_128x64, 1 fakeregfile_64x64
    * - ``gsch_engine``
      - ``u_engine``
      - length banks, sorted list of 32 messages, grant selection
-     - 20,000
+     - 31,619
      - 4 fakeram_256x128
    * - ``gsch_top``
      -
      - arrival and grant FIFOs, register file, clock divider, reset
        pipelines
-     - 10,000
+     - 3,840
      - none
 
-That is about 126,000 cells and 28 macros. Every SRAM is reached through a
-wrapper module (``gsch_ram256x128``, ``gsch_rf128x64``, ``gsch_rf64x64``),
-every clock gate through ``gsch_clock_gate`` and every synchronizer through
-``gsch_sync``.
+That is 61,283 standard cells and 28 macros, with ``FLOP_LEVELS`` at 7.
+The counts are those of the synthesized netlists in signoff-slice-9,
+signoff-engine-7 and signoff-top-7, without macros and partitions (the
+synthesis report counts the macros too, 6,462 in a slice and 31,623 in the
+engine). The requirements estimated 24,000 cells a slice, 20,000 in the
+engine and 10,000 in the top, about 126,000 in all. That estimate was off.
+The slice came out at about a quarter of it and the engine at 1.6 times.
+Nothing was cut and no logic was added to bring either nearer. The
+floorplan is sized from the measured counts (see `Area and outline`_).
+
+Every SRAM is reached through a wrapper module (``gsch_ram256x128``,
+``gsch_rf128x64``, ``gsch_rf64x64``), every clock gate through
+``gsch_clock_gate`` and every synchronizer through ``gsch_sync``.
 
 An arrival word enters the top's arrival FIFO, crosses to the engine and
 takes one two-cycle slot there. In its slot the engine reads the message's
@@ -635,14 +644,14 @@ Flop levels
 
 The parameter ``FLOP_LEVELS`` sets how many tournament levels are held in
 flops. It moves the slice's size more than anything else. The default is 7
-(levels 0 to 6 in flops), and 6 is accepted if the first synthesis shows
-that it comes nearer the planned 24,000 cells. With 6, level 6 (32 sibling
-pairs) moves into one more fakeregfile_64x64 per slice. The slice then has
-seven macros (32 in the block) and about 1,660 fewer flops, and the
-widest flop-level read becomes a 16-to-1 pair select. Level 6 becomes a
-macro stage with forwarding, one cycle like any other level, so the
-latency stays 11 cycles. The top instantiates the slices without a
-parameter override, so the value is set by the default in the slice.
+(levels 0 to 6 in flops), and the block is built with it. The requirements
+also accept 6. With 6, level 6 (32 sibling pairs) moves into one more
+fakeregfile_64x64 per slice. The slice then has seven macros (32 in the
+block) and about 1,660 fewer flops, and the widest flop-level read becomes
+a 16-to-1 pair select. Level 6 becomes a macro stage with forwarding, one
+cycle like any other level, so the latency stays 11 cycles. The top
+instantiates the slices without a parameter override, so the value is set
+by the default in the slice.
 
 The top
 -------
@@ -828,9 +837,10 @@ by the strip's height while the coordinate origin stays, so every west,
 east and north pin keeps its exact coordinates. The four slice databases
 are reused untouched in the same places, the engine keeps its area and
 utilization (its shape may change), and the top is placed and routed again.
-The width is fixed by the pins, so the base outline is about 1.52:1 and the
-second about 1.69:1, both within about 6% of 1.6:1. A base outline of
-exactly 1.6:1 would have become 1.78:1 after the strip was given up.
+The width is fixed by the pins, so the base outline is 1.526:1 and the
+second 1.696:1 (see `Area and outline`_), 4.6% below and 6.0% above 1.6:1.
+A base outline of exactly 1.6:1 would have become 1.78:1 after the strip
+was given up.
 
 Budgets
 -------
@@ -991,40 +1001,206 @@ the cells at every level.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The first sizes assume about 0.13 um2 per cell. Utilization counts the
-standard cells over the core less the macros and their halos, and the
-halos are 2 um. These figures are replaced by the first synthesis.
+The floorplan sizes each partition from its synthesized netlist and the top
+from the partitions, so the sizes here follow from the cell counts in `The
+design`_. Utilization counts the standard cells over the core less the
+macros and their 2 um halos. Every core keeps 1.08 um to its die edge, rows
+are 0.27 um high and sites 0.054 um wide. Figures marked as logged are
+printed on the ``FLOOR`` lines of each level's floorplan log (the flow of
+route-3 and top-hold-1 on the frozen RTL), and the die sizes are those that
+the sign-off runs report.
 
-.. list-table::
+.. list-table:: Macros
    :header-rows: 1
 
-   * - Partition
-     - Macros
-     - Cells
-     - Core at target utilization
-     - With halos
-   * - slice
-     - 1,640 um2
-     - 3,100 um2
-     - 7,600 um2 at 52%
-     - 8,700 um2
-   * - engine
-     - 5,620 um2
-     - 2,600 um2
-     - 11,300 um2 at 46%
-     - 12,900 um2
+   * - Macro
+     - Size
+     - In a slice
+     - In the engine
+   * - fakeregfile_128x64
+     - 8.36 x 33.60 um
+     - 5
+     -
+   * - fakeregfile_64x64
+     - 8.36 x 28.00 um
+     - 1
+     -
+   * - fakeram_256x128
+     - 16.72 x 84.00 um
+     -
+     - 4
+   * - total area
+     -
+     - 1,638.6 um2
+     - 5,617.9 um2
 
-A slice of about 103 x 84.5 um and an engine about 72 um wide give the
-first top outline. The width is two slices, the engine, two 12 um channels
-and about 4 um at the pins, about 306 um. The height is two slices, the
-12 um channel between them and the 20 um strip, about 201 um. The second
-revision is then about 306 x 181 um.
+The slice's core height is set at 270 rows (72.9 um), which gives the top
+its outline with the engine no taller than two slices and their channel.
+Its macros stand in three columns from the outer edge, each with one macro
+against the north edge and one against the south edge. The slots come
+first, then level 9 across an 18 um logic channel, then levels 8 and 7 back
+to back with level 9. The columns need a core at least 59.94 um wide, so
+the area sets the width.
 
-The engine's banks, two to a column with halos, need about 176 um of
-height. At these sizes that leaves only about 5 um at the north end of the
-centre column for the register file, the divider and the synchronizer. The
-first floorplan run decides whether they fit there or spread into the north
-ends of the two vertical channels.
+.. list-table:: Slice size
+   :header-rows: 1
+
+   * - Quantity
+     - Sum
+     - Result
+   * - standard cells
+     - logged
+     - 1,309.3 um2
+   * - free core at 52%
+     - 1,309.3 / 0.52
+     - 2,517.9 um2
+   * - macros with halos, inside the core
+     - logged
+     - 2,196.9 um2
+   * - core
+     - 2,517.9 + 2,196.9
+     - 4,714.8 um2
+   * - core width
+     - 4,714.8 / 72.9 = 64.675, up to whole sites
+     - 64.692 um
+   * - die
+     - (64.692 + 2 x 1.08) x (72.9 + 2 x 1.08) = 66.852 x 75.060
+     - 5,017.9 um2 (signoff-slice-9)
+   * - utilization
+     - 1,309.3 / (4,716.0 - 2,196.9)
+     - 52.0% (52.1% with the macros as placed, rtl-freeze)
+
+The north slices stand 85.248 um above the south ones, which is a slice's
+75.060 um and a 10 um channel, rounded up to the 0.192 um track step. The
+engine's column is as tall as that stack, 160.308 um, less 10 um for the
+register file at its north end.
+
+The engine's four banks stand in one row along its south edge, in two pairs
+that each face across an 18 um logic channel. The row needs a core at least
+4 x 16.72 + 2 x (18 + 0.432) = 103.744 um wide. At that width the engine
+would need about 163 um of core height, more than its column allows, so
+the core is widened by one more 18 um channel and the height follows from
+the area. The edge pins above the banks need less height than the area
+gives.
+
+.. list-table:: Engine size
+   :header-rows: 1
+
+   * - Quantity
+     - Sum
+     - Result
+   * - standard cells
+     - logged
+     - 4,833.3 um2
+   * - free core at 46%
+     - 4,833.3 / 0.46
+     - 10,507.2 um2
+   * - core height allowed
+     - 160.308 - 10 - 2 x 1.08
+     - 148.148 um
+   * - core width
+     - 103.744 + 18 = 121.744, up to whole sites
+     - 121.770 um
+   * - banks with halos, inside the core
+     - logged
+     - 6,789.7 um2
+   * - core
+     - 10,507.2 + 6,789.7
+     - 17,296.9 um2
+   * - core height
+     - 17,296.9 / 121.77 = 142.045, up to whole rows
+     - 142.290 um
+   * - die
+     - (121.770 + 2 x 1.08) x (142.290 + 2 x 1.08) = 123.930 x 144.450
+     - 17,901.7 um2 (signoff-engine-7)
+   * - utilization
+     - 4,833.3 / (17,326.7 - 6,789.7)
+     - 45.9%
+
+The top puts 10 um channels between the partitions and 4 um between them
+and the die's edge, and adds the south strip below them. Its height is set
+so that the strip is 10% of it.
+
+.. list-table:: Top outline (top floorplan log, signoff-top-7)
+   :header-rows: 1
+
+   * - Quantity
+     - Sum
+     - Result
+   * - width
+     - 2 x 66.852 + 123.930 + 2 x 10 + 2 x 4 = 285.634, up to whole sites
+     - 285.660 um
+   * - column height
+     - larger of 85.248 + 75.060 (slices) and 144.450 + 10 (engine and
+       register file)
+     - 160.308 um
+   * - die height
+     - (160.308 + 2 x 4) / 0.9 = 187.009, up to the track step
+     - 187.200 um
+   * - south strip
+     - 0.1 x 187.200
+     - 18.720 um
+   * - partitions from
+     - 18.720 + 4 = 22.720, up to the track step
+     - y = 22.848 um
+   * - base outline
+     - 285.660 x 187.200
+     - 53,475.6 um2, 1.526:1
+   * - second revision
+     - 285.660 x (187.200 - 18.720) = 285.660 x 168.480
+     - 48,128.0 um2, 1.696:1
+
+The partitions' x positions are rounded down to a 0.432 um step, so the
+channels as placed are 10.044 um on the west, 9.990 um on the east and
+10.188 um between the north and south slices, all within the 12 um limit.
+The partitions take 37,973.3 um2, 71% of the die. The column leaves
+15.858 um above the engine, and the register file, the divider and the
+reset synchronizer are placed there (between y = 173.3 and 185.5 um in the
+routed top of top-hold-1).
+
+In the second revision the engine keeps its shape as well as its area and
+utilization, and only the top changes. The base floorplan already keeps the
+strip empty. The top's core and rows start at y = 18.9 um, the first row
+above the strip, so no cell, tap cell or grid stripe lands in it. The
+partitions start at 22.848 um, and pins are placed only on the west, east
+and north edges. The routed top of top-hold-1 agrees, with its lowest row
+and cell at 18.900 um, its lowest grid shape at 18.877 um, its lowest pin
+at 100.6 um and no signal wire below 18.720 um. Moving the die's south edge
+up to 18.720 um then leaves 4.128 um below the partitions and 0.18 um below
+the top's lowest row, and the top is placed and routed again inside the
+smaller die. The second revision has not been built, so its outline is
+derived, not measured.
+
+The sign-off configuration of each level holds a goal on its die area for
+the outline of RTL freeze. The runs below came before those goals were
+added, so the sign-off has not checked them yet. The slice and engine runs
+report no goal with a bound, and the top's goal check covered only its two
+testbench goals. The measured die areas sit inside every goal, and the
+engine's holds in both revisions because its die does not change.
+
+.. list-table:: Die area against the outline goals
+   :header-rows: 1
+
+   * - Level
+     - Goal
+     - Die area
+     - Margin
+     - Run
+   * - ``gsch_slice``
+     - at most 5,045 um2
+     - 5,017.9 um2
+     - 27.1 um2
+     - signoff-slice-9
+   * - ``gsch_engine``
+     - 17,720 to 18,085 um2
+     - 17,901.7 um2
+     - 181.7 um2 above the least, 183.3 um2 below the most
+     - signoff-engine-7
+   * - ``gsch_top``
+     - at most 53,750 um2
+     - 53,475.6 um2
+     - 274.4 um2
+     - signoff-top-7
 
 Figures from runs
 ~~~~~~~~~~~~~~~~~
@@ -1054,5 +1230,5 @@ timing figure here and in the timing reports is an estimate. The kit's
 register file views have no usable simulation model, so the testbench uses
 our own behavioural models, in which a read in the same cycle as a write to
 the same word returns the old word. The stage delays, the channel wire
-delay, the cell and flop counts, the chain lengths and the areas above are
-estimates until the first synthesis and floorplan replace them.
+delay and the chain lengths above are estimates. The cell and flop counts
+and the areas come from the synthesis and floorplan runs named with them.
