@@ -142,7 +142,8 @@ if {$level eq "gsch_top"} {
     set inst [$block findInst $name]
     check "partition_orientation $name" [expr {[$inst getOrient] eq $orientation}] [$inst getOrient]
     lassign [box $inst] x0 y0 x1 y1
-    set step [expr {round(($y0 - $die_y0) * 1000) % round($plan_track_step * 1000)}]
+    # Tracks start at the origin, which the second revision keeps.
+    set step [expr {round($y0 * 1000) % round($plan_track_step * 1000)}]
     check "partition_on_track $name" [expr {$step == 0}] [format "y %.3f, step %.3f" $y0 $plan_track_step]
     if {$name eq "u_engine"} {
       continue
@@ -172,15 +173,30 @@ if {$level eq "gsch_top"} {
   }
   check channels [expr {[tcl::mathfunc::max {*}$gaps] <= 12.0 && [tcl::mathfunc::min {*}$gaps] >= 0.0}] "gaps [join [lmap gap $gaps {format %.2f $gap}] {, }] um"
 
+  # The second revision's die keeps the base's origin, so its south edge
+  # lies above y 0 by the ceded strip. The base's height and strip follow
+  # from that edge.
   set width [expr {$die_x1 - $die_x0}]
   set height [expr {$die_y1 - $die_y0}]
+  set ceded [expr {$die_y0 > 1e-3}]
+  if {$ceded} {
+    set height [expr {$die_y1}]
+    check strip_ceded [expr {abs($die_y0 - $plan_south_share * $height) < 1e-3}] \
+      [format "south edge at y %.3f um, %.1f%% of the base's height" $die_y0 [expr {100.0 * $die_y0 / $height}]]
+  }
   set base [expr {$width / $height}]
   set second [expr {$width / ($height * (1.0 - $plan_south_share))}]
   check outline_base [expr {abs($base / 1.6 - 1.0) <= 0.06}] [format "%.3f:1 (%.3f x %.3f um)" $base $width $height]
-  check outline_second [expr {abs($second / 1.6 - 1.0) <= 0.06}] [format "%.3f:1 once the south strip is ceded" $second]
+  check outline_second [expr {abs($second / 1.6 - 1.0) <= 0.06}] \
+    [format "%.3f:1 (%.3f x %.3f um) once the south strip is ceded" $second $width [expr {$height * (1.0 - $plan_south_share)}]]
 
-  # South strip
-  set strip [list $die_x0 $die_y0 $die_x1 [expr {$die_y0 + $plan_south_share * $height}]]
+  # South strip: in the base, nothing may lie in it; in the second
+  # revision, nothing may lie below the raised edge.
+  if {$ceded} {
+    set strip [list $die_x0 0.0 $die_x1 $die_y0]
+  } else {
+    set strip [list $die_x0 $die_y0 $die_x1 [expr {$die_y0 + $plan_south_share * $height}]]
+  }
   set intruders {}
   foreach inst [$block getInsts] {
     if {[$inst isPlaced] && [overlap [box $inst] $strip]} {
@@ -201,7 +217,7 @@ if {$level eq "gsch_top"} {
 set wrong {}
 set counted 0
 set highest 0
-set strip_top [expr {$die_y0 + $plan_south_share * ($die_y1 - $die_y0)}]
+set strip_top [expr {$die_y0 > 1e-3 ? $die_y0 : $plan_south_share * ($die_y1 - $die_y0)}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] ne "SIGNAL" && [$bterm getSigType] ne "CLOCK"} {

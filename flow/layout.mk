@@ -208,6 +208,69 @@ flat-timing: $(FLAT_RUNS:%=$(FLAT_RESULTS)/%.log)
 	test "$$(tail -1 $(FLAT_RESULTS)/summary.rpt)" = PASS
 .PHONY: flat-timing
 
+# Second revision of the top. It starts from the base's placed top, whose
+# chains are stitched, on a die whose south strip is ceded, and is placed,
+# given its tree and routed again with the base's stage scripts. The
+# partitions are the base's, untouched.
+REV2_RESULTS := $(LAYOUT_BUILD)/gsch_top-rev2
+rev2_environment = $(call layout_environment,gsch_top) FLOW_RESULTS=$(REV2_RESULTS) FLOW_BASE=$(LAYOUT_BUILD)/gsch_top
+
+$(REV2_RESULTS)/floorplan/inputs.sha256: FORCE $(LAYOUT_BUILD)/gsch_top/place/gsch_top.odb $(PARTITION_VIEWS)
+	@mkdir -p $(@D)
+	@$(call LAYOUT_SHA,flow/gsch_top/rev2_floorplan.tcl flow/gsch_top/pdn.tcl $(LAYOUT_LIBRARY) $(gsch_top_SDC) \
+	    $(PARTITION_VIEWS) $(LAYOUT_BUILD)/gsch_top/place/gsch_top.def) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REV2_RESULTS)/floorplan/gsch_top.odb: $(REV2_RESULTS)/floorplan/inputs.sha256
+	$(call run_router,$(rev2_environment),flow/gsch_top/rev2_floorplan.tcl,$(REV2_RESULTS)/floorplan.log)
+
+rev2_place_SCRIPT = flow/gsch_top/rev2_place.tcl
+rev2_cts_SCRIPT = flow/gsch_top/clock.tcl
+rev2_route_SCRIPT = flow/route.tcl
+rev2_eco_SCRIPT = flow/eco.tcl
+rev2_final_SCRIPT = flow/finish.tcl
+rev2_place_FROM := floorplan
+
+define rev2_stage
+$(REV2_RESULTS)/$(1)/inputs.sha256: FORCE $(REV2_RESULTS)/$(or $(rev2_$(1)_FROM),$($(1)_FROM))/gsch_top.odb
+	@mkdir -p $$(@D)
+	@$$(call LAYOUT_SHA,$(rev2_$(1)_SCRIPT) $(LAYOUT_LIBRARY) $(gsch_top_SDC) $(PARTITION_VIEWS) \
+	    $(REV2_RESULTS)/$(or $(rev2_$(1)_FROM),$($(1)_FROM))/gsch_top.def) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(REV2_RESULTS)/$(1)/gsch_top.odb: $(REV2_RESULTS)/$(1)/inputs.sha256
+	$(call run_router,$(rev2_environment),$(rev2_$(1)_SCRIPT),$(REV2_RESULTS)/$(1).log)
+
+$(REV2_RESULTS)/$(1)/gsch_top.png: $(REV2_RESULTS)/$(1)/gsch_top.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen $(rev2_environment) FLOW_STAGE=$(1) \
+	  $(OPENROAD) -no_init -exit flow/image.tcl > $(REV2_RESULTS)/$(1).image.log 2>&1
+
+$(1)-gsch_top-rev2: $(REV2_RESULTS)/$(1)/gsch_top.odb $(REV2_RESULTS)/$(1)/gsch_top.png
+.PHONY: $(1)-gsch_top-rev2
+endef
+$(foreach stage,place cts route eco final,$(eval $(call rev2_stage,$(stage))))
+
+floorplan-gsch_top-rev2: $(REV2_RESULTS)/floorplan/gsch_top.odb
+.PHONY: floorplan-gsch_top-rev2 gds-gsch_top-rev2 check-floorplan-gsch_top-rev2 check-clock-rev2
+
+$(REV2_RESULTS)/final/gsch_top.gds: $(REV2_RESULTS)/final/gsch_top.odb flow/merge_gds.py $(gsch_top_GDS_BLOCKS)
+	$(PYTHON_EXE) flow/merge_gds.py --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt --top gsch_top \
+	  --def $(REV2_RESULTS)/final/gsch_top.def --lef $(LAYOUT_LEFS) $(gsch_top_GDS_LEFS) \
+	  --gds $(LAYOUT_GDS_CELLS) $(gsch_top_GDS_BLOCKS) --allow-empty 'fake.*' --out $@.new \
+	  > $(REV2_RESULTS)/gds.log 2>&1 || { tail -20 $(REV2_RESULTS)/gds.log; exit 1; }
+	mv $@.new $@
+
+gds-gsch_top-rev2: $(REV2_RESULTS)/final/gsch_top.gds $(REV2_RESULTS)/final/gsch_top.png
+
+check-floorplan-gsch_top-rev2: $(REV2_RESULTS)/floorplan/gsch_top.odb $(REV2_RESULTS)/place/gsch_top.odb
+	$(call run_router,$(rev2_environment) FLOW_STAGE=floorplan,flow/check_floorplan.tcl,$(REV2_RESULTS)/check_floorplan.log)
+	$(call run_router,$(rev2_environment) FLOW_STAGE=place,flow/check_floorplan.tcl,$(REV2_RESULTS)/check_place.log)
+	grep -hE '^(CHECK|FAIL|PASS)' $(REV2_RESULTS)/check_floorplan.log $(REV2_RESULTS)/check_place.log
+
+check-clock-rev2: $(REV2_RESULTS)/final/gsch_top.odb
+	$(call run_router,$(rev2_environment),flow/check_clock.tcl,$(REV2_RESULTS)/check_clock.log)
+	grep -E '^(CLOCK|CHECK|FAIL|PASS)' $(REV2_RESULTS)/check_clock.log
+
 # Small copies of the routed pictures for runs/, 600 pixels wide with 32 colours
 LAYOUT_PICTURES := $(foreach level,$(LAYOUT_LEVELS),runs/$(level)_final.png)
 pictures: $(LAYOUT_PICTURES)
