@@ -7,7 +7,7 @@ include flow/layout.mk
 include tools/tools.mk
 include tests/checks.mk
 
-.PHONY: bench ci signoff early $(foreach level,$(LEVELS),signoff-$(level))
+.PHONY: bench ci signoff early $(foreach level,$(LEVELS),signoff-$(level)) signoff-gsch_top-rev2
 
 # Testbench and mutants on the RTL
 bench:
@@ -33,11 +33,34 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off, one level at a time, partitions before the top
+# Release run: both revisions rebuilt to GDS, the whole sign-off of every
+# level one at a time, partitions first, and the own checks on the same
+# layouts. Each step runs even after a failure; a sign-off counts as passed
+# only with SIGNOFF PASS, and OPEN is listed as open.
+SIGNOFF_LEVELS := gsch_slice gsch_engine gsch_top gsch_top-rev2
+SIGNOFF_CHECKS := $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-gsch_top-rev2 \
+    checks checks-rev2 check-clock check-clock-rev2 flat-timing flat-timing-rev2 \
+    check-blackbox-markers check-blackbox-markers-rev2
+SIGNOFF_SUMMARY := build/signoff/summary.txt
+
 signoff:
-	$(MAKE) signoff-gsch_slice
-	$(MAKE) signoff-gsch_engine
-	$(MAKE) signoff-gsch_top
+	@mkdir -p $(dir $(SIGNOFF_SUMMARY))
+	@echo "Release run on $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes'), $$(signoff --version)" > $(SIGNOFF_SUMMARY)
+	@for step in $(foreach level,$(SIGNOFF_LEVELS),gds-$(level)) $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)) $(SIGNOFF_CHECKS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; status=$$?; \
+	    verdict=$$(grep -hoE '^SIGNOFF [A-Z]+' build/signoff/$$step.log | tail -1); \
+	    if [ $$status -ne 0 ]; then result=FAILED; \
+	    elif [ -n "$$verdict" ] && [ "$$verdict" != "SIGNOFF PASS" ]; then result="$${verdict#SIGNOFF }"; \
+	    else result=passed; fi; \
+	    echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_SUMMARY); \
+	done
+	@passed=$$(grep -c ' passed in ' $(SIGNOFF_SUMMARY)); steps=$$(grep -c '^signoff: ' $(SIGNOFF_SUMMARY)); \
+	echo "$$passed of $$steps steps passed" | tee -a $(SIGNOFF_SUMMARY); \
+	test $$passed -eq $$steps
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-%
 	signoff run signoff/$*.toml
+
+signoff-gsch_top-rev2: gds-gsch_top-rev2
+	signoff run signoff/gsch_top_rev2.toml

@@ -8,6 +8,7 @@ LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 LAYOUT_LIBRARY := $(wildcard flow/lib/*.tcl)
+REV2_RESULTS := $(LAYOUT_BUILD)/gsch_top-rev2
 
 gsch_slice_NETLIST ?= $(LAYOUT_BUILD)/gsch_slice/synth/gsch_slice.v
 gsch_engine_NETLIST ?= $(LAYOUT_BUILD)/gsch_engine/synth/gsch_engine.v
@@ -168,6 +169,7 @@ FLAT_RESULTS ?= $(LAYOUT_BUILD)/flat
 FLAT_CONSTRAINTS ?= $(abspath constraints)
 FLAT_RUNS := func.SS func.FF shift.SS shift.FF
 FLAT_TIME_LIMIT := 900
+FLAT_TOP_RESULTS ?= $(LAYOUT_BUILD)/gsch_top
 STA ?= sta
 
 # Every session reads one copy of the final files, taken with their dates,
@@ -175,8 +177,9 @@ STA ?= sta
 $(FLAT_RESULTS)/inputs/copied: FORCE
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	-cp -p $(foreach level,$(LAYOUT_LEVELS),$(foreach kind,v spef,$(LAYOUT_BUILD)/$(level)/final/$(level).$(kind))) $(@D)
-	@stamp=$(LAYOUT_BUILD)/gsch_top/final/inputs.sha256; \
+	-cp -p $(foreach level,gsch_slice gsch_engine,$(foreach kind,v spef,$(LAYOUT_BUILD)/$(level)/final/$(level).$(kind))) \
+	  $(foreach kind,v spef,$(FLAT_TOP_RESULTS)/final/gsch_top.$(kind)) $(@D)
+	@stamp=$(FLAT_TOP_RESULTS)/final/inputs.sha256; \
 	if [ -f $$stamp ]; then grep -E '/gsch_(slice|engine)/final/' $$stamp | sha256sum -c 2>&1 | grep -v ': OK$$' > $(@D)/views_changed.txt; \
 	else echo "unknown, $$stamp is missing" > $(@D)/views_changed.txt; fi; true
 	touch $@
@@ -208,11 +211,15 @@ flat-timing: $(FLAT_RUNS:%=$(FLAT_RESULTS)/%.log)
 	test "$$(tail -1 $(FLAT_RESULTS)/summary.rpt)" = PASS
 .PHONY: flat-timing
 
+# The same on the second revision's top
+flat-timing-rev2: $(REV2_RESULTS)/final/gsch_top.odb
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RESULTS=$(REV2_RESULTS) FLAT_RESULTS=$(LAYOUT_BUILD)/flat-rev2
+.PHONY: flat-timing-rev2
+
 # Second revision of the top. It starts from the base's placed top, whose
 # chains are stitched, on a die whose south strip is ceded, and is placed,
 # given its tree and routed again with the base's stage scripts. The
 # partitions are the base's, untouched.
-REV2_RESULTS := $(LAYOUT_BUILD)/gsch_top-rev2
 rev2_environment = $(call layout_environment,gsch_top) FLOW_RESULTS=$(REV2_RESULTS) FLOW_BASE=$(LAYOUT_BUILD)/gsch_top
 
 $(REV2_RESULTS)/floorplan/inputs.sha256: FORCE $(LAYOUT_BUILD)/gsch_top/place/gsch_top.odb $(PARTITION_VIEWS)

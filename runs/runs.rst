@@ -249,7 +249,7 @@ sources the run used.
      - +0.022 (flow)
      - 0
      - M4.W.5 174, M4.S.2 434
-     - ir 0.32% / 0.30%, ports buffered; pin drawing reverted (see top-fix-1)
+     - ir 0.32% / 0.30% with no partition power counted (see ir-trace-1), ports buffered; pin drawing reverted (see top-fix-1)
    * - signoff-slice-6
      - 00b7742
      - gsch_slice
@@ -458,6 +458,36 @@ sources the run used.
      - 0
      - 2,064 (M4.W.3, tool row)
      - OPEN: mutants 25 of 30, drc (tool); levels and record pass
+   * - ir-trace-1
+     - e2c8857
+     - gsch_top
+     - sign-off ir only, rebuilt in a separate folder
+     -
+     -
+     -
+     -
+     -
+     - 0.22% with the partitions at 0 W, against 1.39% / 1.45% with them (see ir-trace-1)
+   * - rev2-1
+     - 380f6da
+     - gsch_top-rev2
+     - routed, GDS
+     - +0.037 (flow)
+     - 0
+     - +0.011 (FF, flow)
+     - 0
+     - 0
+     - 8,188 cells, 1,327 um2, die 285.66 x 168.48 um
+   * - flat-rev2-1
+     - rev2-1
+     - whole block, second revision
+     - flat timing
+     - +0.047
+     - 0
+     - +0.010 (FF)
+     -
+     -
+     - PASS in both modes
 
 Records
 -------
@@ -471,3 +501,4 @@ Records
 * `Top fixes after the first whole sign-off <top-fix-1.rst>`_
 * `Engine scan chain ends and a rebuild from empty <route-3.rst>`_
 * `Hold margin of the top <top-hold-1.rst>`_
+* `The top's static drop before and after top-fix1 <ir-trace-1.rst>`_

@@ -54,7 +54,7 @@ marker placed off the pins.
      - top-fix2
    * - ir, VDD / VSS
      - 2.47% / 2.48%
-     - 0.32% / 0.30%
+     - 0.32% / 0.30%, slices counted at 0 W (ir-trace-1)
      - not run
    * - electrical, port buffers
      - 38 ports

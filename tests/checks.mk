@@ -1,5 +1,5 @@
 # Project checks: scan shift through every chain, four-state reset, SLVT share
-# Reads BUILD, LEVELS, PLACED_NETLIST and PLACED_DEF from tools/tools.mk.
+# Reads BUILD, LEVELS and PLACED_NETLIST from tools/tools.mk.
 
 CHECKS_BUILD := $(BUILD)/checks
 CHECK_SEED ?= 1
@@ -8,11 +8,20 @@ CHECK_SEED ?= 1
 
 MACRO_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeregfile_128x64.v tb/macros/fakeregfile_64x64.v
 
-.PHONY: checks check-xreset check-xreset-placed check-xreset-rtl \
+.PHONY: checks checks-rev2 check-xreset check-xreset-placed check-xreset-rtl \
     $(foreach level,$(LEVELS),check-scan-$(level) check-slvt-$(level))
 
-checks: $(foreach level,$(LEVELS),check-scan-$(level)) check-xreset \
+checks: $(foreach level,$(LEVELS),check-scan-$(level)) check-xreset check-xreset-placed \
     $(foreach level,$(LEVELS),check-slvt-$(level))
+
+# The second revision's top: its own stitched netlist, which keeps the
+# base's chains, and its own final layout, with the base's partitions
+REV2_CHECKS = CHECKS_BUILD=$(BUILD)/checks-rev2 \
+    SCAN_NETLISTS_gsch_top="$(foreach level,gsch_top-rev2/place/gsch_top gsch_slice/place/gsch_slice gsch_engine/place/gsch_engine,$(BUILD)/$(level).v)" \
+    XRESET_PLACED_NETLISTS="$(foreach level,gsch_top-rev2/place/gsch_top gsch_slice/place/gsch_slice gsch_engine/place/gsch_engine,$(BUILD)/$(level).v) $(MACRO_MODELS)" \
+    SLVT_INPUT_gsch_top=$(BUILD)/gsch_top-rev2/final/gsch_top.def
+checks-rev2:
+	$(MAKE) --no-print-directory $(REV2_CHECKS) check-scan-gsch_top check-xreset-placed check-slvt-gsch_top
 
 # Scan shift
 
@@ -60,7 +69,7 @@ $(eval $(call xreset_check,-rtl,rtl,rtl,$(XRESET_RTL)))
 # SLVT share of each level's own cells
 
 define slvt_check
-SLVT_INPUT_$(1) ?= $(call PLACED_DEF,$(1))
+SLVT_INPUT_$(1) ?= $(BUILD)/$(1)/final/$(1).def
 check-slvt-$(1):
 	@tclsh tests/slvt/slvt_share.tcl $$(SLVT_INPUT_$(1))
 endef
@@ -74,10 +83,15 @@ $(foreach level,$(LEVELS),$(eval $(call slvt_check,$(level))))
 BLACKBOX_LEFS := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 BLACKBOX_MARKERS ?= $(BUILD)/signoff/gsch_top/drc/violations.txt
 
-.PHONY: check-blackbox-markers check-blackbox-markers-fault
+.PHONY: check-blackbox-markers check-blackbox-markers-rev2 check-blackbox-markers-fault
 check-blackbox-markers:
 	$(PYTHON_EXE) tests/blackbox/pin_markers.py --gds $(BUILD)/gsch_top/final/gsch_top.gds \
 	    --violations $(BLACKBOX_MARKERS) --rule M4.W.3 --layer M4 --lef $(BLACKBOX_LEFS)
+
+# The same on the second revision's top
+check-blackbox-markers-rev2:
+	$(PYTHON_EXE) tests/blackbox/pin_markers.py --gds $(BUILD)/gsch_top-rev2/final/gsch_top.gds \
+	    --violations $(BUILD)/signoff/gsch_top-rev2/drc/violations.txt --rule M4.W.3 --layer M4 --lef $(BLACKBOX_LEFS)
 
 # The same check on one marker on a pin and one off all pins must fail.
 check-blackbox-markers-fault:
