@@ -488,6 +488,16 @@ sources the run used.
      -
      -
      - PASS in both modes
+   * - signoff-rev2-1
+     - 9d8ad8a
+     - gsch_top-rev2
+     - whole sign-off
+     - +0.047
+     - 0
+     - +0.010
+     - 0
+     - 1,507 (M4.W.3, tool row)
+     - FAIL: mutants 25 of 30, record (no row yet, then recorded); open: drc (tool); frozen and goals pass
 
 Records
 -------
@@ -502,3 +512,4 @@ Records
 * `Engine scan chain ends and a rebuild from empty <route-3.rst>`_
 * `Hold margin of the top <top-hold-1.rst>`_
 * `The top's static drop before and after top-fix1 <ir-trace-1.rst>`_
+* `Second revision: first layout and sign-off <rev2-1.rst>`_
