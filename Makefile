@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 include flow/layout.mk
+include flow/handoff.mk
 include tools/tools.mk
 include tests/checks.mk
 

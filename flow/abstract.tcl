@@ -1,6 +1,11 @@
-# Abstract of a partition: LEF and a timing model of one corner
+# Abstract of a level: LEF and a timing model of one corner
 
 source $::env(FLOW_SCRIPTS)/lib/setup.tcl
+
+# Sessions that run beside the layout take fewer threads than its stages.
+if {[info exists ::env(FLOW_THREADS)]} {
+  set_thread_count $::env(FLOW_THREADS)
+}
 
 set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "place"}]
 set routed [expr {$stage ne "place"}]
@@ -8,16 +13,23 @@ if {$routed} {
   set ::clock_tree_built 1
 }
 
+# The hand-off reads a revision's database and writes the views into its
+# own folder, with the constraint copies kept apart from them.
+set database [expr {[info exists ::env(ABSTRACT_DATABASE)] ? $::env(ABSTRACT_DATABASE) : "$results/$stage/$level.odb"}]
+set views [expr {[info exists ::env(ABSTRACT_VIEWS)] ? $::env(ABSTRACT_VIEWS) : "$results/$stage"}]
+set work [expr {[info exists ::env(ABSTRACT_WORK)] ? $::env(ABSTRACT_WORK) : $views}]
+file mkdir $views $work
+
 read_physical
 read_timing
-read_db $results/$stage/$level.odb
+read_db $database
 
 # The model would count the clock port's driving cell into every arc, so it
 # is written from a copy of the constraints without set_driving_cell.
 set channel [open $::env(FLOW_SDC)]
 set lines [split [read $channel] "\n"]
 close $channel
-set copy $results/$stage/$level.[string tolower $corner].sdc
+set copy $work/$level.[string tolower $corner].sdc
 set channel [open $copy w]
 foreach line $lines {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -35,6 +47,6 @@ if {$routed} {
   estimate_parasitics -placement
 }
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $results/$stage/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
-write_timing_model -library_name ${level}_[string tolower $corner] $results/$stage/$level.[string tolower $corner].lib
+write_timing_model -library_name ${level}_[string tolower $corner] $views/$level.[string tolower $corner].lib

@@ -95,4 +95,31 @@ check-blackbox-markers-rev2:
 
 # The same check on one marker on a pin and one off all pins must fail.
 check-blackbox-markers-fault:
-	! $(MAKE) --no-print-directory check-blackbox-markers BLACKBOX_MARKERS=tests/fixtures/m4w3_off_pin.txt
+	! $(MAKE) --no-print-directory check-blackbox-markers BLACKBOX_MARKERS=tests/cases/m4w3_off_pin.txt
+
+# Pin comparison on a small case: the revision's die starts at y = 18.72 um
+# with its LEF in the router's form, and one west pin is moved 0.128 um north
+# in its DEF and LEF. The comparison must fail on that pin alone (exit 1),
+# and must refuse a LEF whose SIZE fits no frame (exit 2).
+PINS_CASES := tests/cases/pins
+PINS_BUILD := $(BUILD)/pins
+pins_compare = $(PYTHON_EXE) tests/pins/compare_pins.py --top gsch_top --labels base case \
+    --base-def $(PINS_CASES)/base.def --base-lef $(PINS_CASES)/base.lef --def $(PINS_CASES)/$(1) --lef $(PINS_CASES)/$(2)
+
+.PHONY: check-pins-fault check-pins-frame-fault
+check-pins-fault:
+	@mkdir -p $(PINS_BUILD)
+	@status=0; $(call pins_compare,moved.def,moved.lef) > $(PINS_BUILD)/fault.rpt || status=$$?; \
+	cat $(PINS_BUILD)/fault.rpt; \
+	if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL ' $(PINS_BUILD)/fault.rpt)" -eq 2 ] \
+	    && grep -q '^FAIL   arr_data\[3\] ' $(PINS_BUILD)/fault.rpt && grep -q '^FAIL pins: 1 of 6 ' $(PINS_BUILD)/fault.rpt; then \
+	    echo "PASS check-pins-fault: the comparison failed on the moved pin alone"; \
+	else echo "FAIL check-pins-fault: exit $$status, the moved pin alone was not caught"; exit 1; fi
+
+check-pins-frame-fault:
+	@mkdir -p $(PINS_BUILD)
+	@status=0; $(call pins_compare,moved.def,unframed.lef) > $(PINS_BUILD)/frame_fault.rpt || status=$$?; \
+	cat $(PINS_BUILD)/frame_fault.rpt; \
+	if [ $$status -eq 2 ] && grep -q "^FAIL cannot compare: case LEF: .*frame is unknown" $(PINS_BUILD)/frame_fault.rpt; then \
+	    echo "PASS check-pins-frame-fault: the comparison refused the unframed LEF"; \
+	else echo "FAIL check-pins-frame-fault: exit $$status, the unframed LEF was not refused"; exit 1; fi

@@ -1,0 +1,110 @@
+# Hand-off views of each revision, built into build/handoff/REVISION
+
+HANDOFF_BUILD ?= $(LAYOUT_BUILD)/handoff
+HANDOFF_REVISIONS := base rev2
+HANDOFF_PARTITIONS := gsch_slice gsch_engine
+HANDOFF_LEVELS := $(HANDOFF_PARTITIONS) gsch_top
+HANDOFF_MODES := func shift
+HANDOFF_THREADS ?= 4
+
+# Routed top of each revision. The second revision reuses the base's
+# partitions untouched, so both hand over the same partition views.
+HANDOFF_TOP_base ?= $(LAYOUT_BUILD)/gsch_top/final
+HANDOFF_TOP_rev2 ?= $(LAYOUT_BUILD)/gsch_top-rev2/final
+handoff_layout = $(if $(filter gsch_top,$(2)),$(HANDOFF_TOP_$(1)),$(LAYOUT_BUILD)/$(2)/final)
+
+HANDOFF_PARTITION_VIEWS = $(foreach partition,$(HANDOFF_PARTITIONS),$(LAYOUT_BUILD)/$(partition)/final/$(partition).lef)
+handoff_partition_libs = $(foreach partition,$(HANDOFF_PARTITIONS),$(LAYOUT_BUILD)/$(partition)/final/$(partition).$(1).lib)
+handoff_corners := $(foreach corner,$(LAYOUT_CORNERS),$(call layout_lower,$(corner)))
+
+# Sessions of the hand-off read the routed partitions, whatever stage the
+# top's layout takes its abstracts from.
+handoff_environment = $(call layout_environment,$(1)) FLOW_PARTITION_STAGE=final FLOW_THREADS=$(HANDOFF_THREADS)
+
+define handoff_copy
+$(1): $(2)
+	mkdir -p $$(@D)
+	cp $$< $$@.new
+	mv $$@.new $$@
+endef
+
+# Liberty of the top, one corner a session; the slow session also writes the LEF
+define handoff_top_corner
+$(HANDOFF_BUILD)/$(1)/gsch_top.$(call layout_lower,$(2)).lib $(if $(filter SS,$(2)),$(HANDOFF_BUILD)/$(1)/gsch_top.lef) &: \
+    $(call handoff_layout,$(1),gsch_top)/gsch_top.odb flow/abstract.tcl $(LAYOUT_LIBRARY) $(gsch_top_SDC) \
+    $(HANDOFF_PARTITION_VIEWS) $(call handoff_partition_libs,$(call layout_lower,$(2)))
+	$(call run_router,$(call handoff_environment,gsch_top) FLOW_STAGE=final FLOW_CORNER=$(2) \
+	  ABSTRACT_DATABASE=$(call handoff_layout,$(1),gsch_top)/gsch_top.odb ABSTRACT_VIEWS=$(HANDOFF_BUILD)/$(1) \
+	  ABSTRACT_WORK=$(HANDOFF_BUILD)/logs/$(1),flow/abstract.tcl,$(HANDOFF_BUILD)/logs/$(1)/gsch_top.$(call layout_lower,$(2)).log,$(HANDOFF_THREADS))
+endef
+
+# Parasitics of a level at every corner, from one extraction
+define handoff_parasitics
+$(foreach corner,$(handoff_corners),$(HANDOFF_BUILD)/$(1)/$(2).$(corner).spef) &: \
+    $(call handoff_layout,$(1),$(2))/$(2).odb flow/parasitics.tcl $(LAYOUT_LIBRARY) $(if $(filter gsch_top,$(2)),$(HANDOFF_PARTITION_VIEWS))
+	$(call run_router,$(call handoff_environment,$(2)) PARASITICS_DATABASE=$(call handoff_layout,$(1),$(2))/$(2).odb \
+	  PARASITICS_FILES="$(foreach corner,$(handoff_corners),$(HANDOFF_BUILD)/$(1)/$(2).$(corner).spef)",flow/parasitics.tcl,$(HANDOFF_BUILD)/logs/$(1)/$(2).spef.log,$(HANDOFF_THREADS))
+endef
+
+# Pins of the top against the base revision. A report is kept only where
+# the comparison passes; a failing one stays beside the logs.
+define handoff_pins
+$(HANDOFF_BUILD)/$(1)/gsch_top.pins.rpt: tests/pins/compare_pins.py \
+    $(HANDOFF_BUILD)/base/gsch_top.def $(HANDOFF_BUILD)/base/gsch_top.lef $(HANDOFF_BUILD)/$(1)/gsch_top.def $(HANDOFF_BUILD)/$(1)/gsch_top.lef
+	rm -f $$@
+	mkdir -p $(HANDOFF_BUILD)/logs/$(1)
+	$(PYTHON_EXE) tests/pins/compare_pins.py --top gsch_top --labels base $(1) \
+	  --base-def $(HANDOFF_BUILD)/base/gsch_top.def --base-lef $(HANDOFF_BUILD)/base/gsch_top.lef \
+	  --def $(HANDOFF_BUILD)/$(1)/gsch_top.def --lef $(HANDOFF_BUILD)/$(1)/gsch_top.lef > $(HANDOFF_BUILD)/logs/$(1)/gsch_top.pins.rpt; \
+	status=$$$$?; grep -E '^(FRAME|NOTE|FAIL|PASS)' $(HANDOFF_BUILD)/logs/$(1)/gsch_top.pins.rpt; \
+	test $$$$status -eq 0 && cp $(HANDOFF_BUILD)/logs/$(1)/gsch_top.pins.rpt $$@
+endef
+
+define handoff_revision
+HANDOFF_PRODUCTS_$(1) := \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb def v,$(HANDOFF_BUILD)/$(1)/$(level).$(kind))) \
+  $(HANDOFF_BUILD)/$(1)/gsch_top.gds $(HANDOFF_BUILD)/$(1)/gsch_top.lef \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(handoff_corners),$(HANDOFF_BUILD)/$(1)/$(level).$(corner).lib)) \
+  $(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_BUILD)/$(1)/$(partition).lef) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(handoff_corners),$(HANDOFF_BUILD)/$(1)/$(level).$(corner).spef)) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/$(1)/$(level).$(mode).sdc)) \
+  $(HANDOFF_BUILD)/$(1)/gsch_top.pins.rpt
+
+# Routed databases, netlists and the merged GDS as the layout left them
+$(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb def v,\
+  $(eval $(call handoff_copy,$(HANDOFF_BUILD)/$(1)/$(level).$(kind),$(call handoff_layout,$(1),$(level))/$(level).$(kind)))))
+$(eval $(call handoff_copy,$(HANDOFF_BUILD)/$(1)/gsch_top.gds,$(call handoff_layout,$(1),gsch_top)/gsch_top.gds))
+
+# Partitions' routed abstracts
+$(foreach partition,$(HANDOFF_PARTITIONS),$(foreach view,lef $(addsuffix .lib,$(handoff_corners)),\
+  $(eval $(call handoff_copy,$(HANDOFF_BUILD)/$(1)/$(partition).$(view),$(LAYOUT_BUILD)/$(partition)/final/$(partition).$(view)))))
+
+# Constraints of every level and mode
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_copy,$(HANDOFF_BUILD)/$(1)/$(level).$(mode).sdc,constraints/$(level).$(mode).sdc))))
+
+$(foreach corner,$(LAYOUT_CORNERS),$(eval $(call handoff_top_corner,$(1),$(corner))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_parasitics,$(1),$(level))))
+$(eval $(call handoff_pins,$(1)))
+
+handoff-$(1): $$(HANDOFF_PRODUCTS_$(1))
+.PHONY: handoff-$(1)
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
+
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
+check-pins: $(HANDOFF_BUILD)/rev2/gsch_top.pins.rpt
+
+# The layouts as they stand, without remaking them. Make then takes every
+# layout file that the hand-off reads as older than its products, so only
+# missing products are made: remove build/handoff after a new layout.
+HANDOFF_LAYOUT_FILES = $(sort \
+  $(foreach revision,$(HANDOFF_REVISIONS),$(foreach kind,odb def v gds,$(HANDOFF_TOP_$(revision))/gsch_top.$(kind))) \
+  $(foreach partition,$(HANDOFF_PARTITIONS),$(foreach view,odb def v lef $(addsuffix .lib,$(handoff_corners)),\
+    $(LAYOUT_BUILD)/$(partition)/final/$(partition).$(view))))
+handoff-as-built: $(foreach revision,$(HANDOFF_REVISIONS),handoff-as-built-$(revision))
+$(foreach revision,$(HANDOFF_REVISIONS),handoff-as-built-$(revision)): handoff-as-built-%:
+	$(MAKE) --no-print-directory handoff-$* $(addprefix -o ,$(HANDOFF_LAYOUT_FILES))
+
+.PHONY: handoff check-pins handoff-as-built $(foreach revision,$(HANDOFF_REVISIONS),handoff-as-built-$(revision))
