@@ -48,5 +48,25 @@ if {$routed} {
 }
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
+
+  # The router writes no ORIGIN and a SIZE from the database's origin to the
+  # die's upper-right corner. The second revision's die starts 18.72 um
+  # above that origin, so its abstract gets an ORIGIN and the die's own SIZE,
+  # and no longer takes in the ceded strip. The geometry stays in the
+  # database's frame, as in the GDS.
+  set die [[ord::get_db_block] getDieArea]
+  if {[$die xMin] != 0 || [$die yMin] != 0} {
+    set channel [open $views/$level.lef]
+    set text [read $channel]
+    close $channel
+    set size [format "SIZE %s BY %s ;" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+    set origin [format "ORIGIN %s %s ;" [ord::dbu_to_microns [expr {-[$die xMin]}]] [ord::dbu_to_microns [expr {-[$die yMin]}]]]
+    if {[regsub {\n  SIZE [^;\n]*;} $text "\n  $origin\n  $size" text] != 1} {
+      error "no SIZE in the abstract of $level"
+    }
+    set channel [open $views/$level.lef w]
+    puts -nonewline $channel $text
+    close $channel
+  }
 }
 write_timing_model -library_name ${level}_[string tolower $corner] $views/$level.[string tolower $corner].lib
