@@ -187,6 +187,29 @@ A second reading of the plan
      - the timing exception to the first synchronizer flop, four-state
        reset check
 
+Findings for a later change
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 12 30 13
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - Entry 3 of each total bank's write buffer (a 128-bit word, its
+       8-bit address and a valid bit, 137 flops a bank) is never filled by
+       legal traffic, because the pull rule keeps the buffer at three
+       words or fewer (see the weaknesses below). It is unused storage.
+     - area
+     - None in this release, whose RTL is frozen. A later area-recovery
+       change can drop the entry, with the pull rule and the buffer's depth
+       reviewed together.
+     - corners run, which fills the third place and checks the pull rule
+
 State of the cover
 ------------------
 
@@ -213,21 +236,57 @@ number of messages in other slices that were already shorter when its life
 began. A ladder of waiting messages, with keys lowered in the other slices
 while they still climb, makes that rule matter. The corners run reads
 STATUS at every phase of ``s_axil_aclk`` around the end of the sweep, and
-every run checks that STATUS.ready reads 0 while ``arr_ready`` is still
-low.
+every run checks the edge at which ``arr_ready`` rises after each core
+reset, and that STATUS.ready reads 0 before that edge and 1 from it on.
+The backpressure run sends bursts into an idle block at both slot phases
+and checks the exact number of transfers that the arrival port takes in a
+row. The corners run also checks the pull rule of the total banks in a
+long stream of first packets to one bank, where the second pull fills the
+third place of the bank's write buffer. These checks have been run on the
+RTL only, since the gate-level runs of the bench need the routed netlists.
 
 The bench has these known weaknesses:
 
 * The ladder's rounds are timed from the present pipeline delays. If those
   delays change, a round can miss its window and the run still passes,
   since nothing at the ports shows whether a round hit it.
-* Entries 2 and 3 of the total banks' write buffers are never used by any
-  run. The pull rule keeps each buffer at two words or fewer, so no legal
-  traffic reaches them, and the buffer's depth of four words is untested
-  beyond two.
+* Entry 3 of each total bank's write buffer is never filled, so its logic
+  is untested, and a mutant in the address compare of bank 1's entry 3
+  survives. A pull starts only while its bank has at most one word buffered
+  or read pending, and a pull delays at most one write. So at most two
+  writes wait for pulls, and with the arrival in flight the buffer holds
+  three words at most, which the corners run reaches. This is reasoning,
+  not a proof.
+* A mutant that loads the ID of climbing-table entry 12 (slice 1) on the
+  falling edge of the clock survives. It would matter only if an entry
+  were written again while its ``SET`` still climbs, which needs 32
+  ``SET`` operations of one slice outstanding. A slice takes one ``SET`` a
+  cycle, and each lands about 16 cycles after it leaves a queue of four, so
+  at most about 20 are outstanding and no traffic reaches the case. This is
+  reasoning, not a proof.
+* A mutant that makes total bank 0's pull test read bank 1's read queue
+  survives, and we found no legal traffic that shows it at the ports. The
+  two differ only while another pull's total read is still queued, which is
+  in the first two cycles after that pull, and two pulls never pass their
+  tests two cycles apart in practice. After a pull its slice shows the
+  pulled key as climbing, and ties go to the lower slice, so a second
+  candidate must become usable in the one cycle between two tests, while a
+  ``SET`` from an arrival reaches a root only in the other phase. A full
+  list can shift a ``SET`` by a cycle through a returned entry, but then
+  both pulled messages lie below the granted places, and an earlier pull
+  changes nothing that the ports show. Even then no total is lost, since
+  the write buffer holds four words at most. This is reasoning, not a
+  proof.
+* The bank-room case of the corners run expects exactly two of its three
+  waiting messages granted during the stream. That follows from the
+  present round trip of a pull, since five pulls on the other bank must
+  cover the 32 completions that come before the stream. If the round trip
+  shortens by several cycles the case fails and must be retimed.
 * The workload run counts its rate in whole cycles per 100 arrivals, so it
   accepts about 0.25% below the stated sustained rate.
-* In the RTL the STATUS check passes with no cycle to spare, since the read
-  data and ``arr_ready`` change at the same edge.
+* The STATUS check has no cycle to spare, since the interface
+  specification makes STATUS.ready rise at the edge at which ``arr_ready``
+  does. It rests on the status copy loading only at edges where
+  ``s_axil_aclk`` falls, and has not yet been run at gate level.
 * The mutants that survive are listed with their analysis in
   ``signoff/pending``. That analysis is reasoning, not a proof.

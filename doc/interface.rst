@@ -53,9 +53,9 @@ Power-up order: assert both resets, release ``rst_n`` first, and hold
    * - ``rst_n`` alone
      - All messages are forgotten. Both FIFOs are emptied, grants waiting
        in the grant FIFO are dropped, and the counters read 0. After
-       release the engine and the slices clear their memories (at most
-       600 cycles) while ``arr_ready`` stays low and ``STATUS.ready``
-       reads 0.
+       release the engine and the slices clear their memories while
+       ``arr_ready`` stays low and ``STATUS.ready`` reads 0, up to the
+       edge given below.
      - CONTROL and WINDOW keep their values. Register accesses continue.
    * - ``s_axil_aresetn`` alone
      - Messages, FIFOs and counters are kept. The engine sees CONTROL and
@@ -73,6 +73,16 @@ the cycle in which ``rst_n`` is first asserted is forgotten by the reset),
 and the AXI4-Lite ready outputs are low while the
 register file is in reset. The first cycle in which ready is high again
 accepts transfers as usual.
+
+The end of the sweep is fixed in cycles of ``clk``. We number the rising
+edges of ``clk`` from the first one at which ``rst_n`` is sampled high,
+which is edge 0. ``arr_ready`` rises at edge 261 or 262, whichever is also
+a rising edge of ``s_axil_aclk``, so the first arrival can be transferred at
+edge 262 or 263. ``STATUS.ready`` rises at the same edge: a STATUS read whose
+``rvalid`` rises at that edge or later returns 1, and one whose ``rvalid``
+rises earlier returns 0. Both follow from the 256-word sweep of the length
+banks, which ends after edge 258, and from the status copy, which loads only
+at edges where ``s_axil_aclk`` falls.
 
 During scan shift ``s_axil_aresetn`` must be held high, because the core
 reset pipeline is on a scan chain and the divider would otherwise stop
@@ -215,7 +225,14 @@ ARRIVALS. Arrivals take effect in the order of their transfers.
 
 The block accepts one arrival every two cycles, sustained, for any mix of
 IDs (every arrival to one ID included), while ``gnt_ready`` is high. Shorter
-bursts of one arrival a cycle are absorbed by a 16-entry arrival FIFO.
+bursts of one arrival a cycle are absorbed by a 16-entry arrival FIFO and by
+the engine's own input buffer. After at least 100 cycles without an arrival,
+a burst of back-to-back arrivals is accepted for exactly 35 transfers in a
+row when its first transfer is at an even edge (numbered from the core
+reset as in Clocks and resets), and for exactly 34 when it is at an odd
+edge. ``arr_ready`` is low in the next cycle. The count depends only on the
+engine's two-cycle arrival slot, which starts from the core reset, and not
+on the arrival data or on ``gnt_ready``.
 
 Grant descriptor
 ----------------

@@ -12,6 +12,10 @@ module gsch_tb;
   localparam int LATENCY_LIMIT = 28;
   localparam int REFILL_LIMIT_HUNDREDTHS = 1800;
   localparam int SWEEP_LIMIT = 600;
+  localparam int READY_EDGE = 261;
+  localparam int BURST_EVEN = 35;
+  localparam int BURST_ODD = 34;
+  localparam int ROOM_STREAM = 160;
   localparam int GRANT_RESET_EDGES = 3;
   localparam int AXI_READY_FALL_EDGES = 2;
   localparam int AXI_READY_RISE_EDGES = 2;
@@ -165,6 +169,8 @@ module gsch_tb;
   bit          sweep_pending;
   int          aclk_rises;
   logic        aclk_previous;
+  bit          aclk_rose;
+  bit          status_rvalid_previous;
 
   // AXI4-Lite side
   bit          axi_reset_request;
@@ -459,7 +465,8 @@ module gsch_tb;
       core_release_time = cycle;
       sweep_pending = 1;
     end
-    if (s_axil_aclk === 1'b1 && aclk_previous === 1'b0)
+    aclk_rose = s_axil_aclk === 1'b1 && aclk_previous === 1'b0;
+    if (aclk_rose)
       aclk_rises++;
     aclk_previous = s_axil_aclk;
 
@@ -499,9 +506,14 @@ module gsch_tb;
     // input that just changed has settled.
     #(period_ns / 4.0);
 
+    // arr_ready rises at the first edge from READY_EDGE on at which
+    // s_axil_aclk rises, counting the first edge that samples rst_n high as 0
     if (sweep_pending && arr_ready === 1'b1) begin
       sweep_pending = 0;
       core_ready_time = cycle;
+      if (cycle - core_release_time < READY_EDGE || cycle - core_release_time > READY_EDGE + 1 || !aclk_rose)
+        fail($sformatf("arr_ready rose at edge %0d after the release (s_axil_aclk rising there: %0d), expected edge %0d or %0d with s_axil_aclk rising",
+                       cycle - core_release_time, aclk_rose, READY_EDGE, READY_EDGE + 1));
     end
     if (sweep_pending && cycle - core_release_time > SWEEP_LIMIT) begin
       sweep_pending = 0;
@@ -620,12 +632,20 @@ module gsch_tb;
       fail("rvalid without a read in progress");
   endtask
 
-  // While arr_ready is still low after a core reset, STATUS.ready reads 0
-  always @(tick)
+  // While arr_ready is still low after a core reset, STATUS.ready reads 0,
+  // and a read whose data is taken at the edge where arr_ready rose, or
+  // later, reads 1.
+  always @(tick) begin
     if (sweep_pending && read_busy && read_address == ADDRESS_STATUS
         && s_axil_rvalid === 1'b1 && s_axil_rdata[0] === 1'b1)
       fail($sformatf("STATUS.ready returned as 1 while arr_ready is still low, %0d cycles after the release",
                      cycle - core_release_time));
+    if (core_ready_time >= 0 && core_reset_edges == 0 && read_busy && read_address == ADDRESS_STATUS
+        && s_axil_rvalid === 1'b1 && !status_rvalid_previous && s_axil_rdata[0] !== 1'b1)
+      fail($sformatf("STATUS.ready returned as 0 at edge %0d after the release, arr_ready rose at edge %0d",
+                     cycle - core_release_time, core_ready_time - core_release_time));
+    status_rvalid_previous = s_axil_rvalid === 1'b1;
+  end
 
   task automatic wait_cycles(int count);
     repeat (count) @(tick);
@@ -1241,6 +1261,29 @@ module gsch_tb;
     check_counters("ERR_OVERSIZE past 16,384");
   endtask
 
+  // Arrivals back to back into an idle block, the first one on an edge of
+  // the given parity counted from the release of rst_n
+  task automatic arrival_burst(int parity);
+    int first;
+    int run;
+    int expected;
+    expected = (parity == 0) ? BURST_EVEN : BURST_ODD;
+    while ((cycle + 1 - core_release_time) % 2 != parity)
+      @(tick);
+    first = arrival_times.size();
+    for (int i = 0; i < expected + 8; i++)
+      send(first_packet(free_id(0, -1), random.range(20000, 60000), 1000));
+    drain_arrivals();
+    run = 1;
+    while (first + run < arrival_times.size() && arrival_times[first + run] == arrival_times[first] + run)
+      run++;
+    $display("backpressure: burst from idle at edge parity %0d, gnt_ready %b, %0d transfers in a row",
+             parity, gnt_ready, run);
+    if (run != expected)
+      fail($sformatf("backpressure: a burst into an idle block took %0d transfers in a row, expected %0d",
+                     run, expected));
+  endtask
+
   task automatic run_backpressure();
     int streak_start;
     set_degree(8);
@@ -1265,6 +1308,16 @@ module gsch_tb;
       fail($sformatf("backpressure: %0d descriptors in the 9 cycles after gnt_ready returned",
                      model.grants_seen - streak_start));
     settle_and_check("backpressure, window");
+
+    // bursts into an idle block, at both slot phases, with the grant port
+    // blocked and open
+    for (int burst = 0; burst < 4; burst++) begin
+      quiet(300);
+      ready_mode = (burst < 2) ? READY_LOW : READY_HIGH;
+      arrival_burst(burst % 2);
+      ready_mode = READY_HIGH;
+    end
+    settle_and_check("backpressure, bursts");
 
     // traffic with the port blocked for long stretches
     generate_mode = GENERATE_WORKLOAD;
@@ -1866,6 +1919,73 @@ module gsch_tb;
       foreach (ids[i])
         reserved[ids[i]] = 0;
     end
+
+    bank_room_stream();
+  endtask
+
+  // Pulls on total bank 0 during a long stream of first packets to that
+  // bank, with every word of the stream different so that no write merges.
+  // The list is full of short messages whose completions come first, while
+  // five messages on total bank 1 are pulled and hold the others back. The
+  // first bank-0 pull then delays one buffered write and the second a
+  // second one, so the third short message on bank 0 must wait in its slice
+  // until the stream ends, although the list has room.
+  task automatic bank_room_stream();
+    int shorts [$];
+    int holds [$];
+    int longs [$];
+    int waiting [$];
+    int granted;
+    longint stream_end;
+    int ids [$];
+
+    foreach (model.active_ids[i])
+      ids.push_back(model.active_ids[i]);
+    foreach (ids[i])
+      send(later_packet(ids[i], model.remaining[ids[i]]));
+    quiet(200);
+    set_degree(8);
+    set_window('hffff);
+
+    for (int i = 0; i < 32; i++) begin
+      shorts.push_back(free_id(0, -1));
+      send(first_packet(shorts[i], 1100 + i, 1000));
+    end
+    for (int i = 0; i < 5; i++) begin
+      holds.push_back(free_id(4, 1));
+      send(first_packet(holds[i], 1500 + 10 * i, 1000));
+    end
+    waiting.push_back(free_id(4, 0));
+    send(first_packet(waiting[0], 2000, 1000));
+    waiting.push_back(free_id(2, 0));
+    send(first_packet(waiting[1], 3000, 1000));
+    waiting.push_back(free_id(1, 0));
+    send(first_packet(waiting[2], 3500, 1000));
+    quiet(300);
+
+    for (int word = 0; word < 256 && longs.size() < ROOM_STREAM; word++)
+      for (int lane = 3; lane < 8; lane += 4)
+        if (id_fits(word_id(word, 0, lane), 8, 0)) begin
+          longs.push_back(word_id(word, 0, lane));
+          reserved[word_id(word, 0, lane)] = 1;
+          break;
+        end
+    foreach (shorts[i])
+      send(later_packet(shorts[i], model.remaining[shorts[i]]));
+    foreach (longs[i])
+      send(first_packet(longs[i], random.range(40000, 60000), 1000));
+    drain_arrivals();
+    stream_end = last_arrival_time;
+
+    granted = 0;
+    foreach (waiting[i])
+      if (model.granted[waiting[i]] && model.grant_life[waiting[i]] == model.life[waiting[i]]
+          && model.grant_time[waiting[i]] <= stream_end)
+        granted++;
+    if (granted != 2)
+      fail($sformatf("corners: %0d of the 3 waiting bank-0 messages granted during the first-packet stream, expected 2",
+                     granted));
+    settle_and_check("corners, bank room in a stream");
   endtask
 
   // Main
@@ -1914,6 +2034,8 @@ module gsch_tb;
     sweep_pending = 0;
     aclk_rises = 0;
     aclk_previous = 1'b0;
+    aclk_rose = 0;
+    status_rvalid_previous = 0;
     axi_reset_request = 1;
     axi_reset_edges = 0;
     axi_reset_time = 0;
