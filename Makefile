@@ -50,7 +50,7 @@ signoff:
 	@echo "Release run on $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes'), $$(signoff --version)" > $(SIGNOFF_SUMMARY)
 	@for step in $(foreach level,$(SIGNOFF_LEVELS),gds-$(level)) $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)) $(SIGNOFF_CHECKS); do \
 	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; status=$$?; \
+	    $(MAKE) --no-print-directory -j 4 $$step > build/signoff/$$step.log 2>&1; status=$$?; \
 	    verdict=$$(grep -hoE '^SIGNOFF [A-Z]+' build/signoff/$$step.log | tail -1); \
 	    if [ $$status -ne 0 ]; then result=FAILED; \
 	    elif [ -n "$$verdict" ] && [ "$$verdict" != "SIGNOFF PASS" ]; then result="$${verdict#SIGNOFF }"; \
