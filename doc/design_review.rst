@@ -93,16 +93,19 @@ The plan review
        is about 8,700 um2 and the engine about 12,900 um2, which did not
        fit the first outline.
      - breaks the outline budget
-     - Sizes include halos, and the first outline is about 306 x 201 um.
-       The first synthesis replaces the figures.
+     - Sizes include halos, and the first outline was about 306 x 201 um.
+       The first synthesis replaced the figures, and the measured outline
+       is 285.66 x 187.20 um (specification, Area and outline).
      - first floorplan run
    * - R9
      - The cell-count limits are twice the planned sizes, so the size
        check alone would pass a slice far larger than planned.
      - risk
      - None. The limit is a ceiling, since synthesis settings alone move
-       the count by half. ``FLOP_LEVELS`` still aims at the planned
-       24,000, 20,000 and 10,000 cells.
+       the count by half. The planned 24,000, 20,000 and 10,000 cells were
+       an estimate that proved off. ``FLOP_LEVELS`` stays at 7, synthesis
+       gives 6,456, 31,619 and 3,840 cells, and the die-area goals of RTL
+       freeze now bound the size more tightly.
      - cell counts recorded at every synthesis in the run table
 
 The same review also corrected two budgets. The arrival-to-grant latency is

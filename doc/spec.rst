@@ -825,9 +825,10 @@ is placed on the south edge.
 Macros sit at partition edges with their pins (all on M4, on one long edge)
 facing the logic. In a slice they stand along the outer, north and south
 edges, leaving the inner edge to the pins. In the engine the four banks
-stand two to a column along the west and east edges, and the engine's
-signal pins on those edges reach the logic over the banks on the upper
-partition layers, since the banks block only M1 to M4. Channels between
+stand in one row along the south edge, in two pairs that face each other
+across a logic channel, and the engine's signal pins reach the logic over
+the banks on the upper partition layers, since the banks block only M1 to
+M4 (see Area and outline). Channels between
 partitions are at most 12 um wide.
 
 The south 10% of the height is kept free of partitions, macros and pins in
@@ -1166,17 +1167,18 @@ partitions start at 22.848 um, and pins are placed only on the west, east
 and north edges. The routed top of top-hold-1 agrees, with its lowest row
 and cell at 18.900 um, its lowest grid shape at 18.877 um, its lowest pin
 at 100.6 um and no signal wire below 18.720 um. Moving the die's south edge
-up to 18.720 um then leaves 4.128 um below the partitions and 0.18 um below
-the top's lowest row, and the top is placed and routed again inside the
-smaller die. The second revision has not been built, so its outline is
-derived, not measured.
+up to 18.720 um leaves 4.128 um below the partitions. The second revision
+also removes the top's four lowest rows (y = 18.90 to 19.98 um) and their
+tap cells, so that its core keeps 1.08 um to the new edge as on the other
+sides, and builds the grid again on that core. Its top is then placed, given
+its tree and routed again on the base's netlist. The second revision was
+built as run rev2-1, and its die measures 285.66 x 168.48 um as derived.
 
 The sign-off configuration of each level holds a goal on its die area for
 the outline of RTL freeze. The runs below came before those goals were
-added, so the sign-off has not checked them yet. The slice and engine runs
-report no goal with a bound, and the top's goal check covered only its two
-testbench goals. The measured die areas sit inside every goal, and the
-engine's holds in both revisions because its die does not change.
+added, and the measured die areas sit inside every goal. The release run
+checks them in every level's whole sign-off (runs/release-1.rst). The
+engine's goal holds in both revisions because its die does not change.
 
 .. list-table:: Die area against the outline goals
    :header-rows: 1
