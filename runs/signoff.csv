@@ -45,12 +45,20 @@ gsch_top,setup_slack_ns,0.022046
 gsch_top,synth_cells,3840
 gsch_top,timed_endpoints,9016
 gsch_top,wire_length_um,57889.6
+gsch_top-rev2,bench_cycles_per_100_arrivals,200
+gsch_top-rev2,bench_grant_latency_cycles,15
+gsch_top-rev2,bench_refill_cycles_per_message,16.07
 gsch_top-rev2,cell_area_um2,1327.23
 gsch_top-rev2,core_area_um2,47075.2
 gsch_top-rev2,die_area_um2,48128
+gsch_top-rev2,excepted_endpoints,4
+gsch_top-rev2,exceptions,6
 gsch_top-rev2,hold_slack_ns,0.010318
+gsch_top-rev2,max_delays_ns,2.222
+gsch_top-rev2,outline_ratio,1.69551
 gsch_top-rev2,period_ns,1.111
 gsch_top-rev2,power_mw,207.424
 gsch_top-rev2,setup_slack_ns,0.046593
 gsch_top-rev2,synth_cells,3840
+gsch_top-rev2,timed_endpoints,9016
 gsch_top-rev2,wire_length_um,58825.7
