@@ -1,5 +1,5 @@
 Top static drop: 0.32% in top-fix1 against 1.39% / 1.45% since
-=============================================================
+==============================================================
 
 The top's static drop read 0.32% VDD and 0.30% VSS in top-fix1 (commit
 e2c8857, ``signoff run --only ir,electrical,drc``), and 1.39% VDD and 1.45%

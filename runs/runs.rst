@@ -498,6 +498,26 @@ sources the run used.
      - 0
      - 1,507 (M4.W.3, tool row)
      - FAIL: mutants 25 of 30, record (no row yet, then recorded); open: drc (tool); frozen and goals pass
+   * - release-1
+     - c7ff0f8
+     - every level, both revisions
+     - release run from empty
+     - +0.022 (top), +0.047 (second revision)
+     - 0
+     - +0.011, +0.010
+     - 0
+     - 2,064 and 1,507 (M4.W.3, tool rows)
+     - 22 of 24 steps: slice and engine PASS, base top OPEN (tool row), second revision FAIL on record (eight figures not yet recorded)
+   * - release-2
+     - 8c37875
+     - every level, both revisions
+     - release run from empty
+     - +0.022 (top), +0.047 (second revision)
+     - 0
+     - +0.011, +0.010
+     - 0
+     - 2,064 and 1,507 (M4.W.3, tool rows)
+     - 22 of 24 steps: slice and engine PASS, both tops OPEN on the tool row alone; every own check passes (release 1.0)
 
 Records
 -------
@@ -513,3 +533,4 @@ Records
 * `Hold margin of the top <top-hold-1.rst>`_
 * `The top's static drop before and after top-fix1 <ir-trace-1.rst>`_
 * `Second revision: first layout and sign-off <rev2-1.rst>`_
+* `Release runs <release-2.rst>`_
