@@ -35,6 +35,12 @@ layout_environment = FLOW_LEVEL=$(1) FLOW_RESULTS=$(LAYOUT_BUILD)/$(1) FLOW_BUIL
   FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) FLOW_PLATFORM=$(LAYOUT_PLATFORM) \
   FLOW_SCRIPTS=$(abspath flow) SCAN_ENABLE_FREE=1 FLOW_PARTITION_STAGE=$(PARTITION_STAGE)
 
+# Each layout stage has a stamp with the hashes of what it reads, rewritten
+# only when one changes, so a stage is redone for a change of content and not
+# for a new date. Paths in the stamp count from the checkout, so a build
+# folder restored under another checkout keeps its stages.
+LAYOUT_SHA = sha256sum $(1) | sed 's|  $(CURDIR)/|  |'
+
 define layout_level
 floorplan-$(1): $(LAYOUT_BUILD)/$(1)/floorplan/$(1).odb $(LAYOUT_BUILD)/$(1)/floorplan/$(1).png
 place-$(1): $(LAYOUT_BUILD)/$(1)/place/$(1).odb $(LAYOUT_BUILD)/$(1)/place/$(1).png
@@ -43,10 +49,20 @@ check-floorplan-$(1): $(LAYOUT_BUILD)/$(1)/floorplan/$(1).odb $(LAYOUT_BUILD)/$(
 	$(call run_router,$(call layout_environment,$(1)) FLOW_STAGE=place,flow/check_floorplan.tcl,$(LAYOUT_BUILD)/$(1)/check_place.log)
 	grep -hE '^(CHECK|FAIL|PASS)' $(LAYOUT_BUILD)/$(1)/check_floorplan.log $(LAYOUT_BUILD)/$(1)/check_place.log
 
-$(LAYOUT_BUILD)/$(1)/floorplan/$(1).odb: flow/$(1)/floorplan.tcl $(LAYOUT_LIBRARY) $($(1)_NETLIST) $($(1)_SDC) $($(1)_FLOORPLAN_INPUTS)
+$(LAYOUT_BUILD)/$(1)/floorplan/inputs.sha256: FORCE $($(1)_NETLIST) $($(1)_FLOORPLAN_INPUTS)
+	@mkdir -p $$(@D)
+	@$$(call LAYOUT_SHA,flow/$(1)/floorplan.tcl $(LAYOUT_LIBRARY) $($(1)_SDC) $($(1)_NETLIST) $($(1)_FLOORPLAN_INPUTS)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_BUILD)/$(1)/floorplan/$(1).odb: $(LAYOUT_BUILD)/$(1)/floorplan/inputs.sha256
 	$(call run_router,$(call layout_environment,$(1)),flow/$(1)/floorplan.tcl,$(LAYOUT_BUILD)/$(1)/floorplan.log)
 
-$(LAYOUT_BUILD)/$(1)/place/$(1).odb: flow/$(1)/place.tcl $(LAYOUT_LIBRARY) $(LAYOUT_BUILD)/$(1)/floorplan/$(1).odb
+$(LAYOUT_BUILD)/$(1)/place/inputs.sha256: FORCE $(LAYOUT_BUILD)/$(1)/floorplan/$(1).odb
+	@mkdir -p $$(@D)
+	@$$(call LAYOUT_SHA,flow/$(1)/place.tcl $(LAYOUT_LIBRARY) $(LAYOUT_BUILD)/$(1)/floorplan/$(1).def) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_BUILD)/$(1)/place/$(1).odb: $(LAYOUT_BUILD)/$(1)/place/inputs.sha256
 	$(call run_router,$(call layout_environment,$(1)),flow/$(1)/place.tcl,$(LAYOUT_BUILD)/$(1)/place.log)
 
 $(LAYOUT_BUILD)/$(1)/%/$(1).png: $(LAYOUT_BUILD)/$(1)/%/$(1).odb flow/image.tcl
@@ -83,10 +99,7 @@ $(foreach level,gsch_slice gsch_engine,$(eval $(call layout_abstract,$(level))))
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level) place-$(level) check-floorplan-$(level)) abstract-gsch_slice abstract-gsch_engine
 
 # Stages after placement: the tree, routing, an ECO round and the final
-# database with its GDS. Each stage has a stamp with the hashes of what it
-# reads, rewritten only when one changes, so a stage is redone for a change
-# of content and not for a new date.
-LAYOUT_SHA = sha256sum $(1)
+# database with its GDS.
 gsch_top_STAGE_VIEWS = $(PARTITION_VIEWS)
 
 cts_SCRIPT = flow/$(1)/clock.tcl
