@@ -38,12 +38,13 @@ tools-present:
 
 # Content stamp of what synthesis reads
 # The stamp is rewritten only when a hash changes, so make's dates follow the contents.
+# Its paths count from the checkout, as the layout stamps' do.
 $(BUILD)/synth/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@tclsh tools/rtl_files.tcl $* $(call hardened_of,$*) > $(@D)/files.new
 	@{ sha256sum $$(cat $(@D)/files.new) tools/synth.tcl constraints/$*.func.sdc \
 	      $(if $(call hardened_of,$*),$(PARTITION_SLOW_LIBS)) /opt/signoff/sdc.tcl; \
-	   gatesyn --version; } > $@.new
+	   gatesyn --version; } | sed 's|  $(CURDIR)/|  |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@if cmp -s $(@D)/files.new $(@D)/files.txt; then rm $(@D)/files.new; else mv $(@D)/files.new $(@D)/files.txt; fi
 
