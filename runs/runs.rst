@@ -518,6 +518,26 @@ sources the run used.
      - 0
      - 2,064 and 1,507 (M4.W.3, tool rows)
      - 22 of 24 steps: slice and engine PASS, both tops OPEN on the tool row alone; every own check passes (release 1.0)
+   * - top-fix3
+     - 9ebd177 and the new memory entries
+     - every level, both revisions
+     - sign-off macros, drc and lvs only
+     -
+     -
+     -
+     -
+     - 2,064 and 1,507 (M4.W.3, tool rows)
+     - memories given lef, lib and model: no change at any level (see top-fix-3)
+   * - ir-trace-2
+     - 9ebd177, and a probe checkout
+     - gsch_top-rev2
+     - sign-off ir only, rebuilt in a separate folder
+     -
+     -
+     -
+     -
+     -
+     - VDD rise traced to the horizontal straps' 1.08 um shift; the base's strap places read 1.49% (see ir-trace-2)
 
 Records
 -------
@@ -534,3 +554,5 @@ Records
 * `The top's static drop before and after top-fix1 <ir-trace-1.rst>`_
 * `Second revision: first layout and sign-off <rev2-1.rst>`_
 * `Release runs <release-2.rst>`_
+* `M4.W.3 at the tops, third attempt <top-fix-3.rst>`_
+* `Second revision's static drop <ir-trace-2.rst>`_

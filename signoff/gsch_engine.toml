@@ -37,15 +37,21 @@ load_ff = 10.0
 
 [[macro]]
 name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
 model = ["tb/macros/fakeram_256x128.v"]
 
 # The slices' register files, for the top's testbench in which the engine is tested
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
 [[inserted]]
