@@ -108,3 +108,58 @@ $(foreach revision,$(HANDOFF_REVISIONS),handoff-as-built-$(revision)): handoff-a
 	$(MAKE) --no-print-directory handoff-$* $(addprefix -o ,$(HANDOFF_LAYOUT_FILES))
 
 .PHONY: handoff check-pins handoff-as-built $(foreach revision,$(HANDOFF_REVISIONS),handoff-as-built-$(revision))
+
+# Timing model of the top against its routed database, port by port. Each
+# corner is timed four times, a router session each: the routed top with and
+# without the SDC's -to exceptions, and the model alone in a wrapper with and
+# without the SDC's derates. Run after the hand-off views are built.
+HANDOFF_MODEL_DIFFERENCES := tests/handoff/model_differences.txt
+HANDOFF_MODEL_SCRIPTS := tests/handoff/port_timing.tcl tests/handoff/compare_model.tcl $(HANDOFF_MODEL_DIFFERENCES)
+
+# $(1) corner, $(2) folder of the figures, $(3) kind of figures, $(4) settings
+handoff_model_session = $(call run_router,$(call handoff_environment,gsch_top) FLOW_CORNER=$(1) PORT_WORK=$(2) \
+  PORT_FIGURES=$(2)/$(3).$(call layout_lower,$(1)).txt $(4),tests/handoff/port_timing.tcl,$(2)/$(3).$(call layout_lower,$(1)).log,$(HANDOFF_THREADS))
+
+# $(1) revision, $(2) corner, $(3) folder of the figures, $(4) model Liberty
+define handoff_model_sessions
+$(call handoff_model_session,$(2),$(3),block,PORT_SIDE=block PORT_DATABASE=$(call handoff_layout,$(1),gsch_top)/gsch_top.odb PORT_EXCEPTIONS=keep)
+$(call handoff_model_session,$(2),$(3),block_drop,PORT_SIDE=block PORT_DATABASE=$(call handoff_layout,$(1),gsch_top)/gsch_top.odb PORT_EXCEPTIONS=drop)
+$(call handoff_model_session,$(2),$(3),model,PORT_SIDE=model PORT_LIBERTY=$(4) PORT_DERATES=on)
+$(call handoff_model_session,$(2),$(3),model_plain,PORT_SIDE=model PORT_LIBERTY=$(4) PORT_DERATES=off)
+endef
+
+# The report stays in the revision's folder whether it passes or not.
+define handoff_model_check
+check-handoff-model-$(1): $(HANDOFF_MODEL_SCRIPTS)
+	rm -rf $(HANDOFF_BUILD)/logs/$(1)/model $(HANDOFF_BUILD)/$(1)/gsch_top.model.rpt
+$(call handoff_model_sessions,$(1),SS,$(HANDOFF_BUILD)/logs/$(1)/model,$(HANDOFF_BUILD)/$(1)/gsch_top.ss.lib)
+$(call handoff_model_sessions,$(1),FF,$(HANDOFF_BUILD)/logs/$(1)/model,$(HANDOFF_BUILD)/$(1)/gsch_top.ff.lib)
+	tclsh tests/handoff/compare_model.tcl $(1) $(HANDOFF_BUILD)/logs/$(1)/model "SS FF" \
+	  $(HANDOFF_MODEL_DIFFERENCES) $(HANDOFF_BUILD)/$(1)/gsch_top.model.rpt; \
+	status=$$$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_BUILD)/$(1)/gsch_top.model.rpt; exit $$$$status
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_model_check,$(revision))))
+check-handoff-model: $(foreach revision,$(HANDOFF_REVISIONS),check-handoff-model-$(revision))
+
+# The same comparison at SS on a copy of the base's Liberty whose gnt_ready
+# setup arc asks 30 ps more. It must fail on that port alone.
+HANDOFF_MODEL_FAULT := $(HANDOFF_BUILD)/logs/base/model-fault
+define handoff_model_fault
+check-handoff-model-fault: $(HANDOFF_MODEL_SCRIPTS) tests/cases/handoff/gnt_ready_setup.awk
+	rm -rf $(HANDOFF_MODEL_FAULT)
+	mkdir -p $(HANDOFF_MODEL_FAULT)
+	awk -f tests/cases/handoff/gnt_ready_setup.awk $(HANDOFF_BUILD)/base/gsch_top.ss.lib > $(HANDOFF_MODEL_FAULT)/gsch_top.ss.lib
+	! cmp -s $(HANDOFF_BUILD)/base/gsch_top.ss.lib $(HANDOFF_MODEL_FAULT)/gsch_top.ss.lib
+$(call handoff_model_sessions,base,SS,$(HANDOFF_MODEL_FAULT),$(HANDOFF_MODEL_FAULT)/gsch_top.ss.lib)
+	status=0; tclsh tests/handoff/compare_model.tcl base-fault $(HANDOFF_MODEL_FAULT) SS \
+	  $(HANDOFF_MODEL_DIFFERENCES) $(HANDOFF_MODEL_FAULT)/gsch_top.model.rpt || status=$$$$?; \
+	grep -E '^(PASS|FAIL)' $(HANDOFF_MODEL_FAULT)/gsch_top.model.rpt; \
+	if [ $$$$status -eq 1 ] && [ "$$$$(grep -c '^FAIL ' $(HANDOFF_MODEL_FAULT)/gsch_top.model.rpt)" -eq 1 ] \
+	    && grep -q '^FAIL port gnt_ready setup: ' $(HANDOFF_MODEL_FAULT)/gsch_top.model.rpt; then \
+	    echo "PASS check-handoff-model-fault: the comparison failed on gnt_ready alone"; \
+	else echo "FAIL check-handoff-model-fault: exit $$$$status, gnt_ready alone was not caught"; exit 1; fi
+endef
+$(eval $(call handoff_model_fault))
+
+.PHONY: check-handoff-model check-handoff-model-fault $(foreach revision,$(HANDOFF_REVISIONS),check-handoff-model-$(revision))

@@ -538,6 +538,16 @@ sources the run used.
      -
      -
      - VDD rise traced to the horizontal straps' 1.08 um shift; the base's strap places read 1.49% (see ir-trace-2)
+   * - handoff-model-1
+     - 79b54e4 and the comparison scripts
+     - gsch_top, both revisions
+     - timing models against the routed top, SS and FF
+     -
+     -
+     -
+     -
+     -
+     - PASS in both: 152 of 462 figures above 5 ps, each listed with its cause (the divided clock's load, the reset exception); fault case fails on gnt_ready alone
 
 Records
 -------
@@ -556,3 +566,4 @@ Records
 * `Release runs <release-2.rst>`_
 * `M4.W.3 at the tops, third attempt <top-fix-3.rst>`_
 * `Second revision's static drop <ir-trace-2.rst>`_
+* `Timing models against the routed top <handoff-model-1.rst>`_
