@@ -45,7 +45,8 @@ from the committed sources.
      - SPEF of each level at each corner. ASAP7 has one set of extraction
        rules, so the corners' parasitics are the same.
    * - constraints
-     - SDC of the ``func`` and ``shift`` modes
+     - SDC of the ``func`` and ``shift`` modes of each level at SS, TT and
+       FF, resolved on its routed database (see Constraints)
    * - pin comparison
      - every signal and clock pin's layer, rectangle and side in the
        second revision against the base, in the DEF and in the LEF
@@ -56,9 +57,189 @@ keeps no exception that ends at a register (the router warns that it drops
 ``-to`` exceptions), so the model times ``s_axil_aresetn`` against ``clk``
 more tightly than the block's own constraints do. Timing models below
 gives that figure and the other places where a model and the routed top
-differ. The constraint files compute their port budgets with
-``at_mean_arrival`` from the sign-off command's SDC helpers, so they need
-those helpers where they are read.
+differ.
+
+Constraints
+-----------
+
+The project's own constraints count every port budget from the mean clock
+arrival at the block's registers, which the sign-off command's SDC helpers
+measure while the file is read. The hand-off SDCs carry the same
+constraints with those budgets already resolved, so they read in any SDC
+reader without the helpers.
+
+A resolved budget counts from one register, and which register lies
+nearest the mean arrival depends on the corner. Sign-off times one corner
+at a time, so the hand-off holds one SDC for every level, mode and corner,
+named ``LEVEL.MODE.CORNER.sdc`` (for example ``gsch_top.func.ss.sdc``). A
+file must be read at its own corner. Read at another corner, it gives the
+same budgets against a register that sign-off would not have picked there,
+and a port slack can move by tens of picoseconds (25.1 ps on ``arr_ready``
+at the second revision's top, see handoff-sdc-1). There is no file without
+a corner in its name.
+
+For each level, mode and corner, ``make handoff`` runs
+``flow/handoff_constraints.tcl`` in a router session on the level's routed
+database, with the kit's libraries of that corner alone and the hand-off
+SPEF of that corner. The session reads ``constraints/LEVEL.MODE.sdc`` with
+the clock tree counted as built and every clock propagated, and with
+``scan_en`` held by case analysis as in sign-off. It then writes the
+constraints as the timer holds them. A port budget becomes a plain input or
+output delay with a ``-reference_pin``, the clock pin of the register that
+lies nearest the mean clock arrival at that corner. For example, the base
+top's ``arr_valid`` gets a late input delay of 450 ps from
+``u_arrival_fifo.g_entry[8].entry_data_q[13]$_DFF_P_/CLK`` in
+``gsch_top.func.ss.sdc``. Every port of a level shares the one reference
+pin of its corner, which is the same in both modes. The second revision's
+partitions are the base's databases, so it hands over the base's partition
+SDCs.
+
+.. list-table:: Reference pin of every port budget (all ``/CLK``)
+   :header-rows: 1
+
+   * - Level
+     - SS
+     - TT
+     - FF
+   * - ``gsch_slice``, both revisions
+     - ``gen_level[5].gen_flop.u_level.gen_node[28].stored[7]$_SDFF_PP1_``
+     - ``gen_level[6].gen_flop.u_level.gen_node[38].stored[7]$_SDFF_PP1_``
+     - ``gen_level[6].gen_flop.u_level.gen_node[13].stored[6]$_SDFF_PP1_``
+   * - ``gsch_engine``, both revisions
+     - ``g_slice[1].u_port.g_table[0].id_q[0]$_DFF_P_``
+     - ``g_slice[1].u_port.g_table[25].id_q[2]$_DFF_P_``
+     - ``u_list.x_remaining[1]$_DFF_P_``
+   * - ``gsch_top``, base
+     - ``u_arrival_fifo.g_entry[8].entry_data_q[13]$_DFF_P_``
+     - ``u_grant_fifo.g_entry[15].entry_data_q[30]$_DFF_P_``
+     - ``u_grant_fifo.g_entry[13].entry_data_q[27]$_DFF_P_``
+   * - ``gsch_top``, second revision
+     - ``u_arrival_fifo.out_data_q[0]$_DFFE_PP_``
+     - ``u_grant_fifo.g_entry[1].entry_data_q[1]$_DFF_P_``
+     - ``u_grant_fifo.g_entry[5].entry_data_q[25]$_DFF_P_``
+
+Besides the port delays, each file holds the clocks (at the top
+``clk_axi`` on ``u_clock_divider.u_clock_buffer/Y`` and ``s_axil_aclk`` on
+its port), their uncertainty, the case analysis on ``scan_en``, the
+derates (5% on cells and nets, 10% on the memories' typical views), the
+driving cell and load of every port, and at the top the bound on
+``s_axil_aresetn`` into its synchronizer (``set_max_delay
+-ignore_clock_latency`` with a hold false path). The reason of every
+exception, generated clock, case analysis and derate is copied from the
+project's constraints above its line. The first line names the script,
+the database with its SHA-256 and the project's SDC, and the second the
+corner and its SPEF.
+
+We change the writer's output in two places. It names the session's
+library in ``set_driving_cell``, and the integrator's copy of the kit may
+name its libraries otherwise, so that option is dropped and the cell is
+found by name. The numbers are in ps and fF and the derates assume
+on-chip variation analysis, which sign-off sets in its own session, so
+``set_units`` and ``set_operating_conditions -analysis_type
+on_chip_variation`` follow ``current_design``. The session fails where the
+writer leaves out an exception of the project's file or where a written
+exception has no reason.
+
+Some things cannot be carried in the files:
+
+* A budget is a number against a register of this layout. After any change
+  of the clock tree the files must be written again, which ``make handoff``
+  does.
+* The corner is part of the file's name only. Nothing in the SDC stops a
+  reader from timing ``gsch_top.func.ss.sdc`` at FF.
+* Sign-off also turns on recovery, removal and clock gating checks in its
+  timer. These are settings of the reading session, not SDC.
+* Only the reasons come along as comments. The derivation of each budget is
+  in this document and in the specification.
+
+The figures also depend on the reader's timer. During handoff-sdc-1 the
+base top's earlier functional SDC, resolved at the three corners together,
+was read in OpenSTA 3.1 on the hand-off netlist and SPEF at SS. It differed
+from the router in three places, which no file can remove. OpenSTA does
+not time ``s_axil_aclk`` as an output endpoint. It counts an output budget
+from the reference pin's late clock arrival, where the router takes the
+early arrival with the credit for the shared clock path, so the 77 outputs
+with a reference pin read 15 to 39 ps more setup slack. On the path from
+``s_axil_aresetn`` into the synchronizer it adds the 461 ps latency of
+``s_axil_aclk`` at its pin despite ``-ignore_clock_latency``, which leaves
+608 ps of slack where the router finds 1,069 ps (the top's sign-off in
+release-2, which runs OpenROAD on its own extraction, reports 596 ps). The
+files of one corner were not read in OpenSTA.
+
+Checking the constraints
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make check-handoff-sdc`` times every level, mode and revision port by port
+in router sessions on the hand-off database and SPEF, one corner a session.
+At SS, TT and FF the hand-off SDC of that corner is read alone, without
+the helpers, and every clock must come out propagated with no warning while
+the file is read. The project's own constraints are read on the same
+database at the same corner alone, as sign-off reads them. For every port,
+and for the worst path of the whole level, the check compares the worst
+setup slack at SS and TT and the worst hold slack at TT and FF.
+``s_axil_aclk`` counts as an output endpoint. The check fails when a pair
+differs by more than 1 ps, when a figure is missing or cannot be read, when
+a session fails, when a session at one corner read another corner's file,
+or when a hand-off SDC mentions ``sdc.tcl``, the helpers' procedures or a
+``source`` command. The report is ``build/handoff/check/sdc.rpt``. ``make
+check-handoff-sdc-fault`` runs the same comparison with a copy of the base
+top's ``gsch_top.func.ss.sdc`` whose late input delay on ``arr_valid`` is
+20 ps more (``tests/cases/handoff``) and passes only when the comparison
+fails on that port alone.
+
+.. list-table:: Worst port slack in ps under the hand-off SDCs (handoff-sdc-1)
+   :header-rows: 1
+
+   * - Level, revision, mode
+     - Setup at SS
+     - Setup at TT
+     - Hold at TT
+     - Hold at FF
+   * - ``gsch_slice``, both, ``func``
+     - +58.1
+     - +118.1
+     - +33.0
+     - +16.2
+   * - ``gsch_slice``, both, ``shift``
+     - +2,280.1
+     - +2,340.1
+     - +33.0
+     - +16.2
+   * - ``gsch_engine``, both, ``func``
+     - +25.5
+     - +104.5
+     - +18.0
+     - +7.3
+   * - ``gsch_engine``, both, ``shift``
+     - +2,247.5
+     - +2,326.5
+     - +18.0
+     - +7.3
+   * - ``gsch_top``, base, ``func``
+     - +19.0
+     - +160.7
+     - +25.9
+     - +12.8
+   * - ``gsch_top``, base, ``shift``
+     - +218.2
+     - +339.6
+     - +25.9
+     - +12.8
+   * - ``gsch_top``, second, ``func``
+     - +39.8
+     - +173.4
+     - +32.8
+     - +17.0
+   * - ``gsch_top``, second, ``shift``
+     - +202.0
+     - +329.7
+     - +32.8
+     - +17.0
+
+The project's constraints read at the same corner gave the same figures on
+all 12,960 port and level pairs that have a timed path, to the fourth
+decimal place. The partitions' rows hold for both revisions, which read the
+same databases and SDCs.
 
 Outline
 -------

@@ -46,6 +46,19 @@ $(foreach corner,$(handoff_corners),$(HANDOFF_BUILD)/$(1)/$(2).$(corner).spef) &
 	  PARASITICS_FILES="$(foreach corner,$(handoff_corners),$(HANDOFF_BUILD)/$(1)/$(2).$(corner).spef)",flow/parasitics.tcl,$(HANDOFF_BUILD)/logs/$(1)/$(2).spef.log,$(HANDOFF_THREADS))
 endef
 
+# Constraints of a level, mode and corner as the timer resolves them on the
+# routed database and that corner's SPEF, so that the port budgets are
+# numbers with their reference pins and nothing calls the sign-off
+# command's helper
+define handoff_constraints
+$(HANDOFF_BUILD)/$(1)/$(2).$(3).$(4).sdc: $(call handoff_layout,$(1),$(2))/$(2).odb flow/handoff_constraints.tcl \
+    $(LAYOUT_LIBRARY) constraints/$(2).$(3).sdc $(HANDOFF_BUILD)/$(1)/$(2).$(4).spef \
+    $(if $(filter gsch_top,$(2)),$(HANDOFF_PARTITION_VIEWS) $(call handoff_partition_libs,$(4)))
+	$(call run_router,$(call handoff_environment,$(2)) FLOW_SDC=$(abspath constraints/$(2).$(3).sdc) HANDOFF_CORNER=$(4) \
+	  HANDOFF_DATABASE=$(call handoff_layout,$(1),$(2))/$(2).odb HANDOFF_SDC=$(HANDOFF_BUILD)/$(1)/$(2).$(3).$(4).sdc HANDOFF_WORK=$(HANDOFF_BUILD)/logs/$(1) \
+	  HANDOFF_PARASITICS=$(HANDOFF_BUILD)/$(1)/$(2).$(4).spef,flow/handoff_constraints.tcl,$(HANDOFF_BUILD)/logs/$(1)/$(2).$(3).$(4).sdc.log,$(HANDOFF_THREADS))
+endef
+
 # Pins of the top against the base revision. A report is kept only where
 # the comparison passes; a failing one stays beside the logs.
 define handoff_pins
@@ -67,7 +80,8 @@ HANDOFF_PRODUCTS_$(1) := \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(handoff_corners),$(HANDOFF_BUILD)/$(1)/$(level).$(corner).lib)) \
   $(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_BUILD)/$(1)/$(partition).lef) \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(handoff_corners),$(HANDOFF_BUILD)/$(1)/$(level).$(corner).spef)) \
-  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/$(1)/$(level).$(mode).sdc)) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(handoff_corners),\
+    $(HANDOFF_BUILD)/$(1)/$(level).$(mode).$(corner).sdc))) \
   $(HANDOFF_BUILD)/$(1)/gsch_top.pins.rpt
 
 # Routed databases, netlists and the merged GDS as the layout left them
@@ -79,9 +93,12 @@ $(eval $(call handoff_copy,$(HANDOFF_BUILD)/$(1)/gsch_top.gds,$(call handoff_lay
 $(foreach partition,$(HANDOFF_PARTITIONS),$(foreach view,lef $(addsuffix .lib,$(handoff_corners)),\
   $(eval $(call handoff_copy,$(HANDOFF_BUILD)/$(1)/$(partition).$(view),$(LAYOUT_BUILD)/$(partition)/final/$(partition).$(view)))))
 
-# Constraints of every level and mode
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
-  $(eval $(call handoff_copy,$(HANDOFF_BUILD)/$(1)/$(level).$(mode).sdc,constraints/$(level).$(mode).sdc))))
+# Constraints of every level, mode and corner. The second revision's
+# partitions are the base's databases, so their constraints are the base's.
+$(foreach level,$(if $(filter base,$(1)),$(HANDOFF_LEVELS),gsch_top),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(handoff_corners),\
+  $(eval $(call handoff_constraints,$(1),$(level),$(mode),$(corner))))))
+$(if $(filter base,$(1)),,$(foreach partition,$(HANDOFF_PARTITIONS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(handoff_corners),\
+  $(eval $(call handoff_copy,$(HANDOFF_BUILD)/$(1)/$(partition).$(mode).$(corner).sdc,$(HANDOFF_BUILD)/base/$(partition).$(mode).$(corner).sdc))))))
 
 $(foreach corner,$(LAYOUT_CORNERS),$(eval $(call handoff_top_corner,$(1),$(corner))))
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_parasitics,$(1),$(level))))
@@ -96,6 +113,61 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 check-pins: $(HANDOFF_BUILD)/rev2/gsch_top.pins.rpt
 
+# Hand-off SDCs against the project's constraints, port by port. Every
+# level, mode and revision is timed six times on its hand-off database and
+# SPEF, at SS, TT and FF alone: under the hand-off SDC of that corner, and
+# under the project's own constraints. The sessions read the hand-off
+# folder as it stands and always run, so that the check never remakes a
+# view or a layout. A session that fails leaves no figures, and the
+# comparison then fails.
+HANDOFF_CHECK ?= $(HANDOFF_BUILD)/check
+HANDOFF_CHECK_SESSIONS := $(foreach kind,handoff project,$(addprefix $(kind).,$(handoff_corners)))
+HANDOFF_CHECK_CASES := $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/$(revision)/$(level).$(mode))))
+handoff_upper = $(shell echo $(1) | tr a-z A-Z)
+
+# $(1) revision, $(2) level, $(3) mode, $(4) session, $(5) case folder and, where
+# given, $(6) the SDC to read at SS in place of the hand-off's
+define handoff_check_session
+$(5)/$(4).txt: FORCE $(if $(filter handoff.ss,$(4)),$(6))
+	rm -f $(5)/$(4).txt
+	$(call run_router,CHECK_PLATFORM=$(LAYOUT_PLATFORM) CHECK_LEVEL=$(2) CHECK_VIEWS=$(HANDOFF_BUILD)/$(1) \
+	  CHECK_SDC=$(if $(filter handoff.%,$(4)),$(or $(if $(filter handoff.ss,$(4)),$(6)),$(HANDOFF_BUILD)/$(1)/$(2).$(3)$(suffix $(4)).sdc),$(abspath constraints/$(2).$(3).sdc)) \
+	  CHECK_KIND=$(basename $(4)) CHECK_CORNER=$(call handoff_upper,$(subst .,,$(suffix $(4)))) CHECK_OUTPUT=$(5)/$(4).txt \
+	  CHECK_THREADS=$(HANDOFF_THREADS),tests/handoff/port_slack.tcl,$(5)/$(4).log,$(HANDOFF_THREADS))
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach session,$(HANDOFF_CHECK_SESSIONS),\
+    $(eval $(call handoff_check_session,$(revision),$(level),$(mode),$(session),$(HANDOFF_CHECK)/$(revision)/$(level).$(mode)))))))
+
+check-handoff-sdc:
+	-$(MAKE) --no-print-directory -k $(foreach case,$(HANDOFF_CHECK_CASES),$(addprefix $(case)/,$(addsuffix .txt,$(HANDOFF_CHECK_SESSIONS))))
+	tclsh tests/handoff/compare_sdc.tcl $(HANDOFF_CHECK)/sdc.rpt $(HANDOFF_CHECK_CASES)
+
+# The same comparison on a copy of the base top's functional SDC at SS in
+# which arr_valid's late input delay is 20 ps more (tests/cases/handoff).
+# It must fail on that port's setup at SS alone.
+HANDOFF_FAULT := $(HANDOFF_CHECK)/fault/base/gsch_top.func
+HANDOFF_FAULT_SDC := $(HANDOFF_CHECK)/fault/gsch_top.func.ss.sdc
+
+$(HANDOFF_FAULT_SDC): FORCE
+	mkdir -p $(@D)
+	sed -f tests/cases/handoff/arr_valid_late.sed $(HANDOFF_BUILD)/base/gsch_top.func.ss.sdc > $@
+	@changed=$$(diff $(HANDOFF_BUILD)/base/gsch_top.func.ss.sdc $@ | grep -c '^>'); \
+	test "$$changed" -eq 1 || { echo "FAIL check-handoff-sdc-fault: the rule changed $$changed lines"; rm -f $@; false; }
+
+$(foreach session,$(HANDOFF_CHECK_SESSIONS),\
+  $(eval $(call handoff_check_session,base,gsch_top,func,$(session),$(HANDOFF_FAULT),$(HANDOFF_FAULT_SDC))))
+
+check-handoff-sdc-fault:
+	-$(MAKE) --no-print-directory -k $(addprefix $(HANDOFF_FAULT)/,$(addsuffix .txt,$(HANDOFF_CHECK_SESSIONS)))
+	@mkdir -p $(HANDOFF_CHECK); status=0; tclsh tests/handoff/compare_sdc.tcl $(HANDOFF_CHECK)/fault.rpt $(HANDOFF_FAULT) > $(HANDOFF_CHECK)/fault.out || status=$$?; \
+	cat $(HANDOFF_CHECK)/fault.out; \
+	if [ $$status -eq 1 ] && [ "$$(grep -cE '^FAIL ' $(HANDOFF_CHECK)/fault.out)" -eq 2 ] \
+	    && grep -qE '^FAIL base/gsch_top.func ss setup arr_valid: .* difference -(19\.99|20\.00)' $(HANDOFF_CHECK)/fault.out; then \
+	    echo "PASS check-handoff-sdc-fault: the comparison failed on arr_valid's setup at SS alone"; \
+	else echo "FAIL check-handoff-sdc-fault: exit $$status, arr_valid's later input delay alone was not caught"; exit 1; fi
+
 # The layouts as they stand, without remaking them. Make then takes every
 # layout file that the hand-off reads as older than its products, so only
 # missing products are made: remove build/handoff after a new layout.
@@ -107,7 +179,7 @@ handoff-as-built: $(foreach revision,$(HANDOFF_REVISIONS),handoff-as-built-$(rev
 $(foreach revision,$(HANDOFF_REVISIONS),handoff-as-built-$(revision)): handoff-as-built-%:
 	$(MAKE) --no-print-directory handoff-$* $(addprefix -o ,$(HANDOFF_LAYOUT_FILES))
 
-.PHONY: handoff check-pins handoff-as-built $(foreach revision,$(HANDOFF_REVISIONS),handoff-as-built-$(revision))
+.PHONY: handoff check-pins check-handoff-sdc check-handoff-sdc-fault handoff-as-built $(foreach revision,$(HANDOFF_REVISIONS),handoff-as-built-$(revision))
 
 # Timing model of the top against its routed database, port by port. Each
 # corner is timed four times, a router session each: the routed top with and

@@ -548,6 +548,16 @@ sources the run used.
      -
      -
      - PASS in both: 152 of 462 figures above 5 ps, each listed with its cause (the divided clock's load, the reset exception); fault case fails on gnt_ready alone
+   * - handoff-sdc-1
+     - 3f702a6 and the hand-off SDC change
+     - every level, both revisions
+     - hand-off SDCs and their check
+     - +0.019 (ports, top)
+     - 0
+     - +0.007 (ports, engine, FF)
+     -
+     -
+     - check-handoff-sdc PASS, one SDC a level, mode and corner, 13,520 port figures equal to the project's constraints at the same corner within 1 ps; its fault case fails as it should
 
 Records
 -------
@@ -567,3 +577,4 @@ Records
 * `M4.W.3 at the tops, third attempt <top-fix-3.rst>`_
 * `Second revision's static drop <ir-trace-2.rst>`_
 * `Timing models against the routed top <handoff-model-1.rst>`_
+* `Hand-off SDCs resolved on the routed levels <handoff-sdc-1.rst>`_
