@@ -11,7 +11,7 @@ design is in the specification.
 
 The block ships in two revisions. The base revision is the routed top of
 run top-hold-1, judged by its whole sign-off in signoff-top-7 and in the
-release run release-2, with flat timing flat-4. The
+release runs release-2 and release-3, with flat timing flat-4. The
 second revision cedes a strip along the south edge to the packet buffer. It
 is the routed top of run rev2-1, with flat timing flat-rev2-1. Every figure
 below names the run or file that gave it.

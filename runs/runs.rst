@@ -549,7 +549,7 @@ sources the run used.
      -
      - PASS in both: 152 of 462 figures above 5 ps, each listed with its cause (the divided clock's load, the reset exception); fault case fails on gnt_ready alone
    * - handoff-sdc-1
-     - 3f702a6 and the hand-off SDC change
+     - 0cf8cc1
      - every level, both revisions
      - hand-off SDCs and their check
      - +0.019 (ports, top)
@@ -558,6 +558,46 @@ sources the run used.
      -
      -
      - check-handoff-sdc PASS, one SDC a level, mode and corner, 13,520 port figures equal to the project's constraints at the same corner within 1 ps; its fault case fails as it should
+   * - signoff-slice-10
+     - 3f702a6
+     - gsch_slice
+     - whole sign-off, memories as black boxes
+     - +0.064
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - PASS
+   * - signoff-engine-8
+     - 3f702a6
+     - gsch_engine
+     - whole sign-off, memories as black boxes
+     - +0.027
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - PASS
+   * - signoff-top-8
+     - 0cf8cc1
+     - gsch_top
+     - whole sign-off, memories as black boxes
+     - +0.022
+     - 0
+     - +0.011
+     - 0
+     - 2,064 (M4.W.3, tool row)
+     - OPEN: drc (tool) alone
+   * - release-3
+     - 0cf8cc1
+     - every level, both revisions
+     - release run from empty
+     - +0.022 (top), +0.047 (second revision)
+     - 0
+     - +0.011, +0.010
+     - 0
+     - 2,064 and 1,507 (M4.W.3, tool rows)
+     - 26 of 28 steps: slice and engine PASS, both tops OPEN on the tool row alone; every own check, the hand-off SDC and model checks pass (release 1.1)
 
 Records
 -------
@@ -574,6 +614,7 @@ Records
 * `The top's static drop before and after top-fix1 <ir-trace-1.rst>`_
 * `Second revision: first layout and sign-off <rev2-1.rst>`_
 * `Release runs <release-2.rst>`_
+* `Release run release-3 <release-3.rst>`_
 * `M4.W.3 at the tops, third attempt <top-fix-3.rst>`_
 * `Second revision's static drop <ir-trace-2.rst>`_
 * `Timing models against the routed top <handoff-model-1.rst>`_
