@@ -25,6 +25,18 @@ foreach name [lsort -unique [clock_source_flops]] {
   $iterm disconnect
 }
 hang_on_leaves $dividers
+
+# clk_axi leaves on s_axil_aclk. With the port on the root net of the
+# clk_axi tree, the north neighbour's load on the pin would move the clock of
+# every clk_axi register, and the timing model, which sweeps the pin's load
+# table, would take that clock with 0 fF early and 184 fF late. A buffer of
+# its own on the root, beside the pin, drives the port instead. It goes in
+# after the tree so that the tree builder does not take it for a sink.
+set pin_box [[lindex [[[ord::get_db_block] findBTerm s_axil_aclk] getBPins] 0] getBBox]
+set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_y [ord::dbu_to_microns [$pin_box yMin]]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports s_axil_aclk] \
+  -buffer_name aclk_port_buffer -net_name clk_axi_root -location [list $pin_x [expr {$pin_y - 2.0}]]
 detailed_placement
 
 read_built_constraints
