@@ -9,7 +9,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 [get_pins u_clock_divider.u_clock_buffer/Y]
 
 # The north neighbour clocks its side of the link with clk_axi as it leaves on s_axil_aclk.
-create_generated_clock -name s_axil_aclk -source [get_pins u_clock_divider.u_clock_buffer/Y] -divide_by 1 [get_ports s_axil_aclk]
+# After the tree is built the pin has a buffer of its own on the divider's output, ahead of
+# clk_axi's buffer, so it is generated from clk as clk_axi is.
+create_generated_clock -name s_axil_aclk -source [get_ports clk] -divide_by 2 [get_ports s_axil_aclk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -30,13 +30,20 @@ hang_on_leaves $dividers
 # clk_axi tree, the north neighbour's load on the pin would move the clock of
 # every clk_axi register, and the timing model, which sweeps the pin's load
 # table, would take that clock with 0 fF early and 184 fF late. A buffer of
-# its own on the root, beside the pin, drives the port instead. It goes in
-# after the tree so that the tree builder does not take it for a sink.
-set pin_box [[lindex [[[ord::get_db_block] findBTerm s_axil_aclk] getBPins] 0] getBBox]
+# its own, beside the pin, drives the port from the divider's output ahead
+# of the tree's root buffer. Fed from behind the root buffer, the port got
+# no arc at all in the timing model. The buffer goes in after the tree, so
+# that the tree builder does not take it for a sink.
+set block [ord::get_db_block]
+set pin_box [[lindex [[$block findBTerm s_axil_aclk] getBPins] 0] getBBox]
 set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set pin_y [ord::dbu_to_microns [$pin_box yMin]]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports s_axil_aclk] \
-  -buffer_name aclk_port_buffer -net_name clk_axi_root -location [list $pin_x [expr {$pin_y - 2.0}]]
+set divided [[[$block findInst u_clock_divider.u_clock_buffer] findITerm A] getNet]
+set port_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports s_axil_aclk] \
+  -buffer_name aclk_port_buffer -net_name clk_axi_root -location [list $pin_x [expr {$pin_y - 2.0}]]]
+set port_input [[$block findInst [get_full_name $port_buffer]] findITerm A]
+$port_input disconnect
+$port_input connect $divided
 detailed_placement
 
 read_built_constraints
