@@ -42,8 +42,8 @@ SIGNOFF_LEVELS := gsch_slice gsch_engine gsch_top gsch_top-rev2
 SIGNOFF_CHECKS := $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-gsch_top-rev2 \
     checks checks-rev2 check-clock check-clock-rev2 flat-timing flat-timing-rev2 \
     check-blackbox-markers check-blackbox-markers-rev2 handoff check-handoff-sdc check-handoff-model \
-    check-pins-fault check-pins-frame-fault check-blackbox-markers-fault check-handoff-sdc-fault \
-    check-handoff-model-fault
+    check-handoff-model-context check-pins-fault check-pins-frame-fault check-blackbox-markers-fault \
+    check-handoff-sdc-fault check-handoff-model-fault check-handoff-model-context-fault
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 
 signoff:

@@ -181,10 +181,11 @@ $(foreach revision,$(HANDOFF_REVISIONS),handoff-as-built-$(revision)): handoff-a
 
 .PHONY: handoff check-pins check-handoff-sdc check-handoff-sdc-fault handoff-as-built $(foreach revision,$(HANDOFF_REVISIONS),handoff-as-built-$(revision))
 
-# Timing model of the top against its routed database, port by port. Each
-# corner is timed four times, a router session each: the routed top with and
-# without the SDC's -to exceptions, and the model alone in a wrapper with and
-# without the SDC's derates. Run after the hand-off views are built.
+# Timing model of the top against its routed database, port by port, with
+# both checks at SS, TT and FF. Each corner is timed four times, a router
+# session each: the routed top with and without the SDC's -to exceptions,
+# and the model alone in a wrapper with and without the SDC's derates. Run
+# after the hand-off views are built.
 HANDOFF_MODEL_DIFFERENCES := tests/handoff/model_differences.txt
 HANDOFF_MODEL_SCRIPTS := tests/handoff/port_timing.tcl tests/handoff/compare_model.tcl $(HANDOFF_MODEL_DIFFERENCES)
 
@@ -205,8 +206,9 @@ define handoff_model_check
 check-handoff-model-$(1): $(HANDOFF_MODEL_SCRIPTS)
 	rm -rf $(HANDOFF_BUILD)/logs/$(1)/model $(HANDOFF_BUILD)/$(1)/gsch_top.model.rpt
 $(call handoff_model_sessions,$(1),SS,$(HANDOFF_BUILD)/logs/$(1)/model,$(HANDOFF_BUILD)/$(1)/gsch_top.ss.lib)
+$(call handoff_model_sessions,$(1),TT,$(HANDOFF_BUILD)/logs/$(1)/model,$(HANDOFF_BUILD)/$(1)/gsch_top.tt.lib)
 $(call handoff_model_sessions,$(1),FF,$(HANDOFF_BUILD)/logs/$(1)/model,$(HANDOFF_BUILD)/$(1)/gsch_top.ff.lib)
-	tclsh tests/handoff/compare_model.tcl $(1) $(HANDOFF_BUILD)/logs/$(1)/model "SS FF" \
+	tclsh tests/handoff/compare_model.tcl $(1) $(HANDOFF_BUILD)/logs/$(1)/model "SS TT FF" \
 	  $(HANDOFF_MODEL_DIFFERENCES) $(HANDOFF_BUILD)/$(1)/gsch_top.model.rpt; \
 	status=$$$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_BUILD)/$(1)/gsch_top.model.rpt; exit $$$$status
 endef
@@ -215,23 +217,108 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_model_check,$(revi
 check-handoff-model: $(foreach revision,$(HANDOFF_REVISIONS),check-handoff-model-$(revision))
 
 # The same comparison at SS on a copy of the base's Liberty whose gnt_ready
-# setup arc asks 30 ps more. It must fail on that port alone.
+# setup arc asks 30 ps more. Against the same comparison on the Liberty as
+# built, it must fail on that port alone, so that a failure that the
+# comparison already shows neither hides nor stands in for the fault.
 HANDOFF_MODEL_FAULT := $(HANDOFF_BUILD)/logs/base/model-fault
 define handoff_model_fault
 check-handoff-model-fault: $(HANDOFF_MODEL_SCRIPTS) tests/cases/handoff/gnt_ready_setup.awk
 	rm -rf $(HANDOFF_MODEL_FAULT)
-	mkdir -p $(HANDOFF_MODEL_FAULT)
+	mkdir -p $(HANDOFF_MODEL_FAULT)/built
 	awk -f tests/cases/handoff/gnt_ready_setup.awk $(HANDOFF_BUILD)/base/gsch_top.ss.lib > $(HANDOFF_MODEL_FAULT)/gsch_top.ss.lib
 	! cmp -s $(HANDOFF_BUILD)/base/gsch_top.ss.lib $(HANDOFF_MODEL_FAULT)/gsch_top.ss.lib
 $(call handoff_model_sessions,base,SS,$(HANDOFF_MODEL_FAULT),$(HANDOFF_MODEL_FAULT)/gsch_top.ss.lib)
+$(call handoff_model_session,SS,$(HANDOFF_MODEL_FAULT)/built,model,PORT_SIDE=model PORT_LIBERTY=$(HANDOFF_BUILD)/base/gsch_top.ss.lib PORT_DERATES=on)
+$(call handoff_model_session,SS,$(HANDOFF_MODEL_FAULT)/built,model_plain,PORT_SIDE=model PORT_LIBERTY=$(HANDOFF_BUILD)/base/gsch_top.ss.lib PORT_DERATES=off)
+	cp $(HANDOFF_MODEL_FAULT)/block.ss.txt $(HANDOFF_MODEL_FAULT)/block_drop.ss.txt $(HANDOFF_MODEL_FAULT)/built/
+	tclsh tests/handoff/compare_model.tcl base-built $(HANDOFF_MODEL_FAULT)/built SS \
+	  $(HANDOFF_MODEL_DIFFERENCES) $(HANDOFF_MODEL_FAULT)/built/gsch_top.model.rpt || true
 	status=0; tclsh tests/handoff/compare_model.tcl base-fault $(HANDOFF_MODEL_FAULT) SS \
 	  $(HANDOFF_MODEL_DIFFERENCES) $(HANDOFF_MODEL_FAULT)/gsch_top.model.rpt || status=$$$$?; \
-	grep -E '^(PASS|FAIL)' $(HANDOFF_MODEL_FAULT)/gsch_top.model.rpt; \
-	if [ $$$$status -eq 1 ] && [ "$$$$(grep -c '^FAIL ' $(HANDOFF_MODEL_FAULT)/gsch_top.model.rpt)" -eq 1 ] \
-	    && grep -q '^FAIL port gnt_ready setup: ' $(HANDOFF_MODEL_FAULT)/gsch_top.model.rpt; then \
+	grep '^FAIL ' $(HANDOFF_MODEL_FAULT)/built/gsch_top.model.rpt | sort > $(HANDOFF_MODEL_FAULT)/built.fail; \
+	grep '^FAIL ' $(HANDOFF_MODEL_FAULT)/gsch_top.model.rpt | sort > $(HANDOFF_MODEL_FAULT)/fault.fail; \
+	comm -13 $(HANDOFF_MODEL_FAULT)/built.fail $(HANDOFF_MODEL_FAULT)/fault.fail > $(HANDOFF_MODEL_FAULT)/added.fail; \
+	comm -23 $(HANDOFF_MODEL_FAULT)/built.fail $(HANDOFF_MODEL_FAULT)/fault.fail > $(HANDOFF_MODEL_FAULT)/gone.fail; \
+	echo "$$$$(wc -l < $(HANDOFF_MODEL_FAULT)/built.fail) FAIL lines on the Liberty as built, these on the fault's copy alone:"; \
+	cat $(HANDOFF_MODEL_FAULT)/added.fail; \
+	if [ $$$$status -eq 1 ] && [ "$$$$(wc -l < $(HANDOFF_MODEL_FAULT)/added.fail)" -eq 1 ] && [ ! -s $(HANDOFF_MODEL_FAULT)/gone.fail ] \
+	    && grep -q '^FAIL port gnt_ready setup: ' $(HANDOFF_MODEL_FAULT)/added.fail; then \
 	    echo "PASS check-handoff-model-fault: the comparison failed on gnt_ready alone"; \
 	else echo "FAIL check-handoff-model-fault: exit $$$$status, gnt_ready alone was not caught"; exit 1; fi
 endef
 $(eval $(call handoff_model_fault))
 
-.PHONY: check-handoff-model check-handoff-model-fault $(foreach revision,$(HANDOFF_REVISIONS),check-handoff-model-$(revision))
+# The AXI4-Lite link of the model in its chip context against the routed
+# top, at SS, TT and FF: a wrapper around the model with the context file
+# and the interface's budgets against the forwarded clock, and the routed
+# top under its own constraints, a router session each
+HANDOFF_CONTEXT := constraints/gsch_top.model_context.tcl
+HANDOFF_CONTEXT_DIFFERENCES := tests/handoff/context_differences.txt
+HANDOFF_CONTEXT_SCRIPTS := tests/handoff/port_timing.tcl tests/handoff/compare_context.tcl $(HANDOFF_CONTEXT_DIFFERENCES) $(HANDOFF_CONTEXT)
+
+# $(1) revision, $(2) corner, $(3) folder of the figures, $(4) context file
+define handoff_context_sessions
+$(call handoff_model_session,$(2),$(3),block_context,PORT_MODE=context PORT_SIDE=block PORT_DATABASE=$(call handoff_layout,$(1),gsch_top)/gsch_top.odb)
+$(call handoff_model_session,$(2),$(3),model_context,PORT_MODE=context PORT_SIDE=model PORT_LIBERTY=$(HANDOFF_BUILD)/$(1)/gsch_top.$(call layout_lower,$(2)).lib PORT_CONTEXT=$(abspath $(4)))
+endef
+
+define handoff_context_check
+check-handoff-model-context-$(1): $(HANDOFF_CONTEXT_SCRIPTS)
+	rm -rf $(HANDOFF_BUILD)/logs/$(1)/context $(HANDOFF_BUILD)/$(1)/gsch_top.context.rpt
+$(call handoff_context_sessions,$(1),SS,$(HANDOFF_BUILD)/logs/$(1)/context,$(HANDOFF_CONTEXT))
+$(call handoff_context_sessions,$(1),TT,$(HANDOFF_BUILD)/logs/$(1)/context,$(HANDOFF_CONTEXT))
+$(call handoff_context_sessions,$(1),FF,$(HANDOFF_BUILD)/logs/$(1)/context,$(HANDOFF_CONTEXT))
+	tclsh tests/handoff/compare_context.tcl $(1) $(HANDOFF_BUILD)/logs/$(1)/context "SS TT FF" \
+	  $(HANDOFF_CONTEXT_DIFFERENCES) $(HANDOFF_BUILD)/$(1)/gsch_top.context.rpt; \
+	status=$$$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_BUILD)/$(1)/gsch_top.context.rpt; exit $$$$status
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_context_check,$(revision))))
+check-handoff-model-context: $(foreach revision,$(HANDOFF_REVISIONS),check-handoff-model-context-$(revision))
+
+# The same comparison on the base with a copy of the context file without
+# its multicycle paths (tests/cases/handoff). Against the comparison with the
+# file as it is, every failure that it adds must name an AXI4-Lite port, and
+# every AXI4-Lite port with a setup path must have its setup relation fail
+# at every corner.
+HANDOFF_CONTEXT_FAULT := $(HANDOFF_BUILD)/logs/base/context-fault
+HANDOFF_CONTEXT_FAULT_FILE := $(HANDOFF_CONTEXT_FAULT)/gsch_top.model_context.tcl
+handoff_context_fault_session = $(call handoff_model_session,$(1),$(HANDOFF_CONTEXT_FAULT),model_context,PORT_MODE=context \
+  PORT_SIDE=model PORT_LIBERTY=$(HANDOFF_BUILD)/base/gsch_top.$(call layout_lower,$(1)).lib PORT_CONTEXT=$(HANDOFF_CONTEXT_FAULT_FILE))
+
+define handoff_context_fault
+check-handoff-model-context-fault: $(HANDOFF_CONTEXT_SCRIPTS) tests/cases/handoff/context_no_multicycle.sed
+	rm -rf $(HANDOFF_CONTEXT_FAULT)
+	mkdir -p $(HANDOFF_CONTEXT_FAULT)/as_is
+	sed -f tests/cases/handoff/context_no_multicycle.sed $(HANDOFF_CONTEXT) > $(HANDOFF_CONTEXT_FAULT_FILE)
+	@removed=$$$$(diff $(HANDOFF_CONTEXT) $(HANDOFF_CONTEXT_FAULT_FILE) | grep -c '^<'); added=$$$$(diff $(HANDOFF_CONTEXT) $(HANDOFF_CONTEXT_FAULT_FILE) | grep -c '^>'); \
+	test "$$$$removed" -eq 4 -a "$$$$added" -eq 0 || { echo "FAIL check-handoff-model-context-fault: the rule removed $$$$removed lines and added $$$$added"; exit 1; }
+$(call handoff_context_sessions,base,SS,$(HANDOFF_CONTEXT_FAULT)/as_is,$(HANDOFF_CONTEXT))
+$(call handoff_context_sessions,base,TT,$(HANDOFF_CONTEXT_FAULT)/as_is,$(HANDOFF_CONTEXT))
+$(call handoff_context_sessions,base,FF,$(HANDOFF_CONTEXT_FAULT)/as_is,$(HANDOFF_CONTEXT))
+$(call handoff_context_fault_session,SS)
+$(call handoff_context_fault_session,TT)
+$(call handoff_context_fault_session,FF)
+	cp $(HANDOFF_CONTEXT_FAULT)/as_is/block_context.*.txt $(HANDOFF_CONTEXT_FAULT)/
+	tclsh tests/handoff/compare_context.tcl base-as-is $(HANDOFF_CONTEXT_FAULT)/as_is "SS TT FF" \
+	  $(HANDOFF_CONTEXT_DIFFERENCES) $(HANDOFF_CONTEXT_FAULT)/as_is/gsch_top.context.rpt || true
+	status=0; tclsh tests/handoff/compare_context.tcl base-fault $(HANDOFF_CONTEXT_FAULT) "SS TT FF" \
+	  $(HANDOFF_CONTEXT_DIFFERENCES) $(HANDOFF_CONTEXT_FAULT)/gsch_top.context.rpt || status=$$$$?; \
+	grep '^FAIL ' $(HANDOFF_CONTEXT_FAULT)/as_is/gsch_top.context.rpt | sort > $(HANDOFF_CONTEXT_FAULT)/as_is.fail; \
+	grep '^FAIL ' $(HANDOFF_CONTEXT_FAULT)/gsch_top.context.rpt | sort > $(HANDOFF_CONTEXT_FAULT)/fault.fail; \
+	comm -13 $(HANDOFF_CONTEXT_FAULT)/as_is.fail $(HANDOFF_CONTEXT_FAULT)/fault.fail > $(HANDOFF_CONTEXT_FAULT)/added.fail; \
+	relations=$$$$(grep -cE '^FAIL port s_axil_\S+ setup (SS|TT|FF): relation ' $(HANDOFF_CONTEXT_FAULT)/added.fail); \
+	expected=$$$$(cat $(HANDOFF_CONTEXT_FAULT)/block_context.*.txt | grep -cE '^SLACK s_axil_\S+ setup -?[0-9.]+ -?[0-9]+ '); \
+	others=$$$$(grep -cvE '^FAIL port s_axil_\S+ (setup|hold) (SS|TT|FF): ' $(HANDOFF_CONTEXT_FAULT)/added.fail); \
+	echo "$$$$(wc -l < $(HANDOFF_CONTEXT_FAULT)/as_is.fail) FAIL lines with the context file as it is; without its multicycle paths $$$$(wc -l < $(HANDOFF_CONTEXT_FAULT)/added.fail) more, for example:"; \
+	grep ' relation ' $(HANDOFF_CONTEXT_FAULT)/added.fail | grep -E 's_axil_(awvalid|rvalid) ' ; \
+	echo "setup relations that fail: $$$$relations of $$$$expected AXI4-Lite setup paths, other lines: $$$$others"; \
+	if [ $$$$status -eq 1 ] && [ $$$$expected -gt 0 ] && [ $$$$relations -eq $$$$expected ] && [ $$$$others -eq 0 ]; then \
+	    echo "PASS check-handoff-model-context-fault: without the multicycle paths the comparison fails on the setup relation of every AXI4-Lite port with a path"; \
+	else echo "FAIL check-handoff-model-context-fault: exit $$$$status, the missing multicycle paths were not caught at the AXI4-Lite ports alone"; exit 1; fi
+endef
+$(eval $(call handoff_context_fault))
+
+.PHONY: check-handoff-model check-handoff-model-fault $(foreach revision,$(HANDOFF_REVISIONS),check-handoff-model-$(revision)) \
+    check-handoff-model-context check-handoff-model-context-fault \
+    $(foreach revision,$(HANDOFF_REVISIONS),check-handoff-model-context-$(revision))

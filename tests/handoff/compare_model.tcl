@@ -61,8 +61,9 @@ foreach corner $corners {
   }
 }
 
-# Listed differences: port pattern (only * is special), check, bound in ps
-# with the sign of the difference, cause
+# Listed differences: port pattern (only * is special), check, corner where
+# the bound holds at one corner only, bound in ps with the sign of the
+# difference, cause
 set listed {}
 if {![file readable $differences]} {
   fail "list of differences missing: $differences"
@@ -72,22 +73,23 @@ if {![file readable $differences]} {
     if {[regexp {^\s*(#|$)} $line]} {
       continue
     }
-    if {![regexp {^(\S+)\s+(setup|hold|max|min|insertion_max|insertion_min)\s+([-+]?\d+(?:\.\d+)?)\s+(\S.*)$} $line -> pattern check bound cause]} {
+    if {![regexp {^(\S+)\s+(setup|hold|max|min|insertion_max|insertion_min)\s+(?:(SS|TT|FF)\s+)?([-+]?\d+(?:\.\d+)?)\s+(\S.*)$} $line -> pattern check corner bound cause]} {
       fail "unparsed line in $differences: $line"
       continue
     }
-    lappend listed [list $pattern $check $bound $cause]
+    lappend listed [list $pattern $check $bound $cause [string tolower $corner]]
   }
   close $channel
 }
 array set used {}
 
-proc listed_entry {port check} {
+proc listed_entry {port check corner} {
   global listed
   set index 0
   foreach entry $listed {
-    lassign $entry pattern entry_check
-    if {$entry_check eq $check && [string match [string map {\\ \\\\ [ \\[ ] \\] ? \\?} $pattern] $port]} {
+    lassign $entry pattern entry_check - - entry_corner
+    if {$entry_check eq $check && $entry_corner in [list "" $corner]
+        && [string match [string map {\\ \\\\ [ \\[ ] \\] ? \\?} $pattern] $port]} {
       return $index
     }
     incr index
@@ -121,15 +123,19 @@ foreach port $all_ports {
   }
 }
 
-# Checks judged at each corner
-proc checks_of {port corner} {
+# Every port is judged on both checks at every corner: the late one
+# (setup, max, insertion_max) and the early one (hold, min, insertion_min).
+proc checks_of {port} {
   if {$port eq "clk"} {
-    return [expr {$corner eq "ss" ? "insertion_max" : "insertion_min"}]
+    return {insertion_max insertion_min}
   }
   if {$::direction($port) eq "input"} {
-    return [expr {$corner eq "ss" ? "setup" : "hold"}]
+    return {setup hold}
   }
-  return [expr {$corner eq "ss" ? "max" : "min"}]
+  return {max min}
+}
+proc side_of {check} {
+  return [expr {$check in {setup max insertion_max} ? "late" : "early"}]
 }
 
 # Difference of model and block for one port and check, or "" without one
@@ -154,77 +160,76 @@ array set plain_largest {}
 set judged 0
 foreach port [concat clk [lsearch -all -inline -not -exact $all_ports clk]] {
   set group [group_of $port]
-  set cells {}
-  set verdict ok
-  foreach corner $corners {
-    set check [checks_of $port $corner]
-    set key $corner,$port,$check
-    if {!$loaded(block,$corner) || !$loaded(model,$corner)} {
-      lappend cells $check - - -
-      set verdict FAIL
-      continue
-    }
-    foreach kind {model block} {
-      if {![info exists figure($kind,$key)]} {
-        fail "port $port $check: no figure in the $kind figures ($corner)"
-        set figure($kind,$key) {missing -}
-      }
-    }
-    set model [lindex $figure(model,$key) 0]
-    set block [lindex $figure(block,$key) 0]
-    set delta [difference model block $corner $port $check]
-    if {$delta eq ""} {
-      if {$model ne $block} {
-        fail "port $port $check: model $model, block $block ($corner)"
+  foreach check [checks_of $port] {
+    set side [side_of $check]
+    set cells {}
+    set verdict ok
+    foreach corner $corners {
+      set key $corner,$port,$check
+      if {!$loaded(block,$corner) || !$loaded(model,$corner)} {
+        lappend cells - - -
         set verdict FAIL
+        continue
       }
-      lappend cells $check $model $block -
-      continue
+      foreach kind {model block} {
+        if {![info exists figure($kind,$key)]} {
+          fail "port $port $check: no figure in the $kind figures ($corner)"
+          set figure($kind,$key) {missing -}
+        }
+      }
+      set model [lindex $figure(model,$key) 0]
+      set block [lindex $figure(block,$key) 0]
+      set delta [difference model block $corner $port $check]
+      if {$delta eq ""} {
+        if {$model ne $block} {
+          fail "port $port $check: model $model, block $block ($corner)"
+          set verdict FAIL
+        }
+        lappend cells $model $block -
+        continue
+      }
+      incr judged
+      lappend cells $model $block [format %.2f $delta]
+      set both [list $delta $port $check]
+      if {![info exists largest($group,$corner,$side)] || abs($delta) > abs([lindex $largest($group,$corner,$side) 0])} {
+        set largest($group,$corner,$side) $both
+      }
+      set plain [difference model_plain block $corner $port $check]
+      if {$plain ne "" && (![info exists plain_largest($group,$corner,$side)]
+          || abs($plain) > abs([lindex $plain_largest($group,$corner,$side) 0]))} {
+        set plain_largest($group,$corner,$side) [list $plain $port $check]
+      }
+      if {abs($delta) <= $limit} {
+        continue
+      }
+      lappend above [list $port $check $corner $delta [lindex $figure(block,$key) 1]]
+      set index [listed_entry $port $check $corner]
+      if {$index < 0} {
+        fail [format "port %s %s: difference %.2f ps at %s, not listed" $port $check $delta [string toupper $corner]]
+        set verdict FAIL
+        continue
+      }
+      set bound [lindex $listed $index 2]
+      if {($bound > 0 && $delta > $bound) || ($bound < 0 && $delta < $bound) || $delta * $bound <= 0} {
+        fail [format "port %s %s: difference %.2f ps at %s outside its listed bound %s ps" $port $check $delta [string toupper $corner] $bound]
+        set verdict FAIL
+        continue
+      }
+      incr used($index)
+      if {$verdict eq "ok"} {
+        set verdict listed
+      }
     }
-    incr judged
-    lappend cells $check $model $block [format %.2f $delta]
-    set both [list $delta $port $check]
-    if {![info exists largest($group,$corner)] || abs($delta) > abs([lindex $largest($group,$corner) 0])} {
-      set largest($group,$corner) $both
-    }
-    set plain [difference model_plain block $corner $port $check]
-    if {$plain ne "" && (![info exists plain_largest($group,$corner)] || abs($plain) > abs([lindex $plain_largest($group,$corner) 0]))} {
-      set plain_largest($group,$corner) [list $plain $port $check]
-    }
-    if {abs($delta) <= $limit} {
-      continue
-    }
-    lappend above [list $port $check $corner $delta [lindex $figure(block,$key) 1]]
-    set index [listed_entry $port $check]
-    if {$index < 0} {
-      fail [format "port %s %s: difference %.2f ps, not listed" $port $check $delta]
-      set verdict FAIL
-      continue
-    }
-    set bound [lindex $listed $index 2]
-    if {($bound > 0 && $delta > $bound) || ($bound < 0 && $delta < $bound) || $delta * $bound <= 0} {
-      fail [format "port %s %s: difference %.2f ps outside its listed bound %s ps" $port $check $delta $bound]
-      set verdict FAIL
-      continue
-    }
-    incr used($index)
-    if {$verdict eq "ok"} {
-      set verdict listed
-    }
+    lappend rows [list $port $group $::direction($port) $check $cells $verdict]
   }
-  lappend rows [list $port $group $::direction($port) $cells $verdict]
 }
 
 # A listed difference that no judged port shows is out of date.
-set judged_checks {}
-foreach corner $corners {
-  lappend judged_checks {*}[dict get {ss {setup max insertion_max} ff {hold min insertion_min}} $corner]
-}
 set index 0
 foreach entry $listed {
-  lassign $entry pattern check bound
-  if {$check in $judged_checks && ![info exists used($index)]} {
-    fail "listed difference $pattern $check $bound ps is seen at no port"
+  lassign $entry pattern check bound - corner
+  if {($corner eq "" || $corner in $corners) && ![info exists used($index)]} {
+    fail "listed difference $pattern $check [string toupper $corner] $bound ps is seen at no port"
   }
   incr index
 }
@@ -236,57 +241,65 @@ puts $channel ""
 foreach corner $corners {
   foreach kind {model block block_drop model_plain} {
     if {[info exists sessions($kind,$corner)]} {
-      puts $channel [format "%-12s %s" $kind.$corner $sessions($kind,$corner)]
+      puts $channel [format "%-14s %s" $kind.$corner $sessions($kind,$corner)]
     }
   }
 }
 puts $channel ""
 puts $channel "Both sides are timed with the constraints that the model was written"
 puts $channel "from, less the port delays, which are 0 against the edge of clk at its pin."
-puts $channel "Inputs: setup = data path - capture clock latency + library setup (SS),"
-puts $channel "hold = capture clock latency + library hold - data path (FF). Outputs: arrival"
-puts $channel "after the clk edge, max at SS and min at FF. clk: insertion over every register"
-puts $channel "that it clocks, latest at SS and earliest at FF. Figures in ps, difference ="
-puts $channel "model - block, limit $limit ps unless listed in $differences."
+puts $channel "Inputs: setup = data path - capture clock latency + library setup,"
+puts $channel "hold = capture clock latency + library hold - data path. Outputs: latest"
+puts $channel "(max) and earliest (min) arrival after the clk edge. clk: latest and earliest"
+puts $channel "insertion over every register that it clocks. Every figure at every corner,"
+puts $channel "in ps, difference = model - block, limit $limit ps unless listed in"
+puts $channel "$differences."
 puts $channel ""
-set header [format "%-18s %-8s %-3s" port group dir]
+set header [format "%-18s %-9s %-3s %-13s" port group dir check]
 foreach corner $corners {
-  append header [format " | %-13s %9s %9s %8s" "[string toupper $corner] check" model block diff]
+  append header [format " | %-2s %9s %9s %8s" [string toupper $corner] model block diff]
 }
 puts $channel "$header | verdict"
 foreach row $rows {
-  lassign $row port group kind cells verdict
-  set line [format "%-18s %-8s %-3s" $port $group [string range $kind 0 2]]
-  foreach {check model block delta} $cells {
-    append line [format " | %-13s %9s %9s %8s" $check $model $block $delta]
+  lassign $row port group kind check cells verdict
+  set line [format "%-18s %-9s %-3s %-13s" $port $group [string range $kind 0 2] $check]
+  foreach corner $corners {model block delta} $cells {
+    append line [format " | %-2s %9s %9s %8s" "" $model $block $delta]
   }
   puts $channel "$line | $verdict"
 }
 
-puts $channel ""
-puts $channel "Largest difference per port group (ps, port and check)"
-foreach group $group_names {
-  set line [format "%-9s" $group]
-  foreach corner $corners {
-    if {[info exists largest($group,$corner)]} {
-      lassign $largest($group,$corner) delta port check
-      append line [format " | %s %8.2f %-18s %-13s" [string toupper $corner] $delta $port $check]
-    } else {
-      append line [format " | %s %8s %-18s %-13s" [string toupper $corner] - - -]
+proc group_table {channel title table_name} {
+  global group_names corners
+  upvar #0 $table_name table
+  puts $channel ""
+  puts $channel $title
+  foreach group $group_names {
+    foreach side {late early} {
+      set line [format "%-9s %-5s" $group $side]
+      foreach corner $corners {
+        if {[info exists table($group,$corner,$side)]} {
+          lassign $table($group,$corner,$side) delta port check
+          append line [format " | %s %8.2f %-18s %-13s" [string toupper $corner] $delta $port $check]
+        } else {
+          append line [format " | %s %8s %-18s %-13s" [string toupper $corner] - - -]
+        }
+      }
+      puts $channel $line
     }
   }
-  puts $channel $line
 }
+group_table $channel "Largest difference per port group, late and early checks (ps, port and check)" largest
 
 puts $channel ""
 puts $channel "Ports above $limit ps by listed difference, with the block's endpoint of least slack"
 set index 0
-foreach entry [concat $listed [list {- - - {not listed}}]] {
-  lassign $entry pattern check bound cause
+foreach entry [concat $listed [list {- - - {not listed} {}}]] {
+  lassign $entry pattern check bound cause corner
   set members {}
   foreach item $above {
-    lassign $item port item_check
-    if {[listed_entry $port $item_check] == ($pattern eq "-" ? -1 : $index)} {
+    lassign $item port item_check item_corner
+    if {[listed_entry $port $item_check $item_corner] == ($pattern eq "-" ? -1 : $index)} {
       lappend members $item
     }
   }
@@ -295,42 +308,32 @@ foreach entry [concat $listed [list {- - - {not listed}}]] {
     continue
   }
   set deltas [lmap item $members { lindex $item 3 }]
-  puts $channel [format "%s %s, bound %s, ports %d, %.2f to %.2f ps: %s" $pattern $check $bound \
+  puts $channel [format "%s %s%s, bound %s, figures %d, %.2f to %.2f ps: %s" $pattern $check \
+    [expr {$corner eq "" ? "" : " [string toupper $corner]"}] $bound \
     [llength $members] [tcl::mathfunc::min {*}$deltas] [tcl::mathfunc::max {*}$deltas] $cause]
   foreach item $members {
     lassign $item port item_check corner delta endpoint
-    puts $channel [format "    %-18s %s %8.2f  %s" $port [string toupper $corner] $delta $endpoint]
-  }
-}
-
-puts $channel "Ports whose block figure changes without the SDC's -to exceptions"
-foreach corner $corners {
-  foreach port $all_ports {
-    set check [checks_of $port $corner]
-    set key $corner,$port,$check
-    if {![info exists figure(block_drop,$key)] || ![info exists figure(block,$key)] || ![info exists figure(model,$key)]
-        || $figure(block_drop,$key) eq $figure(block,$key)} {
-      continue
-    }
-    puts $channel [format "%-18s %-13s %s model %s, block %s (%s), block without the exceptions %s (%s)" \
-      $port $check [string toupper $corner] [lindex $figure(model,$key) 0] {*}$figure(block,$key) {*}$figure(block_drop,$key)]
+    puts $channel [format "    %-18s %-13s %s %8.2f  %s" $port $item_check [string toupper $corner] $delta $endpoint]
   }
 }
 
 puts $channel ""
-puts $channel "Model read without the SDC's derates (not judged): largest difference per group"
-foreach group $group_names {
-  set line [format "%-9s" $group]
-  foreach corner $corners {
-    if {[info exists plain_largest($group,$corner)]} {
-      lassign $plain_largest($group,$corner) delta port check
-      append line [format " | %s %8.2f %-18s %-13s" [string toupper $corner] $delta $port $check]
-    } else {
-      append line [format " | %s %8s %-18s %-13s" [string toupper $corner] - - -]
+puts $channel "Ports whose block figure changes without the SDC's -to exceptions"
+foreach corner $corners {
+  foreach port $all_ports {
+    foreach check [checks_of $port] {
+      set key $corner,$port,$check
+      if {![info exists figure(block_drop,$key)] || ![info exists figure(block,$key)] || ![info exists figure(model,$key)]
+          || $figure(block_drop,$key) eq $figure(block,$key)} {
+        continue
+      }
+      puts $channel [format "%-18s %-13s %s model %s, block %s (%s), block without the exceptions %s (%s)" \
+        $port $check [string toupper $corner] [lindex $figure(model,$key) 0] {*}$figure(block,$key) {*}$figure(block_drop,$key)]
     }
   }
-  puts $channel $line
 }
+
+group_table $channel "Model read without the SDC's derates (not judged): largest difference per group" plain_largest
 
 puts $channel ""
 if {$judged == 0} {
@@ -340,8 +343,8 @@ foreach line $failures {
   puts $channel $line
 }
 if {[llength $failures] == 0} {
-  puts $channel [format "PASS model %s: %d ports, %d figures compared, %d above %.0f ps, each within its listed bound" \
-    $revision [llength $all_ports] $judged [llength $above] $limit]
+  puts $channel [format "PASS model %s: %d ports, %d figures compared at %s, %d above %.0f ps, each within its listed bound" \
+    $revision [llength $all_ports] $judged [string toupper [join $corners {, }]] [llength $above] $limit]
 }
 close $channel
 file rename -force $report.new $report
