@@ -114,6 +114,7 @@ foreach scene [string tolower $stage_corners] {
     error "no arrival of s_axil_aclk at its port in scene $scene"
   }
   lassign [dict get $forwarded s_axil_aclk] port_early port_late
+  puts [format "CLOCK %s s_axil_aclk port %.1f to %.1f ps" $scene $port_early $port_late]
 
   foreach clock {clk clk_axi} {
     if {![dict exists $sinks $clock]} {

@@ -9,6 +9,17 @@ sdc = ["constraints/gsch_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/gsch_top.shift.sdc"]
 
+# s_axil_aclk is generated from clk by two, as clk_axi is, and leaves with clk_axi's period.
+[[timing.clock]]
+name = ["s_axil_aclk"]
+modes = ["func"]
+period_ns = 2.222
+
+[[timing.clock]]
+name = ["s_axil_aclk"]
+modes = ["shift"]
+period_ns = 20.0
+
 # Port budgets that the limits leave open
 [[timing.port]]
 name = ["rst_n"]
