@@ -10,11 +10,12 @@ Ports, formats and registers are in the interface specification, and the
 design is in the specification.
 
 The block ships in two revisions. The base revision is the routed top of
-run top-hold-1, judged by its whole sign-off in signoff-top-7 and in the
-release runs release-2 and release-3, with flat timing flat-4. The
+run aclk-port-1, judged by its whole sign-off in signoff-top-11. The
 second revision cedes a strip along the south edge to the packet buffer. It
-is the routed top of run rev2-1, with flat timing flat-rev2-1. Every figure
-below names the run or file that gave it.
+is the routed top of the same run, judged in signoff-rev2-2. Both differ
+from release 1.1 (runs top-hold-1 and rev2-1) by the buffer that drives
+``s_axil_aclk`` and the top's routing after the tree. Every figure below
+names the run or file that gave it.
 
 Hand-off
 --------
@@ -548,9 +549,9 @@ Clocks
    * - ``clk_axi``
      - ``clk`` divided by two in the top
      - 2.222 / 20.0 ns
-     - 92 registers of the register file and the ``s_axil_aclk`` pin
+     - 92 registers of the register file
    * - ``s_axil_aclk``
-     - ``clk_axi`` forwarded, north
+     - ``clk_axi`` forwarded through its own buffer, north
      - 2.222 / 20.0 ns
      - the north neighbour
 
@@ -561,7 +562,7 @@ check-clock``, ``make check-clock-rev2``). The limits are 595 ps on
 ``clk``, 714 ps on ``clk_axi`` and 100 ps of skew. All of them hold in
 both revisions at both corners.
 
-.. list-table:: Insertion delay and skew in ps (check-clock logs of top-hold-1 and rev2-1)
+.. list-table:: Insertion delay and skew in ps (check-clock logs of aclk-port-1)
    :header-rows: 1
 
    * - Figure
@@ -572,28 +573,34 @@ both revisions at both corners.
      - Second FF
    * - ``clk`` insertion, latest sink
      - 595
-     - 325.4
-     - 212.1
-     - 334.0
-     - 219.2
+     - 324.3
+     - 212.3
+     - 335.3
+     - 217.8
    * - ``clk`` skew
      - 100
      - 59.5
-     - 47.5
-     - 67.6
-     - 55.5
+     - 48.3
+     - 68.9
+     - 54.6
    * - ``clk_axi`` insertion, latest sink or pin
      - 714
-     - 514.3
-     - 308.3
-     - 531.5
-     - 315.8
+     - 505.9
+     - 305.1
+     - 525.2
+     - 312.4
    * - ``clk_axi`` skew
      - 100
-     - 3.3
-     - 3.9
+     - 2.2
      - 2.5
-     - 2.8
+     - 2.4
+     - 2.7
+   * - ``s_axil_aclk`` at its pin, early to late
+     - 714
+     - 422.0 to 482.6
+     - 253.3 to 288.0
+     - 435.8 to 500.8
+     - 257.7 to 294.2
 
 .. list-table:: Arrival of ``clk`` at the partitions' clock pins in ps, early to late (same logs)
    :header-rows: 1
@@ -604,37 +611,42 @@ both revisions at both corners.
      - Second SS
      - Second FF
    * - ``u_engine``
-     - 67.9 to 77.7
-     - 44.7 to 50.8
-     - 63.8 to 73.2
-     - 41.1 to 46.7
+     - 67.7 to 77.4
+     - 44.3 to 50.4
+     - 63.2 to 72.6
+     - 40.6 to 46.2
    * - ``u_slice0``
-     - 103.7 to 118.2
-     - 68.6 to 77.8
-     - 96.4 to 109.9
-     - 64.3 to 72.9
+     - 103.2 to 117.6
+     - 68.2 to 77.3
+     - 95.9 to 109.3
+     - 63.9 to 72.4
    * - ``u_slice1``
-     - 98.0 to 111.7
-     - 65.7 to 74.4
-     - 103.4 to 117.9
-     - 67.2 to 76.2
+     - 97.4 to 111.0
+     - 65.1 to 73.8
+     - 102.5 to 117.0
+     - 66.6 to 75.5
    * - ``u_slice2``
-     - 105.3 to 120.0
-     - 70.0 to 79.4
-     - 97.0 to 110.6
-     - 64.9 to 73.5
+     - 104.5 to 119.1
+     - 69.4 to 78.6
+     - 96.5 to 110.0
+     - 64.5 to 73.0
    * - ``u_slice3``
-     - 99.2 to 113.0
-     - 66.8 to 75.7
-     - 104.3 to 118.9
-     - 68.1 to 77.1
+     - 98.6 to 112.4
+     - 66.3 to 75.1
+     - 103.0 to 117.5
+     - 67.1 to 76.1
 
-``s_axil_aclk`` is ``clk_axi`` as it leaves the divider's clock buffer,
-forwarded to the north pin. The north neighbour clocks its side of the
-AXI4-Lite link with it, and the AXI4-Lite ports are timed against it at the
-pin. Its arrival at the pin counts in the ``clk_axi`` insertion above, and
-the SDC holds each of its edges within 714 ps of the ``clk`` edge that
-makes it (an output delay of the period less 714 ps against ``clk``).
+``s_axil_aclk`` is ``clk_axi`` forwarded to the north pin. The north
+neighbour clocks its side of the AXI4-Lite link with it, and the AXI4-Lite
+ports are timed against it at the pin. A ``BUFx4_ASAP7_75t_R`` of its own
+(``aclk_port_buffer``, placed beside the pin after the tree is built)
+drives the pin from the divider's output, ahead of the root buffer of the
+``clk_axi`` tree, so the load on the pin does not reach the tree. The SDC
+generates it from ``clk`` by two, as ``clk_axi``. Its arrival at the pin
+lies between the earliest and the latest ``clk_axi`` register, counts in
+the ``clk_axi`` insertion limit, and is held within 714 ps of the ``clk``
+edge that makes it by an output delay of the period less 714 ps against
+``clk``. The pin's arrival against its load is given in Timing models.
 
 Port budgets
 ------------
@@ -713,34 +725,41 @@ synchronizer for the divider's reset. That path is bounded at 2,222 ps
 Timing models
 -------------
 
-Every figure in this section comes from run handoff-model-1, on the
-release-2 layouts. Each model has one clock pin, ``clk``. Every setup, hold and
-clock-to-output arc is related to its rising edge, and its clock tree
-delays cover every register that it clocks, through the divider and into
-the partitions. ``s_axil_aclk`` is an output with arcs from ``clk``. The
-router writes the delay arcs and the clock tree delays without the SDC's
-5% derates, and the setup and hold values with them. The chip must
-therefore time the model with the same derates on cell delays. Read without
-them, every clock-to-output of the core clock comes out about 5% early at
-SS (29.3 ps on ``gnt_data[7]``) and 5% late at FF (15.9 ps), which is
-optimistic both ways. The SS and FF models differ as the corners do
-(``arr_ready`` 591.1 ps late at SS, 302.2 ps early at FF), so the corners
-are not mixed.
+Every figure in this section comes from run handoff-model-3, on the
+layouts of commit a9cb1d4. In them a buffer of its own
+(``aclk_port_buffer``) drives ``s_axil_aclk`` from the divider's output,
+ahead of the root buffer of the ``clk_axi`` tree (see Clocks). Each model
+has one clock pin, ``clk``. Every setup, hold and clock-to-output arc is
+related to its rising edge, and its clock tree delays cover every register
+that it clocks, through the divider and into the partitions.
+``s_axil_aclk`` is an output with an arc from ``clk``, indexed by the
+pin's load. The router writes the delay arcs and the clock tree delays
+without the SDC's 5% derates, and the setup and hold values with them. The
+chip must therefore time the model with the same derates on cell delays.
+Read without them, every clock-to-output of the core clock comes out about
+5% early at SS (30.6 ps on ``arr_ready``) and 5% late at FF (17.1 ps),
+which is optimistic both ways. The models of the three corners differ as
+the corners do (``arr_ready`` 649.9 ps late at SS, 328.3 ps early at FF),
+so the corners are not mixed.
 
-``make check-handoff-model`` compares the SS and FF models of each revision
-with its routed top, port by port, and writes
+Comparison with the routed top
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make check-handoff-model`` compares the SS, TT and FF models of each
+revision with its routed top, port by port, and writes
 ``build/handoff/REVISION/gsch_top.model.rpt``. Both sides are timed with
 the constraints that the model was written from and with every port delay
 at 0 against the edge of ``clk`` at its pin: once the routed top with its
 extracted parasitics and the partitions' Liberty, and once a wrapper whose
-only cell is the model. The figures are these.
+only cell is the model. Every port gets both of its figures at every
+corner.
 
-.. list-table:: Figures of the comparison, in ps
+.. list-table:: Figures of the comparison, in ps, at SS, TT and FF
    :header-rows: 1
 
    * - Ports
-     - SS
-     - FF
+     - Late figure
+     - Early figure
    * - inputs
      - setup: data path from the port, less the capture clock latency,
        plus the library setup
@@ -755,150 +774,344 @@ only cell is the model. The figures are these.
 
 A difference is the model's figure less the block's. One above 5 ps fails
 the check unless ``tests/handoff/model_differences.txt`` lists the port and
-check with a bound and a cause. ``make check-handoff-model-fault`` shows the
-check failing, on ``gnt_ready`` alone, on a copy of the base's SS model
-whose ``gnt_ready`` setup asks 30 ps more.
+check, with the corner where the bound differs by corner, and a bound and a
+cause. A figure that one side has and the other has not fails too, and so
+does a listed difference that no port shows. ``make
+check-handoff-model-fault`` runs the comparison at SS on the Liberty as
+built and on a copy of the base's SS model whose ``gnt_ready`` setup asks
+30 ps more, and passes only when the copy adds exactly one failure, on
+``gnt_ready``.
 
-.. list-table:: Largest difference per port group in ps, model less block (handoff-model-1)
+.. list-table:: Largest difference per port group in ps, model less block, base (handoff-model-3)
    :header-rows: 1
 
-   * - Group
-     - Base SS
-     - Base FF
-     - Second SS
-     - Second FF
-   * - arrival (``arr_*``)
-     - +0.30 (``arr_ready``)
-     - -0.20 (``arr_ready``)
+   * - Group and figure
+     - SS
+     - TT
+     - FF
+   * - arrival, late
+     - +0.31 (``arr_ready``)
      - +0.27 (``arr_ready``)
+     - +0.10 (``arr_ready``)
+   * - arrival, early
+     - -0.46 (``arr_ready``)
+     - -0.25 (``arr_ready``)
+     - -0.16 (``arr_ready``)
+   * - grant, late
+     - +0.42 (``gnt_data[33]``)
+     - +0.39 (``gnt_data[8]``)
+     - +0.18 (``gnt_data[8]``)
+   * - grant, early
+     - -0.42 (``gnt_data[7]``)
+     - -0.14 (``gnt_data[8]``)
+     - -0.22 (``gnt_data[22]``)
+   * - AXI4-Lite, late
+     - +4.01 (``s_axil_wvalid`` setup)
+     - +2.30 (``s_axil_arvalid`` setup)
+     - +1.32 (``s_axil_arvalid`` setup)
+   * - AXI4-Lite, early
+     - -0.72 (``s_axil_rdata[5]``)
+     - -0.51 (``s_axil_rdata[24]``)
+     - -0.37 (``s_axil_rdata[5]``)
+   * - reset, late
+     - +48.57 (``s_axil_aresetn`` setup)
+     - +39.75 (``s_axil_aresetn`` setup)
+     - +27.10 (``s_axil_aresetn`` setup)
+   * - reset, early
+     - 0.00
+     - 0.00
+     - 0.00
+   * - scan, late
+     - +0.59 (``scan_out[22]``)
+     - +0.61 (``scan_out[25]``)
+     - +0.30 (``scan_out[22]``)
+   * - scan, early
+     - -0.30 (``scan_out[20]``)
+     - -0.29 (``scan_out[23]``)
+     - -0.20 (``scan_out[7]``)
+   * - ``clk``, latest insertion
+     - -23.62
+     - -17.61
+     - -14.31
+   * - ``clk``, earliest insertion
+     - +3.16
+     - +2.49
+     - +2.15
+
+.. list-table:: Largest difference per port group in ps, model less block, second revision (handoff-model-3)
+   :header-rows: 1
+
+   * - Group and figure
+     - SS
+     - TT
+     - FF
+   * - arrival, late
+     - +0.26 (``arr_ready``)
+     - +0.25 (``arr_ready``)
+     - +0.08 (``arr_ready``)
+   * - arrival, early
+     - -0.19 (``arr_ready``)
+     - -0.24 (``arr_ready``)
      - -0.22 (``arr_ready``)
-   * - grant (``gnt_*``)
-     - +0.40 (``gnt_data[44]``)
-     - -0.22 (``gnt_data[7]``)
-     - +0.38 (``gnt_data[23]``)
+   * - grant, late
+     - +0.37 (``gnt_data[23]``)
+     - +0.33 (``gnt_data[41]``)
+     - +0.18 (``gnt_data[41]``)
+   * - grant, early
+     - -0.47 (``gnt_data[41]``)
+     - -0.26 (``gnt_data[6]``)
      - -0.24 (``gnt_data[22]``)
-   * - AXI4-Lite
-     - +329.7 (``s_axil_rdata[10]``)
-     - +123.7 (``s_axil_araddr[3]`` hold)
-     - +332.1 (``s_axil_rdata[10]``)
-     - +126.4 (``s_axil_arvalid`` hold)
-   * - reset
-     - +70.8 (``s_axil_aresetn`` setup)
-     - +94.9 (``s_axil_aresetn`` hold)
-     - +66.9 (``s_axil_aresetn`` setup)
-     - +108.9 (``s_axil_aresetn`` hold)
-   * - scan
-     - +329.2 (``scan_out[26]``)
-     - +93.8 (``scan_in[26]`` hold)
-     - +331.6 (``scan_out[26]``)
-     - +108.3 (``scan_in[26]`` hold)
-   * - clock
-     - +280.1 (``clk`` insertion)
-     - +2.2 (``clk`` insertion)
-     - +281.8 (``clk`` insertion)
-     - +2.0 (``clk`` insertion)
+   * - AXI4-Lite, late
+     - +4.42 (``s_axil_awvalid`` setup)
+     - +2.45 (``s_axil_awvalid`` setup)
+     - +1.49 (``s_axil_awvalid`` setup)
+   * - AXI4-Lite, early
+     - -0.71 (``s_axil_rdata[5]``)
+     - -0.56 (``s_axil_rdata[5]``)
+     - -0.38 (``s_axil_rdata[5]``)
+   * - reset, late
+     - +60.87 (``s_axil_aresetn`` setup)
+     - +46.39 (``s_axil_aresetn`` setup)
+     - +30.86 (``s_axil_aresetn`` setup)
+   * - reset, early
+     - 0.00
+     - 0.00
+     - 0.00
+   * - scan, late
+     - +0.56 (``scan_out[19]``)
+     - +0.57 (``scan_out[15]``)
+     - +0.30 (``scan_out[19]``)
+   * - scan, early
+     - -0.58 (``scan_out[9]``)
+     - -0.30 (``scan_out[20]``)
+     - -0.23 (``scan_out[5]``)
+   * - ``clk``, latest insertion
+     - -24.53
+     - -18.14
+     - -14.66
+   * - ``clk``, earliest insertion
+     - +2.92
+     - +2.28
+     - +1.95
 
-The ports of the core clock (arrivals, grants, ``rst_n``, ``scan_en`` at
-SS and 26 of the 27 scan chains) and ``s_axil_aclk`` agree within 0.7 ps.
-Every larger difference has one of two causes. In each the model's check
-is the tighter one, but its latest insertion of ``clk`` is far later than
-the block's.
+Every arrival, grant, AXI4-Lite and scan port (``scan_in[26]`` and
+``scan_out[26]`` on ``clk_axi`` included), ``scan_en``, the hold of
+``s_axil_aresetn`` and ``s_axil_aclk`` itself agree within 5 ps at every
+corner. ``s_axil_aclk`` leaves the model 473.1 ps after the ``clk`` edge
+at SS against 472.6 ps in the block (latest, base), and 411.8 ps against
+411.8 ps earliest. Up to release 1.1 the pin sat on the root net of the
+``clk_axi`` tree, and the model took every ``clk_axi`` register's clock
+with 0 fF on the pin early and 184 fF late (differences of up to 332 ps in
+run handoff-model-1). That is gone. Two causes remain above 5 ps.
 
-The first is the divided clock. ``u_clock_divider.u_clock_buffer`` drives
-both the ``clk_axi`` tree and the ``s_axil_aclk`` pin, so the load on that
-pin moves the clock of every ``clk_axi`` register. The model takes the
-early clock of these registers with 0 fF on ``s_axil_aclk`` and the late
-clock with 184 fF, the top of the pin's load table, where the block is
-timed at the 10 fF of the port budgets. Timed with those two loads, the
-routed top gives the model's figures within 8 ps (its insertion taken
-without the derates, as the model's clock tree delays are). This covers every
-AXI4-Lite port (setup 23 to 27 ps more, hold 95 to 126 ps more,
-clock-to-output 299 to 332 ps later at SS and 9 to 11 ps earlier at FF),
-the hold of ``s_axil_aresetn``, the chain on ``scan_in[26]`` and
-``scan_out[26]``, which ``clk_axi`` clocks, the hold of ``scan_en``, which
-binds at ``clk_axi`` registers in the model, and the latest insertion of
-``clk``. That insertion is 784.5 ps in the base's SS model (803.3 ps in the
-second revision), where the block's latest register is a ``clk_axi`` one
-at 504.3 ps (521.5 ps). Balance the chip's clock to the block's figures in
-Clocks, not to the model's. The load on ``s_axil_aclk`` also matters to the
-block itself, as the table shows.
+The latest insertion of ``clk`` is 5% lower in the model, because its
+clock tree delays are written without the derates. The latest sink is a
+``clk_axi`` register of the top, whose whole clock path takes the late
+derate in the block, and the model gives the block's figure divided by
+1.05 (472.36 ps against 495.98 ps at SS in the base, 490.59 against
+515.12 ps in the second revision). Balance the chip's clock to the
+block's figures in Clocks, not to the model's. The earliest sinks are in
+the partitions, whose own tree delays carry no derate on either side, so
+the earliest insertion differs by the top's trunk alone (2 to 3 ps).
 
-.. list-table:: Latest ``clk_axi`` register at SS against the load on ``s_axil_aclk`` (handoff-model-1)
+The model drops the SDC's ``set_max_delay`` and ``set_false_path -hold``
+to ``u_axi_reset_sync.sync_stage1*/D`` and times the first synchronizer
+stage against the next ``clk`` edge. Without its ``-to`` exceptions the
+routed top gives the model's setup exactly, at every corner.
+
+.. list-table:: ``s_axil_aresetn`` in ps, base and second revision (handoff-model-3)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup, model
+     - -223.81, -226.62
+     - -181.90, -183.73
+     - -159.55, -161.23
+   * - setup, block with its exceptions (at ``axi_reset_stage_q``)
+     - -272.38, -287.49
+     - -221.65, -230.12
+     - -186.65, -192.09
+   * - setup, block without its ``-to`` exceptions (at
+       ``u_axi_reset_sync.sync_stage1``)
+     - -223.81, -226.62
+     - -181.90, -183.73
+     - -159.55, -161.23
+   * - hold, model and block
+     - 380.35, 399.90
+     - 296.65, 307.94
+     - 251.06, 258.34
+
+So the model asks 48.6 ps (60.9 ps in the second revision) more setup of
+``s_axil_aresetn`` than the block does at SS. Its hold is the block's,
+since the block's hold binds at a ``clk_axi`` register with or without the
+exception.
+
+The load on ``s_axil_aclk``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The port buffer keeps the north neighbour's load off the ``clk_axi``
+registers. Timed by hand at SS with 10 to 184 fF on the pin, the capture
+edge at ``u_axil_regs.read_word_q[5]`` does not move in either revision.
+The pin's own arrival grows with the load, as the model's arc does, and it
+counts in the 714 ps insertion limit of ``clk_axi``.
+
+.. list-table:: Latest arrival of ``s_axil_aclk`` at its pin at SS against its load (aclk-port-1)
    :header-rows: 1
 
    * - Load (fF)
      - Base (ps)
      - Second revision (ps)
    * - 10 (the port budgets)
-     - 504.3
-     - 521.5
-   * - 20
-     - 526.0
-     - 543.2
+     - 482.6
+     - 500.8
    * - 46
-     - 576.9
-     - 594.5
+     - 546.3
+     - 564.4
    * - 92
-     - 661.7
-     - 680.1
+     - 626.2
+     - 644.3
    * - 184
-     - 831.0
-     - 850.8
+     - 786.2
+     - 804.3
 
-The latest ``clk_axi`` register meets the insertion limit of 714 ps with
-92 fF on ``s_axil_aclk`` and misses it with 184 fF. The north neighbour
-must therefore keep that load below 92 fF, and the port budgets assume
-10 fF.
+The pin meets the 714 ps limit with 92 fF and misses it with 184 fF, so
+the north neighbour must keep its load at 92 fF or less. The port budgets
+assume 10 fF.
 
-The second cause is the exception on ``s_axil_aresetn``. The model drops
-the SDC's ``set_max_delay`` and ``set_false_path -hold`` to
-``u_axi_reset_sync.sync_stage1*/D`` and times the first synchronizer stage
-against the next ``clk`` edge. Without its ``-to`` exceptions the routed
-top gives the model's setup exactly.
+The AXI4-Lite link
+^^^^^^^^^^^^^^^^^^
 
-.. list-table:: ``s_axil_aresetn`` in ps (handoff-model-1)
+The model relates the AXI4-Lite ports to ``clk`` and cannot show that
+their registers are clocked by ``clk_axi`` and take only every second
+``clk`` edge. Timed on its own, each path of the link is checked against
+the next ``clk`` edge, a whole ``clk`` period earlier than the ``clk_axi``
+edge that the block uses. The chip gives the link its two-cycle relation
+with ``constraints/gsch_top.model_context.tcl``. It holds one procedure,
+which takes the model instance's hierarchical name and the chip's clock at
+its ``clk`` pin, and returns the name of the forwarded clock that it
+creates. For an instance ``u_nic/u_gsch`` clocked by the chip's
+``clk_core``, the chip's timing session reads::
+
+    source gsch_top.model_context.tcl
+    set axi_clock [gsch_top_model_context u_nic/u_gsch clk_core]
+
+The north neighbour's registers hang on the net of the instance's
+``s_axil_aclk`` pin, so the forwarded clock reaches them through the
+chip's own wiring. The procedure creates ``u_nic_u_gsch_s_axil_aclk`` on
+that pin, generated from the instance's ``clk`` pin and divided by two,
+and propagated. Paths into the AXI4-Lite inputs that the forwarded clock
+launches get ``set_multicycle_path 2 -setup -end`` and ``1 -hold -end``,
+and paths from the AXI4-Lite outputs that it captures get ``2 -setup
+-start`` and ``1 -hold -start``. Setup thus moves to the second ``clk``
+edge and hold stays at the launch edge, as inside the block.
+``s_axil_aresetn`` is one of these inputs in the block's own constraints,
+and its bound into the divider's reset synchronizer is one ``clk_axi``
+period, the same two ``clk`` periods, so it takes the same relation and no
+exception of its own. The scan ports and ``s_axil_aclk`` keep their
+relation to ``clk``, and bits without an arc in the model (unused address,
+data and strobe bits and the constant responses) are left out. The chip's
+own clock uncertainty must also cover the forwarded clock.
+
+The relation is a multicycle path between ``clk`` and its divided clock,
+and it holds by construction: the AXI4-Lite registers are clocked by
+``clk_axi``, which a divide-by-two register makes by toggling at every
+rising edge of ``clk``. The four-state reset check (``make check-xreset``,
+``make check-xreset-placed``) fails on any ``clk`` cycle in which
+``s_axil_aclk`` does not change, from the eighth cycle after ``rst_n`` is
+first released to the end of the run, through a reset of either domain
+alone.
+
+``make check-handoff-model-context`` times each revision at SS, TT and FF
+twice: a wrapper around the model, with ``clk`` created at its port, the
+procedure applied to the model's instance and the interface's budgets
+(1,100 ps max and 0 min) against the forwarded clock, and the routed top
+under its own constraints, as the comparison above reads them. For every
+AXI4-Lite port it compares the worst setup and hold slack and the relation
+of launch and capture edge on the worst path. A relation that differs, a
+slack on one side only, a model without the arc from ``clk`` to
+``s_axil_aclk`` or a slack difference above 5 ps that
+``tests/handoff/context_differences.txt`` does not list fails the check.
+The report is ``build/handoff/REVISION/gsch_top.context.rpt``.
+
+Every relation is the block's (2,222 ps for setup, 0 for hold on all 73
+ports with a path, at every corner, in both revisions). Every slack is
+lower in the model, by the same amount on nearly every port.
+
+.. list-table:: AXI4-Lite slack in ps, model with the context against block, base (handoff-model-3)
    :header-rows: 1
 
-   * - Figure
-     - Base
-     - Second revision
-   * - setup at SS, model
-     - -224.0
-     - -227.5
-   * - setup at SS, block with its exceptions (at ``axi_reset_stage_q``)
-     - -294.8
-     - -294.4
-   * - setup at SS, block without its ``-to`` exceptions (at
-       ``u_axi_reset_sync.sync_stage1``)
-     - -224.0
-     - -227.5
-   * - hold at FF, model
-     - 353.1
-     - 370.2
-   * - hold at FF, block with or without its exceptions (at
-       ``axi_reset_stage_q``)
-     - 258.3
-     - 261.3
+   * - Ports and check
+     - SS
+     - TT
+     - FF
+   * - inputs, setup: worst model, worst block, difference
+     - 732.71, 771.24, -38.53 to -34.52
+     - 849.46, 878.77, -29.37 to -27.07
+     - 910.94, 935.01, -24.15 to -22.82
+   * - inputs, hold
+     - 14.53, 48.69, -34.17
+     - -2.99, 23.70, -26.69
+     - -13.50, 9.07, -22.57
+   * - outputs, setup
+     - 768.07, 802.54, -34.83 to -34.32
+     - 868.52, 895.84, -27.32 to -26.84
+     - 925.70, 948.37, -22.92 to -22.59
+   * - outputs, hold
+     - 68.78, 103.58, -35.25 to -34.80
+     - 43.43, 70.65, -27.57 to -27.19
+     - 28.59, 51.54, -23.20 to -22.93
+   * - ``s_axil_aresetn`` setup
+     - 837.76, 920.85, -83.09
+     - 917.96, 984.79, -66.83
+     - 962.83, 1,012.75, -49.92
 
-So the model asks 70.8 ps (66.9 ps) more setup of ``s_axil_aresetn`` than
-the block does. Its hold differs by the divided clock alone, because the
-block's hold binds at a ``clk_axi`` register with or without the exception.
+The forwarded clock and the capturing or launching ``clk_axi`` register
+share the clock path from the ``clk`` pin to the divider's output. The
+block removes that path's derate pessimism from each of these checks
+(36.5 ps at SS on the hold of ``s_axil_araddr[2]``). In the model the two
+clocks are separate arcs, which a timer cannot credit, so the model is
+pessimistic by that amount: 34 to 39 ps at SS, 27 to 30 ps at TT and 22
+to 24 ps at FF. ``s_axil_aresetn`` setup adds the dropped exception above.
+The second revision gives the same picture (-39.09 to -34.42 ps at SS,
+-95.54 ps on ``s_axil_aresetn`` setup). These are listed, with their
+bounds, in ``tests/handoff/context_differences.txt``.
 
-One limit of the model is not a difference of figures. It relates the
-AXI4-Lite ports to ``clk`` and cannot show that their registers take only
-every second ``clk`` edge. In the wrapper, with ``s_axil_aclk`` generated
-on the model's pin and the interface's 1,100 ps budgets against it,
-``s_axil_awvalid`` misses setup by 337.8 ps and ``s_axil_rvalid`` by
-635.0 ps at SS in the base, where the routed top meets them with 852.6 ps
-and 862.6 ps. Each such path is checked against the next ``clk`` edge, a
-whole ``clk`` period earlier than the ``clk_axi`` edge that the block uses.
-The chip must give these paths the two-cycle relation of ``clk_axi``, or
-time the AXI4-Lite link from the block's own constraints. No such exception
-was tried here.
+The hold of the AXI4-Lite inputs is where this matters. With the
+interface's 0 ps minimum input delay the model misses hold by up to
+13.5 ps at FF (3.0 ps at TT), where the routed top meets it with 9.1 ps
+(23.7 ps). A chip timed with the model must either give those inputs at
+least 14 ps of minimum delay at FF or take the block's own figure, which
+sign-off judges, for these paths. No way to give the model the block's
+common path credit was tried.
 
-Not compared: the TT models, hold at SS and setup at FF, input slews other
-than 0 and loads other than those of the port budgets, and the ``shift``
-mode, from which no model is written.
+``make check-handoff-model-context-fault`` runs the same comparison on the
+base with a copy of the context file from which
+``tests/cases/handoff/context_no_multicycle.sed`` removes the four
+multicycle paths. Against the comparison with the file as it is, every
+failure that the copy adds must name an AXI4-Lite port, and every
+AXI4-Lite port with a setup path must have its setup relation fail at
+every corner (1,111 ps in the model against 2,222 ps in the block). It
+does, on all 219 such figures.
+
+What is not compared
+^^^^^^^^^^^^^^^^^^^^
+
+* Input slews other than 0. The models were written without
+  ``set_driving_cell``, and both sides of the comparisons leave it out.
+  Timed as ``make check-handoff-sdc`` times the block, with the SDC's
+  drivers and ``scan_en`` held at 0, the AXI4-Lite inputs of the 42ee062
+  layout had 5.4 to 10.3 ps less setup slack and 5.5 to 8.4 ps more hold
+  slack at SS, and the outputs moved by less than 2 ps (handoff-model-2).
+* Loads other than those of the port budgets, except the ``s_axil_aclk``
+  sweep above, at SS alone and by hand.
+* The ``shift`` mode, from which no model is written.
+* Any timer but the router's in the checks. By hand, OpenSTA 3.1 read the
+  context file on the base's SS model of the 42ee062 layout in the same
+  wrapper and gave the router's relations and slacks on the two paths
+  tried (handoff-model-2).
 
 Power
 -----
@@ -981,12 +1194,12 @@ those of the whole sign-off of each level.
      - 2%
      - 1.39%
      - 1.45%
-     - signoff-top-7
+     - signoff-top-11
    * - ``gsch_top``, second revision
      - 2%
      - 1.44%
      - 1.45%
-     - signoff-rev2-1
+     - signoff-rev2-2
    * - ``gsch_slice``
      - 1%
      - 0.75%
@@ -1001,12 +1214,12 @@ those of the whole sign-off of each level.
      - 3%
      - 2.14%
      - 2.15%
-     - signoff-top-7, signoff-slice-9
+     - signoff-top-11, signoff-slice-9
    * - top and slice added, second revision
      - 3%
      - 2.18%
      - 2.15%
-     - signoff-rev2-1, signoff-slice-9
+     - signoff-rev2-2, signoff-slice-9
 
 The worst nodes of the top are at the slices' supply pins (``u_slice0`` at
 x = 37.3 um in both revisions, and ``u_slice2`` for VSS in the second), so
@@ -1028,7 +1241,7 @@ routing. The netlist changes only by buffering, sizing and clock-tree
 cells, and the four slices and the engine are the base's databases,
 untouched, at the same places. The sign-off compares the second
 revision's ports, logic, pins and pin order with the base's final DEF and
-finds no change (frozen check of signoff-rev2-1 and release-2).
+finds no change (frozen check of signoff-rev2-2).
 
 .. list-table:: Results of both revisions
    :header-rows: 1
@@ -1037,27 +1250,27 @@ finds no change (frozen check of signoff-rev2-1 and release-2).
      - Base
      - Second revision
    * - cells in the top, area
-     - 7,825, 1,298.7 um2 (top-hold-1)
-     - 8,188, 1,327.2 um2 (rev2-1)
+     - 7,802, 1,297.6 um2 (aclk-port-1)
+     - 8,251, 1,334.0 um2 (aclk-port-1)
    * - setup at SS, hold at FF, routed top
-     - +18.1, +11.7 ps (top-hold-1)
-     - +36.5, +10.7 ps (rev2-1)
+     - +17.9, +11.8 ps (aclk-port-1)
+     - +27.9, +7.7 ps (aclk-port-1)
    * - flat timing, setup at SS and hold at FF, both modes
-     - +47.4, +10.3 ps (flat-4)
-     - +47.4, +10.3 ps (flat-rev2-1)
+     - +47.4, +10.3 ps (aclk-port-1)
+     - +47.4, +7.7 ps (aclk-port-1)
    * - sign-off setup and hold, worst over modes and corners
-     - +22.0, +11.2 ps (signoff-top-7)
-     - +46.6, +10.3 ps (signoff-rev2-1)
+     - +20.4, +11.3 ps (signoff-top-11)
+     - +34.4, +10.3 ps (signoff-rev2-2)
    * - SLVT share of the top's cells
-     - 4.9% (top-hold-1)
-     - 4.6% (rev2-1)
-   * - sign-off verdict in the release run
-     - OPEN (release-2)
-     - OPEN (release-2)
+     - 5.0% (aclk-port-1)
+     - 4.4% (aclk-port-1)
+   * - sign-off verdict
+     - OPEN (signoff-top-11)
+     - OPEN (signoff-rev2-2)
 
-In the release run both tops are open on one listed item alone, the M4.W.3
-markers on the memories' supply pins (2,064 in the base, 1,507 in the
-second revision, where the deck samples other windows). This is a limit of
+Both tops are open on one listed item alone, the M4.W.3 markers on the
+memories' supply pins (1,960 in the base, 1,507 in the second revision,
+where the deck samples other windows). This is a limit of
 the sign-off command, which draws no memory pin inside a partition at the
 top, and the project's own marker check stands in for it and passes in both
 revisions. Every other check passes, the mutant bar included (27 of 30).
@@ -1088,7 +1301,7 @@ timing is the typical figure derated by 10%, and their power is what the
 Liberty view and the specification's 2 mW per two-port macro and 4 mW per
 ``fakeram_256x128`` give. Every figure that contains a memory's timing or
 power is therefore an estimate. That covers the partitions' slack and
-their Liberty models, the flat timing (flat-4, flat-rev2-1), the power of
+their Liberty models, the flat timing (aclk-port-1), the power of
 207.4 mW and every IR drop in the table above. The clock figures, the
 outline and the pin coordinates do not depend on these views.
 

@@ -598,6 +598,86 @@ sources the run used.
      - 0
      - 2,064 and 1,507 (M4.W.3, tool rows)
      - 26 of 28 steps: slice and engine PASS, both tops OPEN on the tool row alone; every own check, the hand-off SDC and model checks pass (release 1.1)
+   * - aclk-port-0
+     - not committed
+     - gsch_top, gsch_top-rev2
+     - global route (second revision), final (base)
+     - +0.002 (second revision, global route)
+     - 
+     - 
+     - 1 edge (second revision)
+     - 
+     - s_axil_aclk buffer inserted at placement; the tree took it for a sink (pin at 567 ps at SS); dropped
+   * - signoff-top-9
+     - 42ee062
+     - gsch_top
+     - whole sign-off, s_axil_aclk buffer on the clk_axi root net
+     - +0.027
+     - 0
+     - +0.011
+     - 0
+     - 1,948 (M4.W.3, tool row)
+     - OPEN: drc (tool) alone; the layout's timing model has no arc to s_axil_aclk (handoff-model-2)
+   * - handoff-model-2
+     - 42ee062
+     - gsch_top, both revisions
+     - timing models at SS, TT and FF and in the chip context
+     - 
+     - 
+     - 
+     - 
+     - 
+     - FAIL on s_axil_aclk alone (no arc in the models); fault cases pass
+   * - signoff-top-10
+     - a9cb1d4
+     - gsch_top
+     - whole sign-off, s_axil_aclk buffer on the divider's output
+     - +0.020
+     - 0
+     - +0.011
+     - 0
+     - 1,960 (M4.W.3, tool row)
+     - FAIL: sdc (s_axil_aclk's period not given), OPEN: drc (tool)
+   * - aclk-port-1
+     - a9cb1d4
+     - gsch_top, gsch_top-rev2
+     - final
+     - +0.018 (top), +0.028 (second revision)
+     - 0
+     - +0.012, +0.008
+     - 0
+     - 0
+     - own checks pass; s_axil_aclk at its pin 482.6 ps at SS (base)
+   * - handoff-model-3
+     - 5da89c4
+     - gsch_top, both revisions
+     - timing models at SS, TT and FF and in the chip context
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS: 6 figures above 5 ps a revision, 438 context slacks, all within listed bounds; fault cases pass
+   * - signoff-top-11
+     - 5da89c4
+     - gsch_top
+     - whole sign-off
+     - +0.020
+     - 0
+     - +0.011
+     - 0
+     - 1,960 (M4.W.3, tool row)
+     - OPEN: drc (tool) alone
+   * - signoff-rev2-2
+     - 5da89c4
+     - gsch_top-rev2
+     - whole sign-off
+     - +0.034
+     - 0
+     - +0.010
+     - 0
+     - 1,507 (M4.W.3, tool row)
+     - OPEN: drc (tool) alone; frozen against the base: 0 changes
 
 Records
 -------
@@ -618,4 +698,6 @@ Records
 * `M4.W.3 at the tops, third attempt <top-fix-3.rst>`_
 * `Second revision's static drop <ir-trace-2.rst>`_
 * `Timing models against the routed top <handoff-model-1.rst>`_
+* `Timing models at every corner and in the chip context <handoff-model-2.rst>`_
+* `A buffer of its own for the forwarded clock <aclk-port-1.rst>`_
 * `Hand-off SDCs resolved on the routed levels <handoff-sdc-1.rst>`_
