@@ -280,7 +280,9 @@ check-handoff-model-context: $(foreach revision,$(HANDOFF_REVISIONS),check-hando
 # its multicycle paths (tests/cases/handoff). Against the comparison with the
 # file as it is, every failure that it adds must name an AXI4-Lite port, and
 # every AXI4-Lite port with a setup path must have its setup relation fail
-# at every corner.
+# at every corner. The listed setup differences then match no port, since
+# every setup slack moves by a clk period, so their own failures count with
+# the ports'.
 HANDOFF_CONTEXT_FAULT := $(HANDOFF_BUILD)/logs/base/context-fault
 HANDOFF_CONTEXT_FAULT_FILE := $(HANDOFF_CONTEXT_FAULT)/gsch_top.model_context.tcl
 handoff_context_fault_session = $(call handoff_model_session,$(1),$(HANDOFF_CONTEXT_FAULT),model_context,PORT_MODE=context \
@@ -309,7 +311,8 @@ $(call handoff_context_fault_session,FF)
 	comm -13 $(HANDOFF_CONTEXT_FAULT)/as_is.fail $(HANDOFF_CONTEXT_FAULT)/fault.fail > $(HANDOFF_CONTEXT_FAULT)/added.fail; \
 	relations=$$$$(grep -cE '^FAIL port s_axil_\S+ setup (SS|TT|FF): relation ' $(HANDOFF_CONTEXT_FAULT)/added.fail); \
 	expected=$$$$(cat $(HANDOFF_CONTEXT_FAULT)/block_context.*.txt | grep -cE '^SLACK s_axil_\S+ setup -?[0-9.]+ -?[0-9]+ '); \
-	others=$$$$(grep -cvE '^FAIL port s_axil_\S+ (setup|hold) (SS|TT|FF): ' $(HANDOFF_CONTEXT_FAULT)/added.fail); \
+	others=$$$$(grep -vE '^FAIL port s_axil_\S+ (setup|hold) (SS|TT|FF): ' $(HANDOFF_CONTEXT_FAULT)/added.fail \
+	  | grep -cvE '^FAIL listed difference s_axil_\S+ setup (SS|TT|FF) '); \
 	echo "$$$$(wc -l < $(HANDOFF_CONTEXT_FAULT)/as_is.fail) FAIL lines with the context file as it is; without its multicycle paths $$$$(wc -l < $(HANDOFF_CONTEXT_FAULT)/added.fail) more, for example:"; \
 	grep ' relation ' $(HANDOFF_CONTEXT_FAULT)/added.fail | grep -E 's_axil_(awvalid|rvalid) ' ; \
 	echo "setup relations that fail: $$$$relations of $$$$expected AXI4-Lite setup paths, other lines: $$$$others"; \
