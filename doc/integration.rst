@@ -10,9 +10,10 @@ Ports, formats and registers are in the interface specification, and the
 design is in the specification.
 
 The block ships in two revisions. The base revision is the routed top of
-run aclk-port-1, judged by its whole sign-off in signoff-top-11. The
-second revision cedes a strip along the south edge to the packet buffer. It
-is the routed top of the same run, judged in signoff-rev2-2. Both differ
+run aclk-port-1, judged by its whole sign-off in signoff-top-11 and in the
+release run release-5. The second revision cedes a strip along the south
+edge to the packet buffer. It is the routed top of the same run, judged in
+signoff-rev2-2 and release-5. Both differ
 from release 1.1 (runs top-hold-1 and rev2-1) by the buffer that drives
 ``s_axil_aclk`` and the top's routing after the tree. Every figure below
 names the run or file that gave it.

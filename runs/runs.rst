@@ -678,6 +678,26 @@ sources the run used.
      - 0
      - 1,507 (M4.W.3, tool row)
      - OPEN: drc (tool) alone; frozen against the base: 0 changes
+   * - release-4
+     - dbbff3e
+     - every level, both revisions
+     - release run from empty
+     - +0.020 (top), +0.034 (second revision)
+     - 0
+     - +0.011, +0.010
+     - 0
+     - 1,960 and 1,507 (M4.W.3, tool rows)
+     - 27 of 30 steps: the context fault case's harness failed on six listed-difference lines; tops OPEN on the tool row alone
+   * - release-5
+     - f9bc806
+     - every level, both revisions
+     - release run from empty
+     - +0.020 (top), +0.034 (second revision)
+     - 0
+     - +0.011, +0.010
+     - 0
+     - 1,960 and 1,507 (M4.W.3, tool rows)
+     - 28 of 30 steps: slice and engine PASS, both tops OPEN on the tool row alone; every own check and fault case passes (release 1.2)
 
 Records
 -------
@@ -700,4 +720,5 @@ Records
 * `Timing models against the routed top <handoff-model-1.rst>`_
 * `Timing models at every corner and in the chip context <handoff-model-2.rst>`_
 * `A buffer of its own for the forwarded clock <aclk-port-1.rst>`_
+* `Release runs release-4 and release-5 <release-4.rst>`_
 * `Hand-off SDCs resolved on the routed levels <handoff-sdc-1.rst>`_
