@@ -19,9 +19,11 @@ set_thread_count 4
 
 # Libraries
 # Slow corner only. RVT comes first and sets the units (ps, fF). LVT is offered for the
-# paths that RVT cannot close, and SLVT is left to timing repair in layout.
+# paths that RVT cannot close, and SLVT is left to timing repair in layout. A speed grade
+# may offer SLVT here too (SYNTH_VTS), for its critical cones.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT} {
+set thresholds [expr {[info exists ::env(SYNTH_VTS)] ? $::env(SYNTH_VTS) : {RVT LVT}}]
+foreach vt $thresholds {
     foreach group {INVBUF SIMPLE AO OA} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
     }
@@ -51,7 +53,8 @@ read_rtl -top $level {*}$sources
 if {$level eq "gsch_top"} {
     read_rtl -blackbox gsch_slice -blackbox gsch_engine
 }
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+set constraints [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/$level.func.sdc"}]
+read_sdc -read_dir /opt/signoff $constraints
 
 # Port budgets count from the registers' mean clock arrival once the tree is built. A zero
 # network latency times them so here as well, where the estimated tree would otherwise be

@@ -3,8 +3,14 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# Absolute paths, as the layout rules name the netlists
-BUILD := $(abspath build)
+# Absolute paths, as the layout rules name the netlists. The Makefile sets
+# BUILD and GRADE_SUFFIX for a speed grade.
+BUILD ?= $(abspath build)
+GRADE_SUFFIX ?=
+
+# RTL that synthesis reads: the frozen rtl/, or a grade's patched copy
+RTL_DIR ?= rtl
+SYNTH_ENV = RTL_DIR=$(RTL_DIR) SYNTH_SDC=constraints/$(1)$(GRADE_SUFFIX).func.sdc $(if $(SYNTH_VTS),SYNTH_VTS="$(SYNTH_VTS)")
 
 LEVELS := gsch_slice gsch_engine gsch_top
 HARDENED := gsch_slice gsch_engine
@@ -39,18 +45,18 @@ tools-present:
 # Content stamp of what synthesis reads
 # The stamp is rewritten only when a hash changes, so make's dates follow the contents.
 # Its paths count from the checkout, as the layout stamps' do.
-$(BUILD)/synth/%/inputs.sha256: FORCE
+$(BUILD)/synth/%/inputs.sha256: FORCE $(GRADE_RTL_STAMP)
 	@mkdir -p $(@D)
-	@tclsh tools/rtl_files.tcl $* $(call hardened_of,$*) > $(@D)/files.new
-	@{ sha256sum $$(cat $(@D)/files.new) tools/synth.tcl constraints/$*.func.sdc \
+	@RTL_DIR=$(RTL_DIR) tclsh tools/rtl_files.tcl $* $(call hardened_of,$*) > $(@D)/files.new
+	@{ sha256sum $$(cat $(@D)/files.new) tools/synth.tcl constraints/$*$(GRADE_SUFFIX).func.sdc \
 	      $(if $(call hardened_of,$*),$(PARTITION_SLOW_LIBS)) /opt/signoff/sdc.tcl; \
-	   gatesyn --version; } | sed 's|  $(CURDIR)/|  |' > $@.new
+	   gatesyn --version; echo "threshold voltages: $(or $(SYNTH_VTS),RVT LVT)"; } | sed 's|  $(CURDIR)/|  |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@if cmp -s $(@D)/files.new $(@D)/files.txt; then rm $(@D)/files.new; else mv $(@D)/files.new $(@D)/files.txt; fi
 
 define level_rules
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/synth/$(1)/inputs.sha256
-	gatesyn tools/synth.tcl $(1) $(BUILD)/$(1)/synth $(BUILD)/synth/$(1) $$$$(cat $(BUILD)/synth/$(1)/files.txt) \
+	$(call SYNTH_ENV,$(1)) gatesyn tools/synth.tcl $(1) $(BUILD)/$(1)/synth $(BUILD)/synth/$(1) $$$$(cat $(BUILD)/synth/$(1)/files.txt) \
 	    $(if $(call hardened_of,$(1)),-- $$(PARTITION_SLOW_LIBS)) > $(BUILD)/synth/$(1)/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/synth/$(1)/synth.log; exit 1; }
 	@! grep 'SDC-002' $(BUILD)/synth/$(1)/synth.log || { echo "$(1): a constraint failed in synthesis"; rm $$@; exit 1; }
@@ -70,7 +76,7 @@ eq-placed-$(1): $(BUILD)/$(1)/synth/$(1).v
 
 # The early run judges the placed DEF where there is one, else the netlist.
 early-$(1): $(BUILD)/$(1)/synth/$(1).v
-	signoff run signoff/$(1).toml -j 4 --out $(BUILD)/early/$(1) \
+	signoff run signoff/$(1)$(GRADE_SUFFIX).toml -j 4 --out $(BUILD)/early/$(1) \
 	    --early $$(or $$(EARLY_INPUT),$$(wildcard $(call PLACED_DEF,$(1))),$$<)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
