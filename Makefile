@@ -3,6 +3,15 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
+# Speed grade. Empty is the 900 MHz base; GRADE=1ghz builds the 1.0 GHz grade
+# from the same scripts into a build folder of its own, with its own
+# constraints, configurations and RTL copy. Targets named LEVEL_1ghz or
+# CHECK-1ghz run the base's target in the grade (flow/grade.mk).
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD := $(abspath build)$(if $(GRADE),/$(GRADE))
+
+include flow/grade.mk
 include flow/layout.mk
 include flow/handoff.mk
 include tools/tools.mk
@@ -12,7 +21,7 @@ include tests/checks.mk
 
 # Testbench and mutants on the RTL
 bench:
-	signoff run signoff/gsch_top.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/gsch_top.bench
+	signoff run signoff/gsch_top$(GRADE_SUFFIX).toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/gsch_top$(GRADE_SUFFIX).bench
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
@@ -63,7 +72,7 @@ signoff:
 	test $$passed -eq $$steps
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-%
-	signoff run signoff/$*.toml
+	signoff run signoff/$*$(GRADE_SUFFIX).toml
 
 signoff-gsch_top-rev2: gds-gsch_top-rev2
 	signoff run signoff/gsch_top_rev2.toml

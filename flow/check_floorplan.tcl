@@ -89,7 +89,15 @@ set free [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $blocked}]
 set utilization [expr {$std_area / $free}]
 if {[info exists plan_utilization($level)]} {
   set target $plan_utilization($level)
-  if {$stage eq "floorplan"} {
+  if {[info exists ::env(FLOW_GRADE)]} {
+    # A speed grade keeps the frozen core, so its utilization is measured, not held to the plan.
+    lassign $plan_frozen_core($level) frozen_width frozen_height
+    set core_width [expr {$core_x1 - $core_x0}]
+    set core_height [expr {$core_y1 - $core_y0}]
+    check frozen_core [expr {abs($core_width - $frozen_width) < 1e-3 && abs($core_height - $frozen_height) < 1e-3}] \
+      [format "%.3f x %.3f um against %.3f x %.3f um" $core_width $core_height $frozen_width $frozen_height]
+    puts [format "CHECK %s_utilization INFO %.3f (the plan's %.2f at RTL freeze)" $stage $utilization $target]
+  } elseif {$stage eq "floorplan"} {
     check utilization [expr {abs($utilization - $target) <= 0.02}] [format "%.3f against %.2f (within 0.02)" $utilization $target]
   } else {
     puts [format "CHECK placed_utilization INFO %.3f with scan, taps excluded" $utilization]

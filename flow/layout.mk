@@ -3,7 +3,7 @@
 include tools/layout_rules.mk
 
 LAYOUT_LEVELS := gsch_slice gsch_engine gsch_top
-LAYOUT_BUILD ?= $(abspath build)
+LAYOUT_BUILD ?= $(BUILD)
 LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -13,9 +13,9 @@ REV2_RESULTS := $(LAYOUT_BUILD)/gsch_top-rev2
 gsch_slice_NETLIST ?= $(LAYOUT_BUILD)/gsch_slice/synth/gsch_slice.v
 gsch_engine_NETLIST ?= $(LAYOUT_BUILD)/gsch_engine/synth/gsch_engine.v
 gsch_top_NETLIST ?= $(LAYOUT_BUILD)/gsch_top/synth/gsch_top.v
-gsch_slice_SDC ?= $(abspath constraints/gsch_slice.func.sdc)
-gsch_engine_SDC ?= $(abspath constraints/gsch_engine.func.sdc)
-gsch_top_SDC ?= $(abspath constraints/gsch_top.func.sdc)
+gsch_slice_SDC ?= $(abspath constraints/gsch_slice$(GRADE_SUFFIX).func.sdc)
+gsch_engine_SDC ?= $(abspath constraints/gsch_engine$(GRADE_SUFFIX).func.sdc)
+gsch_top_SDC ?= $(abspath constraints/gsch_top$(GRADE_SUFFIX).func.sdc)
 
 # The engine faces its pins to the slice's, and the top reads both
 # partitions as placed abstracts.
@@ -33,7 +33,7 @@ gsch_top_FLOORPLAN_INPUTS := $(PARTITION_VIEWS)
 # timed and repaired too.
 layout_environment = FLOW_LEVEL=$(1) FLOW_RESULTS=$(LAYOUT_BUILD)/$(1) FLOW_BUILD=$(LAYOUT_BUILD) \
   FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) FLOW_PLATFORM=$(LAYOUT_PLATFORM) \
-  FLOW_SCRIPTS=$(abspath flow) SCAN_ENABLE_FREE=1 FLOW_PARTITION_STAGE=$(PARTITION_STAGE)
+  FLOW_SCRIPTS=$(abspath flow) SCAN_ENABLE_FREE=1 FLOW_PARTITION_STAGE=$(PARTITION_STAGE) $(if $(GRADE),FLOW_GRADE=$(GRADE))
 
 # Each layout stage has a stamp with the hashes of what it reads, rewritten
 # only when one changes, so a stage is redone for a change of content and not
@@ -200,7 +200,7 @@ $(FLAT_RESULTS)/inputs/copied: FORCE
 $(FLAT_RESULTS)/%.log: $(FLAT_RESULTS)/inputs/copied
 	rm -f $(FLAT_RESULTS)/$*.result
 	-env -u SCAN_ENABLE_FREE FLAT_MODE=$(basename $*) FLAT_CORNER=$(subst .,,$(suffix $*)) \
-	  FLAT_SDC=$(FLAT_CONSTRAINTS)/gsch_top.$(basename $*).sdc FLAT_REPORTS=$(FLAT_RESULTS) \
+	  FLAT_SDC=$(FLAT_CONSTRAINTS)/gsch_top$(GRADE_SUFFIX).$(basename $*).sdc FLAT_REPORTS=$(FLAT_RESULTS) \
 	  FLAT_INPUTS=$(FLAT_RESULTS)/inputs FLOW_PLATFORM=$(LAYOUT_PLATFORM) \
 	  timeout $(FLAT_TIME_LIMIT) /usr/bin/time -v $(STA) -no_splash -threads 1 -exit flow/flat_timing.tcl > $@ 2>&1
 

@@ -81,7 +81,7 @@ $(foreach level,$(LEVELS),$(eval $(call slvt_check,$(level))))
 # show bare enclosures. This check reads the markers of the last whole
 # sign-off of the top and fails on any that lies off those pins.
 BLACKBOX_LEFS := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
-BLACKBOX_MARKERS ?= $(BUILD)/signoff/gsch_top/drc/violations.txt
+BLACKBOX_MARKERS ?= $(abspath build)/signoff/gsch_top$(GRADE_SUFFIX)/drc/violations.txt
 
 .PHONY: check-blackbox-markers check-blackbox-markers-rev2 check-blackbox-markers-fault
 check-blackbox-markers:

@@ -197,6 +197,10 @@ set core_height [snap_up [expr {max($core_area / $core_width, $least_height)}] $
 if {$core_height > $height_cap} {
   error [format "engine core of %.3f um exceeds the column's %.3f um" $core_height $height_cap]
 }
+if {[info exists ::env(FLOW_GRADE)]} {
+  lassign $plan_frozen_core(gsch_engine) core_width core_height
+  puts [format "FLOOR: the grade keeps the frozen core of %.3f x %.3f um" $core_width $core_height]
+}
 set die_width [expr {$core_width + 2 * $space}]
 set die_height [expr {$core_height + 2 * $space}]
 if {$core_area / $core_width < $least_height} {

@@ -70,6 +70,10 @@ if {$core_width < $least_width} {
   puts "FLOOR: the macros need a core $least_width um wide, above the $core_width um that the area gives"
   set core_width [snap_up $least_width $plan_site_width]
 }
+if {[info exists ::env(FLOW_GRADE)]} {
+  lassign $plan_frozen_core(gsch_slice) core_width core_height
+  puts [format "FLOOR: the grade keeps the frozen core of %.3f x %.3f um" $core_width $core_height]
+}
 set die_width [expr {$core_width + 2 * $space}]
 set die_height [expr {$core_height + 2 * $space}]
 puts [format "FLOOR: cells %.1f um2, macros with halos %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]

@@ -24,6 +24,12 @@ set plan_slice_core_height 72.9
 # Room for the register file at the north end of the engine's column
 set plan_register_height 10.0
 
+# Partition cores as RTL freeze sized them, from the base's synthesis at 52%
+# and 46%. A speed grade builds its partitions in these cores whatever its
+# own netlist's area, since they keep their places in the top's floorplan.
+set plan_frozen_core(gsch_slice) {64.692 72.900}
+set plan_frozen_core(gsch_engine) {121.770 142.290}
+
 # rows and sites
 set plan_row_height 0.27
 set plan_site_width 0.054

@@ -1,0 +1,52 @@
+# gsch_slice_1ghz, the 1.0 GHz grade's functional mode (times in ps, capacitances in fF)
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register files have a typical view only, so their own delays get 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+
+# Scan enable
+# The layout flow sets SCAN_ENABLE_FREE and times scan_en as an input, so that shift paths get hold repair too.
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+    # Scan enable is low in functional mode, so flops take their data inputs and clock gates follow their enables.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk rst_n op_* scan_en scan_in*}]
+set_load 10 [all_outputs]
+
+# Port budgets
+# Every port is registered on both sides of the boundary, and each partition keeps a quarter
+# of the period for its side. The outside gets the other 750 ps, which leaves 215 ps here for
+# the port flop and its buffer, and the top 435 ps of channel after 100 ps of skew.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Reset and operations from the engine
+set_input_delay {*}$outside -max 750 [get_ports {rst_n op_*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n op_*}]
+
+# Root to the engine
+set_output_delay {*}$outside -max 750 [get_ports root_*]
+set_output_delay {*}$outside -min 0 [get_ports root_*]
+
+# Scan chains
+# A free scan enable is static while the block works, so it gets the whole period.
+if {[info exists ::env(SCAN_ENABLE_FREE)]} {
+    set_input_delay {*}$outside 0 [get_ports scan_en]
+}
+set_input_delay {*}$outside -max 750 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 750 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,86 @@
+# gsch_top_1ghz, the 1.0 GHz grade's scan shift mode (times in ps, capacitances in fF)
+
+# Core clock
+create_clock -name clk -period 10000 [get_ports clk]
+
+# AXI4-Lite clock
+# clk_axi is defined on the buffer behind the divide-by-two register, since the clock tree
+# builder fails on a generated clock at a register's own output.
+create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 [get_pins u_clock_divider.u_clock_buffer/Y]
+
+# The north neighbour clocks its side of the link with clk_axi as it leaves on s_axil_aclk.
+# After the tree is built the pin has a buffer of its own on the divider's output, ahead of
+# clk_axi's buffer, so it is generated from clk as clk_axi is.
+create_generated_clock -name s_axil_aclk -source [get_ports clk] -divide_by 2 [get_ports s_axil_aclk]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Scan enable
+# It is high while shifting, so every flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 20 [get_ports {gnt_valid gnt_data*}]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Core reset
+# rst_n also closes arr_ready in the first cycle of a reset, so its budget leaves room for
+# that path to the west port.
+set_input_delay {*}$core -max 450 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# Arrivals (west)
+set_input_delay {*}$core -max 450 [get_ports {arr_valid arr_data*}]
+set_input_delay {*}$core -min 0 [get_ports {arr_valid arr_data*}]
+set_output_delay {*}$core -max 450 [get_ports arr_ready]
+set_output_delay {*}$core -min 0 [get_ports arr_ready]
+
+# Grants (east)
+set_output_delay {*}$core -max 610 [get_ports {gnt_valid gnt_data*}]
+set_output_delay {*}$core -min 0 [get_ports {gnt_valid gnt_data*}]
+set_input_delay {*}$core -max 610 [get_ports gnt_ready]
+set_input_delay {*}$core -min 0 [get_ports gnt_ready]
+
+# AXI4-Lite (north), at the s_axil_aclk pin
+set axi_inputs [get_ports s_axil_* -filter "direction == input"]
+set axi_outputs [get_ports {s_axil_a*ready s_axil_w* s_axil_b* s_axil_r*} -filter "direction == output"]
+set_input_delay -clock s_axil_aclk -max 1100 $axi_inputs
+set_input_delay -clock s_axil_aclk -min 0 $axi_inputs
+set_output_delay -clock s_axil_aclk -max 1100 $axi_outputs
+set_output_delay -clock s_axil_aclk -min 0 $axi_outputs
+
+# Forwarded clock (north)
+# s_axil_aclk leaves as a clock and is also an output endpoint, so the router times it as data
+# against the next edge of clk. An output delay of the period less 714 ps, the insertion cap of
+# the divided clock, holds its edges at the pin within that cap of the clk edge that makes them.
+# The early side allows the 100 ps skew ahead of that edge, so that ideal clocks pass before the
+# tree is built.
+set_output_delay -clock clk -max [expr {10000 - 714}] [get_ports s_axil_aclk]
+set_output_delay -clock clk -min 100 [get_ports s_axil_aclk]
+
+# Scan chains
+# The tester side of each chain gets 40% of the shift period.
+set_input_delay {*}$core -max 4000 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 4000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Divider reset
+# s_axil_aresetn enters the clk domain through the two-flop synchronizer u_axi_reset_sync. Its
+# path to the first stage keeps the functional mode's bound of one clk_axi period, with no
+# hold check, so that the crossing is the same in both modes.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports s_axil_aresetn] -to [get_pins u_axi_reset_sync.sync_stage1*/D]
+# The first stage may go metastable whatever the hold margin, and the second stage resolves it.
+set_false_path -hold -from [get_ports s_axil_aresetn] -to [get_pins u_axi_reset_sync.sync_stage1*/D]
