@@ -27,38 +27,40 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk rst_n arr_va
 set_load 10 [all_outputs]
 
 # Port budgets
-# Every port is registered on both sides of the boundary, and each partition keeps a quarter
-# of the period for its side. The outside gets the other 750 ps, which leaves 215 ps here for
-# the port flop and its buffer, and the top 435 ps of channel after 100 ps of skew.
+# Every port is registered on both sides of the boundary. At 1.0 ns a quarter of the period
+# left the partitions' input ports too little for their hold buffers, while the top's channel
+# paths kept 484 ps or more (grade-1), so each partition keeps 35% for its side. The outside
+# gets 650 ps, which leaves 315 ps here for the port flop, its buffer and hold padding, and
+# the top 235 ps of channel after 100 ps of skew.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Reset
-set_input_delay {*}$outside -max 750 [get_ports rst_n]
+set_input_delay {*}$outside -max 650 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Arrivals from the top's FIFO
-set_input_delay {*}$outside -max 750 [get_ports {arr_valid arr_data*}]
+set_input_delay {*}$outside -max 650 [get_ports {arr_valid arr_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {arr_valid arr_data*}]
-set_output_delay {*}$outside -max 750 [get_ports arr_ready]
+set_output_delay {*}$outside -max 650 [get_ports arr_ready]
 set_output_delay {*}$outside -min 0 [get_ports arr_ready]
 
 # Grants to the top's FIFO
-set_output_delay {*}$outside -max 750 [get_ports {gnt_valid gnt_data*}]
+set_output_delay {*}$outside -max 650 [get_ports {gnt_valid gnt_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {gnt_valid gnt_data*}]
-set_input_delay {*}$outside -max 750 [get_ports gnt_ready]
+set_input_delay {*}$outside -max 650 [get_ports gnt_ready]
 set_input_delay {*}$outside -min 0 [get_ports gnt_ready]
 
 # Operations to the slices and their roots
-set_output_delay {*}$outside -max 750 [get_ports op*]
+set_output_delay {*}$outside -max 650 [get_ports op*]
 set_output_delay {*}$outside -min 0 [get_ports op*]
-set_input_delay {*}$outside -max 750 [get_ports root*]
+set_input_delay {*}$outside -max 650 [get_ports root*]
 set_input_delay {*}$outside -min 0 [get_ports root*]
 
 # Register file, which the top keeps on clk_axi
-set_input_delay {*}$outside -max 750 [get_ports cfg_*]
+set_input_delay {*}$outside -max 650 [get_ports cfg_*]
 set_input_delay {*}$outside -min 0 [get_ports cfg_*]
-set_output_delay {*}$outside -max 750 [get_ports stat_*]
+set_output_delay {*}$outside -max 650 [get_ports stat_*]
 set_output_delay {*}$outside -min 0 [get_ports stat_*]
 
 # Scan chains
@@ -66,7 +68,7 @@ set_output_delay {*}$outside -min 0 [get_ports stat_*]
 if {[info exists ::env(SCAN_ENABLE_FREE)]} {
     set_input_delay {*}$outside 0 [get_ports scan_en]
 }
-set_input_delay {*}$outside -max 750 [get_ports scan_in*]
+set_input_delay {*}$outside -max 650 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 750 [get_ports scan_out*]
+set_output_delay {*}$outside -max 650 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

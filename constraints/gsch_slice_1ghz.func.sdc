@@ -27,18 +27,20 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk rst_n op_* s
 set_load 10 [all_outputs]
 
 # Port budgets
-# Every port is registered on both sides of the boundary, and each partition keeps a quarter
-# of the period for its side. The outside gets the other 750 ps, which leaves 215 ps here for
-# the port flop and its buffer, and the top 435 ps of channel after 100 ps of skew.
+# Every port is registered on both sides of the boundary. At 1.0 ns a quarter of the period
+# left the partitions' input ports too little for their hold buffers, while the top's channel
+# paths kept 484 ps or more (grade-1), so each partition keeps 35% for its side. The outside
+# gets 650 ps, which leaves 315 ps here for the port flop, its buffer and hold padding, and
+# the top 235 ps of channel after 100 ps of skew.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Reset and operations from the engine
-set_input_delay {*}$outside -max 750 [get_ports {rst_n op_*}]
+set_input_delay {*}$outside -max 650 [get_ports {rst_n op_*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n op_*}]
 
 # Root to the engine
-set_output_delay {*}$outside -max 750 [get_ports root_*]
+set_output_delay {*}$outside -max 650 [get_ports root_*]
 set_output_delay {*}$outside -min 0 [get_ports root_*]
 
 # Scan chains
@@ -46,7 +48,7 @@ set_output_delay {*}$outside -min 0 [get_ports root_*]
 if {[info exists ::env(SCAN_ENABLE_FREE)]} {
     set_input_delay {*}$outside 0 [get_ports scan_en]
 }
-set_input_delay {*}$outside -max 750 [get_ports scan_in*]
+set_input_delay {*}$outside -max 650 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 750 [get_ports scan_out*]
+set_output_delay {*}$outside -max 650 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -19,7 +19,7 @@ if {[sta::worst_slack -max] < $setup_margin / 2.0 || [sta::worst_slack -min] < $
   }
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
   # Only new and resized cells move, so that few nets lose their wires.
   set locked {}

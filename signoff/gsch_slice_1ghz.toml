@@ -17,12 +17,12 @@ sdc = ["constraints/gsch_slice_1ghz.func.sdc"]
 name = "shift"
 sdc = ["constraints/gsch_slice_1ghz.shift.sdc"]
 
-# Port budgets of the partition: 75% of the period outside, in both modes
+# Port budgets of the partition: 65% of the period outside in functional mode, 75% in shift
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["*"]

@@ -73,6 +73,14 @@ proc read_constraints {} {
     # their budgets count from takes in the partitions' earlier sinks.
     set_input_delay {*}[at_mean_arrival clk] -min -21 -add_delay \
       [get_ports {rst_n arr_valid arr_data* gnt_ready scan_in* scan_en}]
+
+    # The speed grade's AXI4-Lite inputs keep 40 ps more of hold in hand.
+    # Its timing model loses 22 to 39 ps of their hold to clock pessimism
+    # that a model cannot remove, and must still meet hold at FF with a
+    # minimum input delay of 0 in the chip. Setup leaves about 900 ps there.
+    if {[info exists ::env(FLOW_GRADE)]} {
+      set_input_delay -clock s_axil_aclk -min -40 -add_delay [get_ports s_axil_* -filter "direction == input"]
+    }
   }
 }
 

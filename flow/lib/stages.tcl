@@ -12,6 +12,14 @@ set setup_margin [dict get {gsch_slice 0 gsch_engine 25 gsch_top 0} $level]
 
 array set routing_top {gsch_slice M6 gsch_engine M6 gsch_top M7}
 
+# In the 1.0 GHz grade, hold repair keeps the level's setup margin in hand.
+# Its buffers otherwise took the partitions' input ports to 0 ps in the flow
+# and to -6 ps in sign-off's extraction.
+set hold_repair_options {}
+if {[info exists ::env(FLOW_GRADE)]} {
+  set hold_repair_options [list -setup_margin $setup_margin]
+}
+
 proc set_level_layers {} {
   global level routing_top
   set_routing_layers -signal M2-$routing_top($level) -clock M4-$routing_top($level)
@@ -222,7 +230,7 @@ proc repair_setup_and_hold {} {
   global hold_margin setup_margin
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 }
 
 # Clock arrival, early and late, at every register clock pin of a scene:
