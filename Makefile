@@ -43,15 +43,21 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release run: both revisions rebuilt to GDS, the whole sign-off of every
-# level one at a time, partitions first, and the own checks on the same
-# layouts. Each step runs even after a failure; a sign-off counts as passed
+# Release run: both revisions and the 1.0 GHz grade rebuilt to GDS, the
+# whole sign-off of every level one at a time, partitions first, and the own
+# checks on the same layouts, with the base's final DEFs against release 1.2's. Each step runs even after a failure; a sign-off counts as passed
 # only with SIGNOFF PASS, and OPEN is listed as open.
-SIGNOFF_LEVELS := gsch_slice gsch_engine gsch_top gsch_top-rev2
-SIGNOFF_CHECKS := $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-gsch_top-rev2 \
+# The grade's hand-off views and their checks
+GRADE_HANDOFF_STEPS := handoff-1ghz check-handoff-sdc-1ghz check-handoff-model-1ghz check-handoff-model-context-1ghz
+
+SIGNOFF_LEVELS := gsch_slice gsch_engine gsch_top gsch_top-rev2 gsch_slice_1ghz gsch_engine_1ghz gsch_top_1ghz
+SIGNOFF_CHECKS := check-base-defs $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-gsch_top-rev2 \
     checks checks-rev2 check-clock check-clock-rev2 flat-timing flat-timing-rev2 \
     check-blackbox-markers check-blackbox-markers-rev2 handoff check-handoff-sdc check-handoff-model \
-    check-handoff-model-context check-pins-fault check-pins-frame-fault check-blackbox-markers-fault \
+    check-handoff-model-context \
+    $(foreach level,$(LEVELS),check-floorplan-$(level)_1ghz) checks-1ghz check-clock-1ghz flat-timing-1ghz \
+    check-blackbox-markers-1ghz $(GRADE_HANDOFF_STEPS) \
+    check-base-defs-fault check-pins-fault check-pins-frame-fault check-blackbox-markers-fault \
     check-handoff-sdc-fault check-handoff-model-fault check-handoff-model-context-fault
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 
