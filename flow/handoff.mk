@@ -1,7 +1,9 @@
-# Hand-off views of each revision, built into build/handoff/REVISION
+# Hand-off views of each revision, built into build/handoff/REVISION, and of
+# the speed grade into build/GRADE/handoff/base
 
 HANDOFF_BUILD ?= $(LAYOUT_BUILD)/handoff
-HANDOFF_REVISIONS := base rev2
+# The grade is built in the base outline alone, so its one revision is base.
+HANDOFF_REVISIONS := $(if $(GRADE),base,base rev2)
 HANDOFF_PARTITIONS := gsch_slice gsch_engine
 HANDOFF_LEVELS := $(HANDOFF_PARTITIONS) gsch_top
 HANDOFF_MODES := func shift
@@ -20,6 +22,9 @@ handoff_corners := $(foreach corner,$(LAYOUT_CORNERS),$(call layout_lower,$(corn
 # Sessions of the hand-off read the routed partitions, whatever stage the
 # top's layout takes its abstracts from.
 handoff_environment = $(call layout_environment,$(1)) FLOW_PARTITION_STAGE=final FLOW_THREADS=$(HANDOFF_THREADS)
+
+# Reports name the grade with the revision (1ghz/base).
+handoff_label = $(if $(GRADE),$(GRADE)/)$(1)
 
 define handoff_copy
 $(1): $(2)
@@ -52,22 +57,23 @@ endef
 # command's helper
 define handoff_constraints
 $(HANDOFF_BUILD)/$(1)/$(2).$(3).$(4).sdc: $(call handoff_layout,$(1),$(2))/$(2).odb flow/handoff_constraints.tcl \
-    $(LAYOUT_LIBRARY) constraints/$(2).$(3).sdc $(HANDOFF_BUILD)/$(1)/$(2).$(4).spef \
+    $(LAYOUT_LIBRARY) constraints/$(2)$(GRADE_SUFFIX).$(3).sdc $(HANDOFF_BUILD)/$(1)/$(2).$(4).spef \
     $(if $(filter gsch_top,$(2)),$(HANDOFF_PARTITION_VIEWS) $(call handoff_partition_libs,$(4)))
-	$(call run_router,$(call handoff_environment,$(2)) FLOW_SDC=$(abspath constraints/$(2).$(3).sdc) HANDOFF_CORNER=$(4) \
+	$(call run_router,$(call handoff_environment,$(2)) FLOW_SDC=$(abspath constraints/$(2)$(GRADE_SUFFIX).$(3).sdc) HANDOFF_CORNER=$(4) \
 	  HANDOFF_DATABASE=$(call handoff_layout,$(1),$(2))/$(2).odb HANDOFF_SDC=$(HANDOFF_BUILD)/$(1)/$(2).$(3).$(4).sdc HANDOFF_WORK=$(HANDOFF_BUILD)/logs/$(1) \
 	  HANDOFF_PARASITICS=$(HANDOFF_BUILD)/$(1)/$(2).$(4).spef,flow/handoff_constraints.tcl,$(HANDOFF_BUILD)/logs/$(1)/$(2).$(3).$(4).sdc.log,$(HANDOFF_THREADS))
 endef
 
 # Pins of the top against the base revision. A report is kept only where
 # the comparison passes; a failing one stays beside the logs.
+HANDOFF_BASE_VIEWS := $(if $(GRADE),$(abspath build)/handoff/base,$(HANDOFF_BUILD)/base)
 define handoff_pins
 $(HANDOFF_BUILD)/$(1)/gsch_top.pins.rpt: tests/pins/compare_pins.py \
-    $(HANDOFF_BUILD)/base/gsch_top.def $(HANDOFF_BUILD)/base/gsch_top.lef $(HANDOFF_BUILD)/$(1)/gsch_top.def $(HANDOFF_BUILD)/$(1)/gsch_top.lef
+    $(HANDOFF_BASE_VIEWS)/gsch_top.def $(HANDOFF_BASE_VIEWS)/gsch_top.lef $(HANDOFF_BUILD)/$(1)/gsch_top.def $(HANDOFF_BUILD)/$(1)/gsch_top.lef
 	rm -f $$@
 	mkdir -p $(HANDOFF_BUILD)/logs/$(1)
-	$(PYTHON_EXE) tests/pins/compare_pins.py --top gsch_top --labels base $(1) \
-	  --base-def $(HANDOFF_BUILD)/base/gsch_top.def --base-lef $(HANDOFF_BUILD)/base/gsch_top.lef \
+	$(PYTHON_EXE) tests/pins/compare_pins.py --top gsch_top --labels base $(or $(GRADE),$(1)) \
+	  --base-def $(HANDOFF_BASE_VIEWS)/gsch_top.def --base-lef $(HANDOFF_BASE_VIEWS)/gsch_top.lef \
 	  --def $(HANDOFF_BUILD)/$(1)/gsch_top.def --lef $(HANDOFF_BUILD)/$(1)/gsch_top.lef > $(HANDOFF_BUILD)/logs/$(1)/gsch_top.pins.rpt; \
 	status=$$$$?; grep -E '^(FRAME|NOTE|FAIL|PASS)' $(HANDOFF_BUILD)/logs/$(1)/gsch_top.pins.rpt; \
 	test $$$$status -eq 0 && cp $(HANDOFF_BUILD)/logs/$(1)/gsch_top.pins.rpt $$@
@@ -111,7 +117,15 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
-check-pins: $(HANDOFF_BUILD)/rev2/gsch_top.pins.rpt
+check-pins: $(HANDOFF_BUILD)/$(lastword $(HANDOFF_REVISIONS))/gsch_top.pins.rpt
+
+# The grade's pins are held to the base's hand-off, which the base's own
+# targets build. The grade never remakes it, since that could remake the
+# base's layouts.
+ifneq ($(GRADE),)
+$(addprefix $(HANDOFF_BASE_VIEWS)/gsch_top.,def lef odb ff.lib):
+	@echo "FAIL $@ is missing: make handoff-base builds the base's hand-off first"; false
+endif
 
 # Hand-off SDCs against the project's constraints, port by port. Every
 # level, mode and revision is timed six times on its hand-off database and
@@ -132,7 +146,7 @@ define handoff_check_session
 $(5)/$(4).txt: FORCE $(if $(filter handoff.ss,$(4)),$(6))
 	rm -f $(5)/$(4).txt
 	$(call run_router,CHECK_PLATFORM=$(LAYOUT_PLATFORM) CHECK_LEVEL=$(2) CHECK_VIEWS=$(HANDOFF_BUILD)/$(1) \
-	  CHECK_SDC=$(if $(filter handoff.%,$(4)),$(or $(if $(filter handoff.ss,$(4)),$(6)),$(HANDOFF_BUILD)/$(1)/$(2).$(3)$(suffix $(4)).sdc),$(abspath constraints/$(2).$(3).sdc)) \
+	  CHECK_SDC=$(if $(filter handoff.%,$(4)),$(or $(if $(filter handoff.ss,$(4)),$(6)),$(HANDOFF_BUILD)/$(1)/$(2).$(3)$(suffix $(4)).sdc),$(abspath constraints/$(2)$(GRADE_SUFFIX).$(3).sdc)) \
 	  CHECK_KIND=$(basename $(4)) CHECK_CORNER=$(call handoff_upper,$(subst .,,$(suffix $(4)))) CHECK_OUTPUT=$(5)/$(4).txt \
 	  CHECK_THREADS=$(HANDOFF_THREADS),tests/handoff/port_slack.tcl,$(5)/$(4).log,$(HANDOFF_THREADS))
 endef
@@ -186,7 +200,8 @@ $(foreach revision,$(HANDOFF_REVISIONS),handoff-as-built-$(revision)): handoff-a
 # session each: the routed top with and without the SDC's -to exceptions,
 # and the model alone in a wrapper with and without the SDC's derates. Run
 # after the hand-off views are built.
-HANDOFF_MODEL_DIFFERENCES := tests/handoff/model_differences.txt
+# The grade is another layout, so its differences are listed apart.
+HANDOFF_MODEL_DIFFERENCES := tests/handoff/model_differences$(GRADE_SUFFIX).txt
 HANDOFF_MODEL_SCRIPTS := tests/handoff/port_timing.tcl tests/handoff/compare_model.tcl $(HANDOFF_MODEL_DIFFERENCES)
 
 # $(1) corner, $(2) folder of the figures, $(3) kind of figures, $(4) settings
@@ -208,7 +223,7 @@ check-handoff-model-$(1): $(HANDOFF_MODEL_SCRIPTS)
 $(call handoff_model_sessions,$(1),SS,$(HANDOFF_BUILD)/logs/$(1)/model,$(HANDOFF_BUILD)/$(1)/gsch_top.ss.lib)
 $(call handoff_model_sessions,$(1),TT,$(HANDOFF_BUILD)/logs/$(1)/model,$(HANDOFF_BUILD)/$(1)/gsch_top.tt.lib)
 $(call handoff_model_sessions,$(1),FF,$(HANDOFF_BUILD)/logs/$(1)/model,$(HANDOFF_BUILD)/$(1)/gsch_top.ff.lib)
-	tclsh tests/handoff/compare_model.tcl $(1) $(HANDOFF_BUILD)/logs/$(1)/model "SS TT FF" \
+	tclsh tests/handoff/compare_model.tcl $(call handoff_label,$(1)) $(HANDOFF_BUILD)/logs/$(1)/model "SS TT FF" \
 	  $(HANDOFF_MODEL_DIFFERENCES) $(HANDOFF_BUILD)/$(1)/gsch_top.model.rpt; \
 	status=$$$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_BUILD)/$(1)/gsch_top.model.rpt; exit $$$$status
 endef
@@ -253,8 +268,20 @@ $(eval $(call handoff_model_fault))
 # and the interface's budgets against the forwarded clock, and the routed
 # top under its own constraints, a router session each
 HANDOFF_CONTEXT := constraints/gsch_top.model_context.tcl
-HANDOFF_CONTEXT_DIFFERENCES := tests/handoff/context_differences.txt
+HANDOFF_CONTEXT_DIFFERENCES := tests/handoff/context_differences$(GRADE_SUFFIX).txt
 HANDOFF_CONTEXT_SCRIPTS := tests/handoff/port_timing.tcl tests/handoff/compare_context.tcl $(HANDOFF_CONTEXT_DIFFERENCES) $(HANDOFF_CONTEXT)
+
+# The grade's model must also meet the slacks in its list of floors,
+# whatever the differences are. Its AXI4-Lite inputs' hold at FF is judged
+# with the interface's minimum input delay of 0, so the check stops first
+# if the grade's constraints give those inputs another.
+HANDOFF_CONTEXT_FLOORS := $(if $(GRADE),tests/handoff/context_floors$(GRADE_SUFFIX).txt)
+ifneq ($(GRADE),)
+handoff-context-minimum:
+	@grep -qxF 'set_input_delay -clock s_axil_aclk -min 0 $$axi_inputs' $(gsch_top_SDC) || \
+	  { echo "FAIL $(notdir $(gsch_top_SDC)) gives the AXI4-Lite inputs no minimum input delay of 0, which their floors assume"; exit 1; }
+.PHONY: handoff-context-minimum
+endif
 
 # $(1) revision, $(2) corner, $(3) folder of the figures, $(4) context file
 define handoff_context_sessions
@@ -263,13 +290,13 @@ $(call handoff_model_session,$(2),$(3),model_context,PORT_MODE=context PORT_SIDE
 endef
 
 define handoff_context_check
-check-handoff-model-context-$(1): $(HANDOFF_CONTEXT_SCRIPTS)
+check-handoff-model-context-$(1): $(HANDOFF_CONTEXT_SCRIPTS) $(if $(HANDOFF_CONTEXT_FLOORS),$(HANDOFF_CONTEXT_FLOORS) handoff-context-minimum)
 	rm -rf $(HANDOFF_BUILD)/logs/$(1)/context $(HANDOFF_BUILD)/$(1)/gsch_top.context.rpt
 $(call handoff_context_sessions,$(1),SS,$(HANDOFF_BUILD)/logs/$(1)/context,$(HANDOFF_CONTEXT))
 $(call handoff_context_sessions,$(1),TT,$(HANDOFF_BUILD)/logs/$(1)/context,$(HANDOFF_CONTEXT))
 $(call handoff_context_sessions,$(1),FF,$(HANDOFF_BUILD)/logs/$(1)/context,$(HANDOFF_CONTEXT))
-	tclsh tests/handoff/compare_context.tcl $(1) $(HANDOFF_BUILD)/logs/$(1)/context "SS TT FF" \
-	  $(HANDOFF_CONTEXT_DIFFERENCES) $(HANDOFF_BUILD)/$(1)/gsch_top.context.rpt; \
+	tclsh tests/handoff/compare_context.tcl $(call handoff_label,$(1)) $(HANDOFF_BUILD)/logs/$(1)/context "SS TT FF" \
+	  $(HANDOFF_CONTEXT_DIFFERENCES) $(HANDOFF_BUILD)/$(1)/gsch_top.context.rpt$(if $(HANDOFF_CONTEXT_FLOORS), $(HANDOFF_CONTEXT_FLOORS)); \
 	status=$$$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_BUILD)/$(1)/gsch_top.context.rpt; exit $$$$status
 endef
 
@@ -321,6 +348,42 @@ $(call handoff_context_fault_session,FF)
 	else echo "FAIL check-handoff-model-context-fault: exit $$$$status, the missing multicycle paths were not caught at the AXI4-Lite ports alone"; exit 1; fi
 endef
 $(eval $(call handoff_context_fault))
+
+# The grade's floors on the 900 MHz base's hand-off, whose model misses the
+# AXI4-Lite inputs' hold at FF: the context sessions at FF on the base's
+# routed top and model, judged with the base's differences. The comparison
+# must fail on the floor of exactly the inputs whose model hold slack is
+# negative, and on nothing else.
+ifneq ($(GRADE),)
+HANDOFF_FLOOR_FAULT := $(HANDOFF_BUILD)/logs/base/floor-fault
+handoff_floor_base = FLOW_SDC=$(abspath constraints/gsch_top.func.sdc) FLOW_BUILD=$(abspath build) FLOW_RESULTS=$(abspath build)/gsch_top
+
+define handoff_floor_fault
+check-handoff-model-context-floor-fault: tests/handoff/port_timing.tcl tests/handoff/compare_context.tcl $(HANDOFF_CONTEXT) \
+    $(HANDOFF_CONTEXT_FLOORS) tests/handoff/context_differences.txt \
+    $(HANDOFF_BASE_VIEWS)/gsch_top.odb $(HANDOFF_BASE_VIEWS)/gsch_top.ff.lib
+	rm -rf $(HANDOFF_FLOOR_FAULT)
+$(call handoff_model_session,FF,$(HANDOFF_FLOOR_FAULT),block_context,PORT_MODE=context PORT_SIDE=block \
+  PORT_DATABASE=$(HANDOFF_BASE_VIEWS)/gsch_top.odb $(handoff_floor_base))
+$(call handoff_model_session,FF,$(HANDOFF_FLOOR_FAULT),model_context,PORT_MODE=context PORT_SIDE=model \
+  PORT_LIBERTY=$(HANDOFF_BASE_VIEWS)/gsch_top.ff.lib PORT_CONTEXT=$(abspath $(HANDOFF_CONTEXT)) $(handoff_floor_base))
+	status=0; tclsh tests/handoff/compare_context.tcl base-floors $(HANDOFF_FLOOR_FAULT) FF tests/handoff/context_differences.txt \
+	  $(HANDOFF_FLOOR_FAULT)/gsch_top.context.rpt $(HANDOFF_CONTEXT_FLOORS) || status=$$$$?; \
+	awk '/^PORT / { direction[$$$$2] = $$$$3 } /^SLACK / && $$$$3 == "hold" && direction[$$$$2] == "input" && $$$$4 != "none" && $$$$4 < 0 { print $$$$2 }' \
+	  $(HANDOFF_FLOOR_FAULT)/model_context.ff.txt | sort > $(HANDOFF_FLOOR_FAULT)/negative.ports; \
+	grep -E '^FAIL port \S+ hold FF: model slack -?[0-9.]+ ps below its floor of 0 ps$$$$' $(HANDOFF_FLOOR_FAULT)/gsch_top.context.rpt \
+	  | awk '{ print $$$$3 }' | sort > $(HANDOFF_FLOOR_FAULT)/floor.ports; \
+	others=$$$$(grep '^FAIL ' $(HANDOFF_FLOOR_FAULT)/gsch_top.context.rpt | grep -cvE '^FAIL port \S+ hold FF: model slack -?[0-9.]+ ps below its floor of 0 ps$$$$'); \
+	grep -E '^FAIL port s_axil_(wdata\[6\]|awvalid) ' $(HANDOFF_FLOOR_FAULT)/gsch_top.context.rpt; \
+	echo "inputs with a negative model hold at FF: $$$$(wc -l < $(HANDOFF_FLOOR_FAULT)/negative.ports), failed on their floor: $$$$(wc -l < $(HANDOFF_FLOOR_FAULT)/floor.ports), other lines: $$$$others"; \
+	if [ $$$$status -eq 1 ] && [ -s $(HANDOFF_FLOOR_FAULT)/negative.ports ] && [ $$$$others -eq 0 ] \
+	    && cmp -s $(HANDOFF_FLOOR_FAULT)/negative.ports $(HANDOFF_FLOOR_FAULT)/floor.ports; then \
+	    echo "PASS check-handoff-model-context-floor-fault: the floors failed on every input whose hold the base's model misses at FF, and on nothing else"; \
+	else echo "FAIL check-handoff-model-context-floor-fault: exit $$$$status, the base's missed hold was not caught at those inputs alone"; exit 1; fi
+endef
+$(eval $(call handoff_floor_fault))
+.PHONY: check-handoff-model-context-floor-fault
+endif
 
 .PHONY: check-handoff-model check-handoff-model-fault $(foreach revision,$(HANDOFF_REVISIONS),check-handoff-model-$(revision)) \
     check-handoff-model-context check-handoff-model-context-fault \

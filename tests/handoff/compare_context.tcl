@@ -2,7 +2,7 @@
 
 # The folder of figures holds port_timing.tcl's block_context.CORNER.txt and
 # model_context.CORNER.txt files.
-lassign $argv revision figures corners differences report
+lassign $argv revision figures corners differences report floors
 set corners [string tolower $corners]
 set limit 5.0
 set failures {}
@@ -199,6 +199,77 @@ foreach entry $listed {
   incr index
 }
 
+# Floors: direction, port pattern, check, corner, least slack of the model in
+# ps, reason. They judge the model's own slack, so a listed difference never
+# excuses a slack below its floor.
+set floor_rows {}
+if {$floors ne ""} {
+  set floor_list {}
+  if {![file readable $floors]} {
+    fail "list of floors missing: $floors"
+  } else {
+    set channel [open $floors]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^\s*(#|$)} $line]} {
+        continue
+      }
+      if {![regexp {^(input|output)\s+(s_axil_\S+)\s+(setup|hold)\s+(SS|TT|FF)\s+(-?\d+(?:\.\d+)?)\s+(\S.*)$} $line -> floor_direction pattern check corner least reason]} {
+        fail "unparsed line in $floors: $line"
+        continue
+      }
+      lappend floor_list [list $floor_direction $pattern $check [string tolower $corner] $least $reason]
+    }
+    close $channel
+    if {[llength $floor_list] == 0} {
+      fail "no floor in $floors"
+    }
+  }
+  foreach entry $floor_list {
+    lassign $entry floor_direction pattern check corner least reason
+    set tag "[string toupper $corner] $floor_direction $pattern $check"
+    if {$corner ni $corners} {
+      fail "floor $tag: its corner is not timed"
+      continue
+    }
+    if {!$loaded(model_context,$corner)} {
+      fail "floor $tag: no model figures"
+      continue
+    }
+    set glob [string map {\\ \\\\ [ \\[ ] \\] ? \\?} $pattern]
+    set count 0
+    set worst ""
+    foreach port $all_ports {
+      if {$::direction($port) ne $floor_direction || ![string match $glob $port]} {
+        continue
+      }
+      set key $corner,$port,$check
+      if {![info exists slack(model_context,$key)]} {
+        continue
+      }
+      set value [lindex $slack(model_context,$key) 0]
+      if {$value eq "none"} {
+        continue
+      }
+      if {![string is double -strict $value]} {
+        fail "port $port $check [string toupper $corner]: model slack $value, no number for its floor"
+        continue
+      }
+      incr count
+      if {$worst eq "" || $value < [lindex $worst 0]} {
+        set worst [list $value $port]
+      }
+      if {$value < $least} {
+        fail [format "port %s %s %s: model slack %.2f ps below its floor of %s ps" $port $check [string toupper $corner] $value $least]
+      }
+    }
+    if {$count == 0} {
+      fail "floor $tag: no model slack to judge"
+      continue
+    }
+    lappend floor_rows [list $tag $least $count {*}$worst $reason]
+  }
+}
+
 # Report
 set channel [open $report.new w]
 puts $channel "AXI4-Lite slack of the gsch_top model in its chip context against the routed top, revision $revision"
@@ -273,6 +344,15 @@ foreach entry [concat $listed [list {- - - {not listed} {}}]] {
   }
 }
 
+if {$floors ne ""} {
+  puts $channel ""
+  puts $channel "Floors of the model's own slack, from $floors (ps)"
+  foreach row $floor_rows {
+    lassign $row tag least count value port reason
+    puts $channel [format "%s: floor %s, %d slacks, least %.2f at %s: %s" $tag $least $count $value $port $reason]
+  }
+}
+
 puts $channel ""
 if {$judged == 0} {
   fail "no slack was compared"
@@ -281,8 +361,9 @@ foreach line $failures {
   puts $channel $line
 }
 if {[llength $failures] == 0} {
-  puts $channel [format "PASS context %s: %d AXI4-Lite ports, %d slacks compared at %s, %d relations equal, %d above %.0f ps, each within its listed bound" \
-    $revision [llength $all_ports] $judged [string toupper [join $corners {, }]] $relations [llength $above] $limit]
+  puts $channel [format "PASS context %s: %d AXI4-Lite ports, %d slacks compared at %s, %d relations equal, %d above %.0f ps, each within its listed bound%s" \
+    $revision [llength $all_ports] $judged [string toupper [join $corners {, }]] $relations [llength $above] $limit \
+    [expr {$floors eq "" ? "" : ", every floor met"}]]
 }
 close $channel
 file rename -force $report.new $report
