@@ -17,7 +17,7 @@ include flow/handoff.mk
 include tools/tools.mk
 include tests/checks.mk
 
-.PHONY: bench ci signoff early $(foreach level,$(LEVELS),signoff-$(level)) signoff-gsch_top-rev2
+.PHONY: bench bench-1ghz ci signoff early $(foreach level,$(LEVELS),signoff-$(level)) signoff-gsch_top-rev2
 
 # Testbench and mutants on the RTL
 bench:
@@ -25,12 +25,24 @@ bench:
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
+# The grade's testbench, coverage and mutants, on its patched RTL copy. With no patch
+# in eco/1ghz the grade's RTL is rtl/ itself, which the base's bench run judges in the
+# same cycles, so the step says so and passes. The grade's whole sign-off runs the bench
+# at its own 1.0 ns period.
+bench-1ghz:
+	@if [ -n "$(wildcard eco/1ghz/*.patch)" ]; then \
+	    $(MAKE) --no-print-directory GRADE=1ghz rtl && \
+	    signoff run signoff/gsch_top_1ghz.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/gsch_top_1ghz.bench; \
+	else echo "bench-1ghz: not run, eco/1ghz holds no patch, so the grade's RTL is rtl/, which the base's bench run judges"; fi
+
 # Every landing: the testbench and its mutants, the slice through global placement with
-# its netlist proved against the RTL, the constraints of every level, and the floorplan
-# and scan targets.
+# its netlist proved against the RTL, the constraints of every level of the base and the
+# 1.0 GHz grade, and the floorplan and scan targets. The grade's testbench runs only where
+# its RTL differs from the base's (bench-1ghz).
 # Each step runs even after a failure, and the last line counts them.
 CI_STEPS := tools-present bench place-gsch_slice eq-placed-gsch_slice \
-    early-gsch_slice early-gsch_engine early-gsch_top check-floorplan-gsch_slice
+    early-gsch_slice early-gsch_engine early-gsch_top check-floorplan-gsch_slice \
+    early-gsch_slice_1ghz early-gsch_engine_1ghz early-gsch_top_1ghz bench-1ghz
 
 ci:
 	@passed=0; failed=0; \
@@ -58,7 +70,9 @@ SIGNOFF_CHECKS := check-base-defs $(foreach level,$(LEVELS),check-floorplan-$(le
     $(foreach level,$(LEVELS),check-floorplan-$(level)_1ghz) checks-1ghz check-clock-1ghz flat-timing-1ghz \
     check-blackbox-markers-1ghz $(GRADE_HANDOFF_STEPS) \
     check-base-defs-fault check-pins-fault check-pins-frame-fault check-blackbox-markers-fault \
-    check-handoff-sdc-fault check-handoff-model-fault check-handoff-model-context-fault
+    check-handoff-sdc-fault check-handoff-model-fault check-handoff-model-context-fault \
+    check-handoff-sdc-fault-1ghz check-handoff-model-fault-1ghz check-handoff-model-context-fault-1ghz \
+    check-handoff-model-context-floor-fault-1ghz
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 
 signoff:

@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before any design work, and read a second time
-later. Concrete cases were worked through it step by step and its budgets
-were recomputed. Each row below
+later. The 1.0 GHz speed grade was reviewed when it was added. Concrete
+cases were worked through the plan step by step and its budgets were
+recomputed. Each row below
 gives the failing case, its severity, the fix now in the design (or the
 reason for none) and the test or run that covers it. No requirement was
 eased. Runs named here are runs of the top-level testbench.
@@ -293,3 +294,87 @@ The bench has these known weaknesses:
   ``s_axil_aclk`` falls, and has not yet been run at gate level.
 * The mutants that survive are listed with their analysis in
   ``signoff/pending``. That analysis is reasoning, not a proof.
+
+Review of the 1.0 GHz speed grade
+---------------------------------
+
+The review was one reading of the requirements and the whole
+specification, which worked cases through the grade's budgets. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 12 30 13
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The grade's partitions keep the base's die-area goals, and the slice
+       stood at 52.1% at RTL freeze. Inside its goal a slice has room for
+       only about 13 um2 (1%) more cell area at 52%, and the engine for
+       under 2% at 46%, while synthesis at the shorter period and its
+       repair add area.
+     - breaks the outline if the grade is held to the utilization of RTL
+       freeze
+     - The partitions keep the cores of RTL freeze (``plan_frozen_core``).
+       Timing closes with Vt swaps first, which keep the footprint, within
+       the 25% SLVT limit, and then with sizing and buffering. Utilization
+       is measured and recorded at every stage instead of being held to
+       52% and 46%.
+     - the floorplan check of the grade's partitions (``make
+       check-floorplan-gsch_slice_1ghz`` and
+       ``check-floorplan-gsch_engine_1ghz``, whose ``frozen_core`` item
+       holds the core and which print the measured utilization), and the
+       utilization in the grade's run record runs/grade-1.rst
+   * - G2
+     - Port times taken without the 35 ps of uncertainty (550, 390 and
+       900 ps) overstate the block's share. Arrivals, grants and AXI4-Lite
+       have 515, 355 and 865 ps, and the AXI4-Lite outputs lose about
+       85 ps more because their ``clk_axi`` registers lag the
+       ``s_axil_aclk`` pin. ``arr_valid`` had +39.8 ps at SS on the second
+       revision's placement at 1.111 ns, which becomes about -71 ps at
+       1.0 ns.
+     - risk
+     - The budgets are restated in the specification. Like ``gnt_ready``,
+       the arrival inputs go straight into a register at their edge if the
+       top's placement leaves them short.
+     - the sign-off slack and sdc checks of ``gsch_top_1ghz``, and the
+       placement section of runs/grade-1.rst with the port paths
+   * - G3
+     - The grade engine's cell ceiling of 64,000 lies above the base's
+       40,000 for the same RTL, so the size check passes a larger engine
+       in the grade.
+     - risk
+     - None. Every ceiling of the grade is twice that level's count at
+       900 MHz (6,456, 31,619 and 3,840 cells), since the requirements'
+       estimates proved off and synthesis for speed alone can add half. At
+       40,000 an engine that grew by half (31,619 x 1.5, about 47,400
+       cells) would fail. The slice and top ceilings are far below the
+       base's.
+     - the cell counts in the synthesis section of runs/grade-1.rst and the
+       sign-off size check
+   * - G4
+     - The bound on ``s_axil_aresetn`` is one ``clk_axi`` period, which is
+       2,222 ps in release 1.2. A constraint file copied from the base
+       would keep that figure, and its written reason would no longer hold
+       at a period of 2,000 ps.
+     - risk
+     - The grade's constraints bound the path at 2,000 ps, and the grade
+       top's limits cap the longest ``set_max_delay`` at 2.0 ns.
+     - the sign-off sdc check of ``gsch_top_1ghz``, whose limit bounds the
+       longest ``set_max_delay`` at 2.0 ns
+
+These cases were worked and passed, so they are left as they are: the
+forwarded clock's output delay of 286 ps (its edge must be at the pin by
+679 ps, and aclk-port-1 has it at 483 to 626 ps at SS with 10 to 92 fF on
+the pin), insertion and skew at SS, hold at FF, which does not depend on
+the period, and static drop with the memories' power scaled by 1.111
+(about 1.61% in the top and 0.83% in a slice from the base's figures,
+2.44% together, against 2%, 1% and 3%).
+
+The checks in the last column run on the grade's build. Their results are
+recorded in runs/grade-1.rst and in the grade's whole sign-offs, not in
+this table.

@@ -1223,6 +1223,175 @@ Figures from runs
      - 1 every 2 cycles
      - 200 cycles per 100 arrivals (workload run, seed 1)
 
+The 1.0 GHz speed grade
+-----------------------
+
+The speed grade is the same block for chips whose core clock runs at
+1.0 GHz. It has the same RTL, the same macros, the base revision's die of
+285.66 x 187.20 um and every top pin where the base has it, so a chip
+floorplan made for the 900 MHz block takes the grade unchanged. The
+partitions keep the cores that RTL freeze gave them, 64.692 x 72.900 um for
+a slice and 121.770 x 142.290 um for the engine, which the floorplan library
+holds as ``plan_frozen_core``. They are built in those cores whatever the
+grade's own netlists measure, and their utilization is measured at every
+stage instead of being held to 52% and 46%. The grade keeps the base's
+die-area goals, inside which a slice at 52% would have room for only about
+13 um2 (1%) more cell area, while a faster synthesis and its repair add
+area. The 900 MHz base and its second revision
+are built as released, with their own targets, configurations and limits.
+Every other target holds in the grade as written, in absolute units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func / shift)
+   * - ``clk``
+     - 1.000 / 10.0 ns
+   * - ``clk_axi`` and ``s_axil_aclk``
+     - 2.000 / 20.0 ns
+
+The levels are ``gsch_slice_1ghz``, ``gsch_engine_1ghz`` and
+``gsch_top_1ghz``, each with its own limits, configuration and constraints
+of both modes. The base's make targets build them with ``GRADE=1ghz`` into
+``build/1ghz``, and a target named after a level with ``_1ghz``, or after a
+check with ``-1ghz``, runs the base's target in the grade. For example
+``make gds-gsch_top_1ghz`` builds the grade's top to GDS,
+``make signoff-gsch_top_1ghz`` runs its whole sign-off and
+``make check-floorplan-gsch_slice_1ghz`` checks that the slice keeps its
+frozen core and prints its utilization. The RTL modules keep their names,
+and the released testbench and reference model run on the grade unchanged.
+
+Budgets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The neighbours' delays do not shrink with our clock, so the 111 ps that the
+period loses (222 ps on AXI4-Lite) all comes out of the block. After 35 ps
+of uncertainty the top's ports have this much left inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Left at 900 MHz
+     - Left at 1.0 GHz
+   * - arrivals (west)
+     - 450 ps
+     - 626 ps
+     - 1,000 - 450 - 35 = 515 ps
+   * - grants (east)
+     - 610 ps
+     - 466 ps
+     - 1,000 - 610 - 35 = 355 ps
+   * - AXI4-Lite (north)
+     - 1,100 ps
+     - 1,087 ps
+     - 2,000 - 1,100 - 35 = 865 ps
+
+The AXI4-Lite outputs lose about 85 ps more, because their ``clk_axi``
+registers launch that much after the earliest edge at the ``s_axil_aclk``
+pin at SS (aclk-port-1).
+
+The partition ports are not split as in `Timing`_. With a quarter of the
+period on each side, the outside would get 0.750 ns and a partition
+1.000 - 0.750 - 0.035 = 0.215 ns for the port flop, its buffer and the hold
+padding that its input ports need. In grade-1 that was too little: the
+engine's input ports missed setup by 6 ps in sign-off behind three hold
+buffers, while the top's channel paths, timed through the partitions'
+models, kept 484 ps or more. So in the grade each partition keeps 35% of
+the period for its side. The outside gets 0.650 ns for setup and 0 for
+hold, a partition 1.000 - 0.650 - 0.035 = 0.315 ns, and the top's channel
+1.000 - 0.035 - 2 x 0.315 - 0.100 = 0.235 ns for up to 250 um of buffered
+wire. Flat timing of the whole grade judges the split as one path. In
+``shift`` the outside gets 7.5 ns of the 10 ns period, as in the base.
+
+The top times ``s_axil_aclk`` as an output against the next ``clk`` edge,
+with the period less the 714 ps insertion cap of ``clk_axi`` as its output
+delay. That is 1,000 - 714 = 286 ps (1,111 - 714 = 397 ps in the base), so
+the edge must be at the pin by 679 ps after uncertainty. The minimum of
+100 ps allows the skew ahead of that edge. ``s_axil_aresetn`` is bounded by
+one ``clk_axi`` period into the divider's synchronizer, 2.0 ns in the
+grade. The grade top's limits cap the longest ``set_max_delay`` at that
+figure, so the base's 2,222 ps cannot be carried over by mistake.
+
+The insertion caps of 595 ps on ``clk`` and 714 ps on ``clk_axi`` and the
+100 ps of skew stay the same in picoseconds, with the segments of `Clock
+insertion`_. Static drop stays at 1% inside a partition and 2% in the top.
+The memories draw more at the faster clock, so we count 2.25 mW for a
+two-port macro and 4.5 mW for a fakeram_256x128, the 900 MHz figures scaled
+by 1.111 and rounded up.
+
+Each cell ceiling is twice the level's count at 900 MHz (see `The
+design`_), rounded up, since synthesis for speed alone can add half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at 900 MHz
+     - Ceiling of the grade
+     - Ceiling of the base
+   * - slice
+     - 6,456
+     - 13,000
+     - 48,000
+   * - engine
+     - 31,619
+     - 64,000
+     - 40,000
+   * - top
+     - 3,840
+     - 8,000
+     - 20,000
+
+The engine's ceiling is above the base's, which was twice the requirements'
+estimate of 20,000. At 40,000 an engine that grew by half in a speed
+synthesis (about 47,400 cells) would fail.
+
+Closing timing
+~~~~~~~~~~~~~~
+
+The frozen cores leave little room for area, so the levers are used in this
+order:
+
+#. Vt swaps, which keep the footprint, up to the limit of 25% SLVT cells.
+   Synthesis at the new period may use SLVT on the critical cones.
+#. Sizing and buffering in the flow's repair at both corners.
+#. A register at the east edge for ``gnt_ready``, which the 355 ps left on
+   grants calls for, and registers at the west edge for the arrival inputs
+   if the top's placement leaves them short.
+
+An RTL change is a patch under ``eco/1ghz/`` that make applies to a copy in
+``build/1ghz/rtl``, so ``rtl/`` stays the frozen design. A patch must keep
+the ports' behaviour as the interface specification gives it, since the
+released testbench checks it unchanged.
+
+The grade hands over the same views as the base. Its timing model must
+also meet the hold of the AXI4-Lite inputs at FF in its chip context with a
+minimum input delay of 0. The 1.2 models miss it by up to 13.5 ps, because
+a model cannot credit the clock path that ``clk_axi`` and the forwarded
+clock share (22 to 39 ps of pessimism over the corners, see the integration
+notes, The AXI4-Lite link). So the grade's layout times these inputs with a minimum input delay
+40 ps below the interface's 0 while it repairs hold, and the repair keeps
+that margin on top of its usual 10 ps. The delay comes from their setup,
+which kept at least 771 ps of slack at SS in release 1.2 (handoff-model-3),
+less the 222 ps that the shorter period takes. The hand-off's context check
+of the grade then holds every AXI4-Lite input's model hold slack at FF to
+0 or more.
+
+The levers were needed only in part. Synthesis with SLVT offered and the
+flow's repair at both corners closed every level, once the partitions'
+port budgets were derived again as above, so the grade has no RTL patch
+under ``eco/1ghz/``. ``gnt_ready`` and the arrival inputs met their
+budgets at the top's placement without registers at the edges (grade-1).
+
+The grade's measured figures (cell counts, utilization at each stage,
+slack, insertion, drop) are recorded in its run record (runs/grade-1.rst)
+and judged in the whole sign-offs signoff-gsch_slice_1ghz,
+signoff-gsch_engine_1ghz and signoff-gsch_top_1ghz. Its SRAM timing figures
+are estimates for the reason given in `What is estimated`_.
+
 What is estimated
 -----------------
 

@@ -29,6 +29,21 @@ gsch_slice,setup_slack_ns,0.060621
 gsch_slice,synth_cells,6456
 gsch_slice,timed_endpoints,14322
 gsch_slice,wire_length_um,61703.8
+gsch_slice_1ghz,bench_cycles_per_100_arrivals,200
+gsch_slice_1ghz,bench_grant_latency_cycles,15
+gsch_slice_1ghz,bench_refill_cycles_per_message,16.07
+gsch_slice_1ghz,cell_area_um2,1695.1
+gsch_slice_1ghz,core_area_um2,4716.05
+gsch_slice_1ghz,die_area_um2,5017.91
+gsch_slice_1ghz,excepted_endpoints,0
+gsch_slice_1ghz,exceptions,2
+gsch_slice_1ghz,hold_slack_ns,0.010564
+gsch_slice_1ghz,period_ns,1
+gsch_slice_1ghz,power_mw,48.2351
+gsch_slice_1ghz,setup_slack_ns,0.124101
+gsch_slice_1ghz,synth_cells,6448
+gsch_slice_1ghz,timed_endpoints,14322
+gsch_slice_1ghz,wire_length_um,61554.3
 gsch_top,bench_cycles_per_100_arrivals,200
 gsch_top,bench_grant_latency_cycles,15
 gsch_top,bench_refill_cycles_per_message,16.07
