@@ -18,6 +18,10 @@ from release 1.1 (runs top-hold-1 and rev2-1) by the buffer that drives
 ``s_axil_aclk`` and the top's routing after the tree. Every figure below
 names the run or file that gave it.
 
+A 1.0 GHz speed grade of the base revision, ``gsch_top_1ghz``, has the
+same die, pins and behaviour. Its differences are in `The 1.0 GHz speed
+grade`_.
+
 Hand-off
 --------
 
@@ -1292,6 +1296,65 @@ signal and clock pins with the same layer, rectangle and side (``make
 check-pins``). ``make check-pins-fault`` shows it failing on a pin moved by
 0.128 um, and ``make check-pins-frame-fault`` on an abstract whose frame it
 can't establish.
+
+The 1.0 GHz speed grade
+-----------------------
+
+The grade ``gsch_top_1ghz`` is the same block for a chip whose core clock
+runs at 1.0 GHz. It has the base revision's die (285.66 x 187.20 um), its
+ports and its behaviour at them, and it takes the base's place in a chip
+floorplan unchanged. Only what differs from the base is given here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Grade
+   * - ``clk`` period (func, shift)
+     - 1.111, 10.0 ns
+     - 1.000, 10.0 ns
+   * - ``clk_axi`` and ``s_axil_aclk`` period
+     - 2.222, 20.0 ns
+     - 2.000, 20.0 ns
+   * - ``s_axil_aresetn`` into the divider's synchronizer
+     - at most 2,222 ps
+     - at most 2,000 ps
+   * - ``s_axil_aclk`` output delay against ``clk``, late
+     - 397 ps
+     - 286 ps
+   * - constraints
+     - ``constraints/gsch_top.MODE.sdc``
+     - ``constraints/gsch_top_1ghz.MODE.sdc``
+   * - hand-off folder (``make handoff``, ``make handoff-1ghz``)
+     - ``build/handoff/base``
+     - ``build/1ghz/handoff/base``
+
+The neighbours' budgets are the same in picoseconds (450 ps on arrivals,
+610 ps on grants, 1,100 ps each way on AXI4-Lite), so the chip's side of
+every port keeps its timing. Inside, the grade's partitions keep 35% of the
+period for their own ports where the base keeps a quarter, which the chip
+does not see.
+
+Every top pin of the grade is equal to the base's in layer, rectangle and
+side, in the routed DEF and in the abstract (257 signal and clock pins,
+``build/1ghz/handoff/base/gsch_top.pins.rpt``, run handoff-1ghz-1). The
+grade's views are compared with the base's hand-off, which ``make
+handoff-base`` builds first.
+
+The grade's timing models are written as the base's, one corner a session,
+and carry the same library and cell names (``gsch_top``). A chip session
+loads one grade's models, never both. Their differences from the routed
+grade top are listed apart from the base's, and the largest is the latest
+``clk`` insertion, 472.6 ps in the model against 496.2 ps in the block at
+SS (handoff-1ghz-1). In the chip context (``gsch_top.model_context.tcl``,
+the same file as the base's), the model loses 22.8 to 34.2 ps of hold, the
+common clock path pessimism on every AXI4-Lite slack that a model cannot
+remove, up to 38.6 ps on setup. The grade's layout keeps 40 ps more hold on its AXI4-Lite inputs
+for that reason, so at FF the model meets their hold with a minimum input
+delay of 0 (least model slack 29.6 ps at ``s_axil_aresetn``, block
+52.3 ps, handoff-1ghz-1). A chip using the grade needs no extra minimum
+input delay on those inputs.
 
 What rests on typical-only SRAM views
 -------------------------------------

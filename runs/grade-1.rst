@@ -1,5 +1,5 @@
 1.0 GHz grade: synthesis, placement and the first layouts (grade-1 to grade-3)
-=============================================================================
+==============================================================================
 
 These are the first builds of the grade's three levels, ``make
 GRADE=1ghz gds-gsch_slice gds-gsch_engine gds-gsch_top`` on commits d499339
@@ -167,3 +167,23 @@ halos, taps excluded.
 
 The routed figure divides the final cell area by the free area of the
 floorplan check (2,519.1 um2 in a slice and 10,537.0 um2 in the engine).
+
+Hand-off (handoff-1ghz-1)
+-------------------------
+
+``make handoff-as-built-1ghz`` and the grade's hand-off checks ran on
+grade-3's layouts (the views' DEFs equal the final DEFs)::
+
+    PASS pins: all 257 signal and clock pins have the same layer, rectangle and side in 1ghz and base, DEF and LEF
+    PASS check-handoff-sdc: 6760 figure pairs of 6 cases within 1.0 ps
+    PASS model 1ghz/base: 257 ports, 1386 figures compared at SS, TT, FF, 3 above 5 ps, each within its listed bound
+    PASS context 1ghz/base: 99 AXI4-Lite ports, 438 slacks compared at SS, TT, FF, 438 relations equal, 438 above 5 ps, each within its listed bound, every floor met
+
+The model's three differences above 5 ps are the latest ``clk``
+insertion (472.6 against 496.2 ps at SS, 14.4 to 23.6 ps over the
+corners). In the chip context the model's least AXI4-Lite input hold at FF
+is 29.6 ps (``s_axil_aresetn``) with a minimum input delay of 0, where the
+1.2 models missed by 13.5 ps, and the block's own is 52.3 ps. The fault
+cases of the three checks pass on the grade. So does the floor's own
+fault case, in which the comparison of the 900 MHz model fails on exactly
+the 36 inputs whose hold is negative there and on nothing else.

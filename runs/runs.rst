@@ -698,6 +698,46 @@ sources the run used.
      - 0
      - 1,960 and 1,507 (M4.W.3, tool rows)
      - 28 of 30 steps: slice and engine PASS, both tops OPEN on the tool row alone; every own check and fault case passes (release 1.2)
+   * - grade-1
+     - d499339
+     - 1.0 GHz grade, every level
+     - final (GDS)
+     - +0.040 (slice), +0.003 (engine), +0.013 (top)
+     - 0
+     - +0.010, +0.008, +0.012
+     - 0
+     - 0
+     - engine input ports -0.006 in a sign-off slack run at 750 ps budgets
+   * - grade-2
+     - 2569740 (work tree)
+     - 1.0 GHz grade, engine
+     - global route
+     - +0.018
+     - 0
+     - -0.020 (FF)
+     - 1 edge
+     - -
+     - hold repair kept the setup margin; not routed
+   * - grade-3
+     - 2569740
+     - 1.0 GHz grade, every level
+     - final (GDS)
+     - +0.118 (slice), +0.052 (engine), +0.011 (top)
+     - 0
+     - +0.011, +0.014, +0.011
+     - 0
+     - 0
+     - partitions at 650 ps outside; 7,975, 38,227 and 7,850 cells; SLVT 2.4%, 4.9%, 5.6%; flat timing +0.049 setup, +0.011 hold
+   * - handoff-1ghz-1
+     - fb10d01
+     - 1.0 GHz grade
+     - hand-off views and checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - pins, SDC, model and context checks pass; least model hold of an AXI4-Lite input at FF +0.030
 
 Records
 -------
@@ -721,4 +761,5 @@ Records
 * `Timing models at every corner and in the chip context <handoff-model-2.rst>`_
 * `A buffer of its own for the forwarded clock <aclk-port-1.rst>`_
 * `Release runs release-4 and release-5 <release-4.rst>`_
+* `1.0 GHz grade: synthesis, placement and the first layouts <grade-1.rst>`_
 * `Hand-off SDCs resolved on the routed levels <handoff-sdc-1.rst>`_
