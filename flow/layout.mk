@@ -292,10 +292,11 @@ check-clock-rev2: $(REV2_RESULTS)/final/gsch_top.odb
 	grep -E '^(CLOCK|CHECK|FAIL|PASS)' $(REV2_RESULTS)/check_clock.log
 
 # Small copies of the routed pictures for runs/, 600 pixels wide with 32 colours
-LAYOUT_PICTURES := $(foreach level,$(LAYOUT_LEVELS),runs/$(level)_final.png) runs/gsch_top-rev2_final.png
+# The grade's pictures carry its suffix (runs/gsch_top_1ghz_final.png).
+LAYOUT_PICTURES := $(foreach level,$(LAYOUT_LEVELS),runs/$(level)$(GRADE_SUFFIX)_final.png) $(if $(GRADE),,runs/gsch_top-rev2_final.png)
 pictures: $(LAYOUT_PICTURES)
 runs/gsch_top-rev2_final.png: $(REV2_RESULTS)/final/gsch_top.png
 	magick $< -resize 600x +dither -colors 32 -strip $@
-$(foreach level,$(LAYOUT_LEVELS),$(eval runs/$(level)_final.png: $(LAYOUT_BUILD)/$(level)/final/$(level).png ; \
+$(foreach level,$(LAYOUT_LEVELS),$(eval runs/$(level)$(GRADE_SUFFIX)_final.png: $(LAYOUT_BUILD)/$(level)/final/$(level).png ; \
   magick $$< -resize 600x +dither -colors 32 -strip $$@))
 .PHONY: pictures
