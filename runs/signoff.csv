@@ -14,6 +14,21 @@ gsch_engine,setup_slack_ns,0.026656
 gsch_engine,synth_cells,31619
 gsch_engine,timed_endpoints,31378
 gsch_engine,wire_length_um,279994
+gsch_engine_1ghz,bench_cycles_per_100_arrivals,200
+gsch_engine_1ghz,bench_grant_latency_cycles,15
+gsch_engine_1ghz,bench_refill_cycles_per_message,16.07
+gsch_engine_1ghz,cell_area_um2,6006.38
+gsch_engine_1ghz,core_area_um2,17326.7
+gsch_engine_1ghz,die_area_um2,17901.7
+gsch_engine_1ghz,excepted_endpoints,0
+gsch_engine_1ghz,exceptions,2
+gsch_engine_1ghz,hold_slack_ns,0.013172
+gsch_engine_1ghz,period_ns,1
+gsch_engine_1ghz,power_mw,36.6954
+gsch_engine_1ghz,setup_slack_ns,0.06407
+gsch_engine_1ghz,synth_cells,31557
+gsch_engine_1ghz,timed_endpoints,31378
+gsch_engine_1ghz,wire_length_um,286252
 gsch_slice,bench_cycles_per_100_arrivals,200
 gsch_slice,bench_grant_latency_cycles,15
 gsch_slice,bench_refill_cycles_per_message,16.07
@@ -77,3 +92,19 @@ gsch_top-rev2,setup_slack_ns,0.046593
 gsch_top-rev2,synth_cells,3840
 gsch_top-rev2,timed_endpoints,9016
 gsch_top-rev2,wire_length_um,58825.7
+gsch_top_1ghz,bench_cycles_per_100_arrivals,200
+gsch_top_1ghz,bench_grant_latency_cycles,15
+gsch_top_1ghz,bench_refill_cycles_per_message,16.07
+gsch_top_1ghz,cell_area_um2,1311.05
+gsch_top_1ghz,core_area_um2,47381.4
+gsch_top_1ghz,die_area_um2,53475.6
+gsch_top_1ghz,excepted_endpoints,4
+gsch_top_1ghz,exceptions,6
+gsch_top_1ghz,hold_slack_ns,0.011117
+gsch_top_1ghz,max_delays_ns,2
+gsch_top_1ghz,period_ns,1
+gsch_top_1ghz,power_mw,231.058
+gsch_top_1ghz,setup_slack_ns,0.010398
+gsch_top_1ghz,synth_cells,3808
+gsch_top_1ghz,timed_endpoints,9016
+gsch_top_1ghz,wire_length_um,59182.4
