@@ -16,7 +16,9 @@ ifneq ($(GRADE),)
 SYNTH_VTS := RVT LVT SLVT
 
 # RTL patches that the grade's reports called for, applied to a copy of the
-# frozen RTL. Without any, the grade reads rtl/ itself.
+# frozen RTL. Without any, the grade reads rtl/ itself. A patch must also point the
+# grade's design files (signoff/designs/*_1ghz.json) at the copy, which
+# make rtl-1ghz writes, since sign-off reads its RTL from there.
 GRADE_PATCHES := $(sort $(wildcard eco/$(GRADE)/*.patch))
 ifneq ($(GRADE_PATCHES),)
 RTL_DIR := $(BUILD)/rtl

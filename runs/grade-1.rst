@@ -155,18 +155,30 @@ halos, taps excluded.
    * - Level
      - Floorplan
      - Placed, with scan
-     - Routed (cell area over the free area)
+     - Clock tree
+     - Global route
+     - Routed
    * - ``gsch_slice``
      - 52.0%
      - 63.4%
+     - 66.3%
+     - 67.3%
      - 67.3%
    * - ``gsch_engine``
      - 45.9%
      - 52.7%
+     - 55.5%
+     - 56.3%
      - 57.0%
 
-The routed figure divides the final cell area by the free area of the
-floorplan check (2,519.1 um2 in a slice and 10,537.0 um2 in the engine).
+The first two columns are the floorplan check's. The later ones divide the
+stage's cell area (the figures files of grade-3, which count repair and
+clock buffers but no taps) by the free area of the floorplan check, 2,519.1
+um2 in a slice and 10,537.0 um2 in the engine, so they also count the
+tree's buffers that the placed figure has not yet. The top has no
+utilization target. Its cells cover 13.1% of its free area at the
+floorplan and 17.8% once placed.
+
 
 Hand-off (handoff-1ghz-1)
 -------------------------
