@@ -738,6 +738,26 @@ sources the run used.
      - -
      - -
      - pins, SDC, model and context checks pass; least model hold of an AXI4-Lite input at FF +0.030
+   * - signoff-slice-1ghz-1, signoff-engine-1ghz-1, signoff-top-1ghz-1
+     - 2569740 to 5a8d8ca (layouts of grade-3)
+     - 1.0 GHz grade, every level
+     - whole sign-off
+     - +0.124, +0.064, +0.010
+     - 0
+     - +0.011, +0.013, +0.011
+     - 0
+     - 1,948 at the top (M4.W.3, tool row)
+     - slice and engine PASS, top OPEN on the tool row alone
+   * - release-6
+     - eee5015
+     - every level, both revisions and the 1.0 GHz grade
+     - release run from empty
+     - +0.020 (top), +0.034 (second revision), +0.010 (grade)
+     - 0
+     - +0.011, +0.010, +0.011
+     - 0
+     - 1,960, 1,507 and 1,948 (M4.W.3, tool rows)
+     - 50 of 53 steps: slices and engines PASS, three tops OPEN on the tool row alone; every own check and fault case passes; base DEFs equal release 1.2's (release 1.3)
 
 Records
 -------
@@ -762,4 +782,5 @@ Records
 * `A buffer of its own for the forwarded clock <aclk-port-1.rst>`_
 * `Release runs release-4 and release-5 <release-4.rst>`_
 * `1.0 GHz grade: synthesis, placement and the first layouts <grade-1.rst>`_
+* `Release run release-6 <release-6.rst>`_
 * `Hand-off SDCs resolved on the routed levels <handoff-sdc-1.rst>`_
