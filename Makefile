@@ -13,6 +13,9 @@ BUILD := $(abspath build)$(if $(GRADE),/$(GRADE))
 
 include flow/grade.mk
 include flow/layout.mk
+ifeq ($(GRADE),)
+include flow/eco1.mk
+endif
 include flow/handoff.mk
 include tools/tools.mk
 include tests/checks.mk
