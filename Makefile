@@ -19,6 +19,9 @@ endif
 include flow/handoff.mk
 include tools/tools.mk
 include tests/checks.mk
+ifeq ($(GRADE),)
+include tests/eco/checks.mk tests/eco/model.mk
+endif
 
 .PHONY: bench bench-1ghz ci signoff early $(foreach level,$(LEVELS),signoff-$(level)) signoff-gsch_top-rev2
 

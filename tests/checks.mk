@@ -23,6 +23,17 @@ REV2_CHECKS = CHECKS_BUILD=$(BUILD)/checks-rev2 \
 checks-rev2:
 	$(MAKE) --no-print-directory $(REV2_CHECKS) check-scan-gsch_top check-xreset-placed check-slvt-gsch_top
 
+# The ECO 1 tops of both revisions: their final netlists, whose chains are
+# the released tops', and final layouts, with the base's partitions
+eco1_checks = CHECKS_BUILD=$(BUILD)/checks-$(1) \
+    SCAN_NETLISTS_gsch_top="$(foreach level,$(1)/final/gsch_top gsch_slice/place/gsch_slice gsch_engine/place/gsch_engine,$(BUILD)/$(level).v)" \
+    XRESET_PLACED_NETLISTS="$(foreach level,$(1)/final/gsch_top gsch_slice/place/gsch_slice gsch_engine/place/gsch_engine,$(BUILD)/$(level).v) $(MACRO_MODELS)" \
+    SLVT_INPUT_gsch_top=$(BUILD)/$(1)/final/gsch_top.def
+checks-eco1:
+	$(MAKE) --no-print-directory $(call eco1_checks,gsch_top-eco1) check-scan-gsch_top check-xreset-placed check-slvt-gsch_top
+	$(MAKE) --no-print-directory $(call eco1_checks,gsch_top-rev2-eco1) check-scan-gsch_top check-xreset-placed check-slvt-gsch_top
+.PHONY: checks-eco1
+
 # Scan shift
 
 # The stitched netlist of each level, the top's with its partitions'
@@ -92,6 +103,15 @@ check-blackbox-markers:
 check-blackbox-markers-rev2:
 	$(PYTHON_EXE) tests/blackbox/pin_markers.py --gds $(BUILD)/gsch_top-rev2/final/gsch_top.gds \
 	    --violations $(BUILD)/signoff/gsch_top-rev2/drc/violations.txt --rule M4.W.3 --layer M4 --lef $(BLACKBOX_LEFS)
+
+# The same on the ECO 1 tops
+check-blackbox-markers-eco1:
+	$(PYTHON_EXE) tests/blackbox/pin_markers.py --gds $(BUILD)/gsch_top-eco1/final/gsch_top.gds \
+	    --violations $(BUILD)/signoff/gsch_top-eco1/drc/violations.txt --rule M4.W.3 --layer M4 --lef $(BLACKBOX_LEFS)
+check-blackbox-markers-rev2-eco1:
+	$(PYTHON_EXE) tests/blackbox/pin_markers.py --gds $(BUILD)/gsch_top-rev2-eco1/final/gsch_top.gds \
+	    --violations $(BUILD)/signoff/gsch_top-rev2-eco1/drc/violations.txt --rule M4.W.3 --layer M4 --lef $(BLACKBOX_LEFS)
+.PHONY: check-blackbox-markers-eco1 check-blackbox-markers-rev2-eco1
 
 # The same check on one marker on a pin and one off all pins must fail.
 check-blackbox-markers-fault:
