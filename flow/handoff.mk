@@ -9,10 +9,11 @@ HANDOFF_LEVELS := $(HANDOFF_PARTITIONS) gsch_top
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
 
-# Routed top of each revision. The second revision reuses the base's
+# Routed top of each revision: the ECO 1 tops of the base and the second
+# revision, and the grade's own top. The second revision reuses the base's
 # partitions untouched, so both hand over the same partition views.
-HANDOFF_TOP_base ?= $(LAYOUT_BUILD)/gsch_top/final
-HANDOFF_TOP_rev2 ?= $(LAYOUT_BUILD)/gsch_top-rev2/final
+HANDOFF_TOP_base ?= $(if $(GRADE),$(LAYOUT_BUILD)/gsch_top/final,$(LAYOUT_BUILD)/gsch_top-eco1/final)
+HANDOFF_TOP_rev2 ?= $(LAYOUT_BUILD)/gsch_top-rev2-eco1/final
 handoff_layout = $(if $(filter gsch_top,$(2)),$(HANDOFF_TOP_$(1)),$(LAYOUT_BUILD)/$(2)/final)
 
 HANDOFF_PARTITION_VIEWS = $(foreach partition,$(HANDOFF_PARTITIONS),$(LAYOUT_BUILD)/$(partition)/final/$(partition).lef)
@@ -64,16 +65,52 @@ $(HANDOFF_BUILD)/$(1)/$(2).$(3).$(4).sdc: $(call handoff_layout,$(1),$(2))/$(2).
 	  HANDOFF_PARASITICS=$(HANDOFF_BUILD)/$(1)/$(2).$(4).spef,flow/handoff_constraints.tcl,$(HANDOFF_BUILD)/logs/$(1)/$(2).$(3).$(4).sdc.log,$(HANDOFF_THREADS))
 endef
 
-# Pins of the top against the base revision. A report is kept only where
-# the comparison passes; a failing one stays beside the logs.
+# Timing models and LEF of the released tops of both revisions, as they were
+# before ECO 1, written from their final databases, which make still builds.
+# ECO 1's own checks compare the hand-off with them, and the floor fault
+# case reads the released base's model. They always read the base's own
+# constraints and partitions, also from the grade.
+HANDOFF_RELEASED := $(abspath build)/handoff/released
+HANDOFF_RELEASED_TOP_base := $(abspath build)/gsch_top/final
+HANDOFF_RELEASED_TOP_rev2 := $(abspath build)/gsch_top-rev2/final
+handoff_released_environment = $(call handoff_environment,gsch_top) FLOW_BUILD=$(abspath build) \
+  FLOW_SDC=$(abspath constraints/gsch_top.func.sdc) FLOW_RESULTS=$(abspath build)/gsch_top
+HANDOFF_RELEASED_VIEWS := $(foreach partition,$(HANDOFF_PARTITIONS),$(abspath build)/$(partition)/final/$(partition).lef)
+
+ifeq ($(GRADE),)
+define handoff_released_corner
+$(HANDOFF_RELEASED)/$(1)/gsch_top.$(call layout_lower,$(2)).lib $(if $(filter SS,$(2)),$(HANDOFF_RELEASED)/$(1)/gsch_top.lef) &: \
+    $(HANDOFF_RELEASED_TOP_$(1))/gsch_top.odb flow/abstract.tcl $(LAYOUT_LIBRARY) constraints/gsch_top.func.sdc \
+    $(HANDOFF_RELEASED_VIEWS) $(foreach partition,$(HANDOFF_PARTITIONS),$(abspath build)/$(partition)/final/$(partition).$(call layout_lower,$(2)).lib)
+	$(call run_router,$(handoff_released_environment) FLOW_STAGE=final FLOW_CORNER=$(2) \
+	  ABSTRACT_DATABASE=$(HANDOFF_RELEASED_TOP_$(1))/gsch_top.odb ABSTRACT_VIEWS=$(HANDOFF_RELEASED)/$(1) \
+	  ABSTRACT_WORK=$(HANDOFF_RELEASED)/logs/$(1),flow/abstract.tcl,$(HANDOFF_RELEASED)/logs/$(1)/gsch_top.$(call layout_lower,$(2)).log,$(HANDOFF_THREADS))
+endef
+$(foreach revision,base rev2,$(foreach corner,$(LAYOUT_CORNERS),$(eval $(call handoff_released_corner,$(revision),$(corner)))))
+
+handoff-released: $(foreach revision,base rev2,$(foreach corner,$(handoff_corners),$(HANDOFF_RELEASED)/$(revision)/gsch_top.$(corner).lib) \
+  $(HANDOFF_RELEASED)/$(revision)/gsch_top.lef)
+.PHONY: handoff-released
+else
+$(HANDOFF_RELEASED)/%:
+	@echo "FAIL $@ is missing: make handoff-released builds the released tops' models first"; false
+endif
+
+# Pins of the top against the base revision: the base's ECO 1 top against
+# the released base top, and the second revision and the grade against the
+# base's hand-off. A report is kept only where the comparison passes; a
+# failing one stays beside the logs.
 HANDOFF_BASE_VIEWS := $(if $(GRADE),$(abspath build)/handoff/base,$(HANDOFF_BUILD)/base)
+handoff_pins_reference_def = $(if $(and $(filter base,$(1)),$(if $(GRADE),,yes)),$(HANDOFF_RELEASED_TOP_base)/gsch_top.def,$(HANDOFF_BASE_VIEWS)/gsch_top.def)
+handoff_pins_reference_lef = $(if $(and $(filter base,$(1)),$(if $(GRADE),,yes)),$(HANDOFF_RELEASED)/base/gsch_top.lef,$(HANDOFF_BASE_VIEWS)/gsch_top.lef)
+handoff_pins_label = $(if $(and $(filter base,$(1)),$(if $(GRADE),,yes)),released,base)
 define handoff_pins
 $(HANDOFF_BUILD)/$(1)/gsch_top.pins.rpt: tests/pins/compare_pins.py \
-    $(HANDOFF_BASE_VIEWS)/gsch_top.def $(HANDOFF_BASE_VIEWS)/gsch_top.lef $(HANDOFF_BUILD)/$(1)/gsch_top.def $(HANDOFF_BUILD)/$(1)/gsch_top.lef
+    $(call handoff_pins_reference_def,$(1)) $(call handoff_pins_reference_lef,$(1)) $(HANDOFF_BUILD)/$(1)/gsch_top.def $(HANDOFF_BUILD)/$(1)/gsch_top.lef
 	rm -f $$@
 	mkdir -p $(HANDOFF_BUILD)/logs/$(1)
-	$(PYTHON_EXE) tests/pins/compare_pins.py --top gsch_top --labels base $(or $(GRADE),$(1)) \
-	  --base-def $(HANDOFF_BASE_VIEWS)/gsch_top.def --base-lef $(HANDOFF_BASE_VIEWS)/gsch_top.lef \
+	$(PYTHON_EXE) tests/pins/compare_pins.py --top gsch_top --labels $(call handoff_pins_label,$(1)) $(or $(GRADE),$(1)) \
+	  --base-def $(call handoff_pins_reference_def,$(1)) --base-lef $(call handoff_pins_reference_lef,$(1)) \
 	  --def $(HANDOFF_BUILD)/$(1)/gsch_top.def --lef $(HANDOFF_BUILD)/$(1)/gsch_top.lef > $(HANDOFF_BUILD)/logs/$(1)/gsch_top.pins.rpt; \
 	status=$$$$?; grep -E '^(FRAME|NOTE|FAIL|PASS)' $(HANDOFF_BUILD)/logs/$(1)/gsch_top.pins.rpt; \
 	test $$$$status -eq 0 && cp $(HANDOFF_BUILD)/logs/$(1)/gsch_top.pins.rpt $$@
@@ -271,17 +308,15 @@ HANDOFF_CONTEXT := constraints/gsch_top.model_context.tcl
 HANDOFF_CONTEXT_DIFFERENCES := tests/handoff/context_differences$(GRADE_SUFFIX).txt
 HANDOFF_CONTEXT_SCRIPTS := tests/handoff/port_timing.tcl tests/handoff/compare_context.tcl $(HANDOFF_CONTEXT_DIFFERENCES) $(HANDOFF_CONTEXT)
 
-# The grade's model must also meet the slacks in its list of floors,
-# whatever the differences are. Its AXI4-Lite inputs' hold at FF is judged
-# with the interface's minimum input delay of 0, so the check stops first
-# if the grade's constraints give those inputs another.
-HANDOFF_CONTEXT_FLOORS := $(if $(GRADE),tests/handoff/context_floors$(GRADE_SUFFIX).txt)
-ifneq ($(GRADE),)
+# The model must also meet the slacks in its list of floors, whatever the
+# differences are. Its AXI4-Lite inputs' hold is judged with the
+# interface's minimum input delay of 0, so the check stops first if the
+# level's constraints give those inputs another.
+HANDOFF_CONTEXT_FLOORS := tests/handoff/context_floors$(GRADE_SUFFIX).txt
 handoff-context-minimum:
 	@grep -qxF 'set_input_delay -clock s_axil_aclk -min 0 $$axi_inputs' $(gsch_top_SDC) || \
 	  { echo "FAIL $(notdir $(gsch_top_SDC)) gives the AXI4-Lite inputs no minimum input delay of 0, which their floors assume"; exit 1; }
 .PHONY: handoff-context-minimum
-endif
 
 # $(1) revision, $(2) corner, $(3) folder of the figures, $(4) context file
 define handoff_context_sessions
@@ -290,13 +325,13 @@ $(call handoff_model_session,$(2),$(3),model_context,PORT_MODE=context PORT_SIDE
 endef
 
 define handoff_context_check
-check-handoff-model-context-$(1): $(HANDOFF_CONTEXT_SCRIPTS) $(if $(HANDOFF_CONTEXT_FLOORS),$(HANDOFF_CONTEXT_FLOORS) handoff-context-minimum)
+check-handoff-model-context-$(1): $(HANDOFF_CONTEXT_SCRIPTS) $(HANDOFF_CONTEXT_FLOORS) handoff-context-minimum
 	rm -rf $(HANDOFF_BUILD)/logs/$(1)/context $(HANDOFF_BUILD)/$(1)/gsch_top.context.rpt
 $(call handoff_context_sessions,$(1),SS,$(HANDOFF_BUILD)/logs/$(1)/context,$(HANDOFF_CONTEXT))
 $(call handoff_context_sessions,$(1),TT,$(HANDOFF_BUILD)/logs/$(1)/context,$(HANDOFF_CONTEXT))
 $(call handoff_context_sessions,$(1),FF,$(HANDOFF_BUILD)/logs/$(1)/context,$(HANDOFF_CONTEXT))
 	tclsh tests/handoff/compare_context.tcl $(call handoff_label,$(1)) $(HANDOFF_BUILD)/logs/$(1)/context "SS TT FF" \
-	  $(HANDOFF_CONTEXT_DIFFERENCES) $(HANDOFF_BUILD)/$(1)/gsch_top.context.rpt$(if $(HANDOFF_CONTEXT_FLOORS), $(HANDOFF_CONTEXT_FLOORS)); \
+	  $(HANDOFF_CONTEXT_DIFFERENCES) $(HANDOFF_BUILD)/$(1)/gsch_top.context.rpt $(HANDOFF_CONTEXT_FLOORS); \
 	status=$$$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_BUILD)/$(1)/gsch_top.context.rpt; exit $$$$status
 endef
 
@@ -349,41 +384,48 @@ $(call handoff_context_fault_session,FF)
 endef
 $(eval $(call handoff_context_fault))
 
-# The grade's floors on the 900 MHz base's hand-off, whose model misses the
-# AXI4-Lite inputs' hold at FF: the context sessions at FF on the base's
-# routed top and model, judged with the base's differences. The comparison
-# must fail on the floor of exactly the inputs whose model hold slack is
-# negative, and on nothing else.
-ifneq ($(GRADE),)
+# The floors on the released base top and its model, which miss the
+# AXI4-Lite inputs' hold at FF: the context sessions at each corner that the
+# floors name, on the released routed top and model, judged with the base's
+# differences. The comparison must fail on the floor of exactly the inputs
+# whose model hold slack is negative at such a corner, and on nothing else.
 HANDOFF_FLOOR_FAULT := $(HANDOFF_BUILD)/logs/base/floor-fault
+HANDOFF_FLOOR_CORNERS := $(if $(GRADE),FF,SS TT FF)
 handoff_floor_base = FLOW_SDC=$(abspath constraints/gsch_top.func.sdc) FLOW_BUILD=$(abspath build) FLOW_RESULTS=$(abspath build)/gsch_top
+
+define handoff_floor_sessions
+$(call handoff_model_session,$(1),$(HANDOFF_FLOOR_FAULT),block_context,PORT_MODE=context PORT_SIDE=block \
+  PORT_DATABASE=$(HANDOFF_RELEASED_TOP_base)/gsch_top.odb $(handoff_floor_base))
+$(call handoff_model_session,$(1),$(HANDOFF_FLOOR_FAULT),model_context,PORT_MODE=context PORT_SIDE=model \
+  PORT_LIBERTY=$(HANDOFF_RELEASED)/base/gsch_top.$(call layout_lower,$(1)).lib PORT_CONTEXT=$(abspath $(HANDOFF_CONTEXT)) $(handoff_floor_base))
+endef
 
 define handoff_floor_fault
 check-handoff-model-context-floor-fault: tests/handoff/port_timing.tcl tests/handoff/compare_context.tcl $(HANDOFF_CONTEXT) \
-    $(HANDOFF_CONTEXT_FLOORS) tests/handoff/context_differences.txt \
-    $(HANDOFF_BASE_VIEWS)/gsch_top.odb $(HANDOFF_BASE_VIEWS)/gsch_top.ff.lib
+    $(HANDOFF_CONTEXT_FLOORS) tests/handoff/context_differences.txt $(HANDOFF_RELEASED_TOP_base)/gsch_top.odb \
+    $(foreach corner,$(HANDOFF_FLOOR_CORNERS),$(HANDOFF_RELEASED)/base/gsch_top.$(call layout_lower,$(corner)).lib)
 	rm -rf $(HANDOFF_FLOOR_FAULT)
-$(call handoff_model_session,FF,$(HANDOFF_FLOOR_FAULT),block_context,PORT_MODE=context PORT_SIDE=block \
-  PORT_DATABASE=$(HANDOFF_BASE_VIEWS)/gsch_top.odb $(handoff_floor_base))
-$(call handoff_model_session,FF,$(HANDOFF_FLOOR_FAULT),model_context,PORT_MODE=context PORT_SIDE=model \
-  PORT_LIBERTY=$(HANDOFF_BASE_VIEWS)/gsch_top.ff.lib PORT_CONTEXT=$(abspath $(HANDOFF_CONTEXT)) $(handoff_floor_base))
-	status=0; tclsh tests/handoff/compare_context.tcl base-floors $(HANDOFF_FLOOR_FAULT) FF tests/handoff/context_differences.txt \
+$(call handoff_floor_sessions,FF)
+$(if $(GRADE),,$(call handoff_floor_sessions,TT))
+$(if $(GRADE),,$(call handoff_floor_sessions,SS))
+	status=0; tclsh tests/handoff/compare_context.tcl base-floors $(HANDOFF_FLOOR_FAULT) "$(HANDOFF_FLOOR_CORNERS)" tests/handoff/context_differences.txt \
 	  $(HANDOFF_FLOOR_FAULT)/gsch_top.context.rpt $(HANDOFF_CONTEXT_FLOORS) || status=$$$$?; \
-	awk '/^PORT / { direction[$$$$2] = $$$$3 } /^SLACK / && $$$$3 == "hold" && direction[$$$$2] == "input" && $$$$4 != "none" && $$$$4 < 0 { print $$$$2 }' \
-	  $(HANDOFF_FLOOR_FAULT)/model_context.ff.txt | sort > $(HANDOFF_FLOOR_FAULT)/negative.ports; \
-	grep -E '^FAIL port \S+ hold FF: model slack -?[0-9.]+ ps below its floor of 0 ps$$$$' $(HANDOFF_FLOOR_FAULT)/gsch_top.context.rpt \
-	  | awk '{ print $$$$3 }' | sort > $(HANDOFF_FLOOR_FAULT)/floor.ports; \
-	others=$$$$(grep '^FAIL ' $(HANDOFF_FLOOR_FAULT)/gsch_top.context.rpt | grep -cvE '^FAIL port \S+ hold FF: model slack -?[0-9.]+ ps below its floor of 0 ps$$$$'); \
+	awk 'FNR == 1 { corner = toupper(FILENAME); sub(/.*MODEL_CONTEXT\./, "", corner); sub(/\.TXT$$$$/, "", corner) } \
+	  /^PORT / { direction[$$$$2] = $$$$3 } \
+	  /^SLACK / && $$$$3 == "hold" && direction[$$$$2] == "input" && $$$$4 != "none" && $$$$4 < 0 { print $$$$2, corner }' \
+	  $(foreach corner,$(HANDOFF_FLOOR_CORNERS),$(HANDOFF_FLOOR_FAULT)/model_context.$(call layout_lower,$(corner)).txt) | sort > $(HANDOFF_FLOOR_FAULT)/negative.ports; \
+	grep -E '^FAIL port \S+ hold (SS|TT|FF): model slack -?[0-9.]+ ps below its floor of 0 ps$$$$' $(HANDOFF_FLOOR_FAULT)/gsch_top.context.rpt \
+	  | awk '{ sub(/:$$$$/, "", $$$$5); print $$$$3, $$$$5 }' | sort > $(HANDOFF_FLOOR_FAULT)/floor.ports; \
+	others=$$$$(grep '^FAIL ' $(HANDOFF_FLOOR_FAULT)/gsch_top.context.rpt | grep -cvE '^FAIL port \S+ hold (SS|TT|FF): model slack -?[0-9.]+ ps below its floor of 0 ps$$$$'); \
 	grep -E '^FAIL port s_axil_(wdata\[6\]|awvalid) ' $(HANDOFF_FLOOR_FAULT)/gsch_top.context.rpt; \
-	echo "inputs with a negative model hold at FF: $$$$(wc -l < $(HANDOFF_FLOOR_FAULT)/negative.ports), failed on their floor: $$$$(wc -l < $(HANDOFF_FLOOR_FAULT)/floor.ports), other lines: $$$$others"; \
+	echo "inputs and corners with a negative model hold: $$$$(wc -l < $(HANDOFF_FLOOR_FAULT)/negative.ports), failed on their floor: $$$$(wc -l < $(HANDOFF_FLOOR_FAULT)/floor.ports), other lines: $$$$others"; \
 	if [ $$$$status -eq 1 ] && [ -s $(HANDOFF_FLOOR_FAULT)/negative.ports ] && [ $$$$others -eq 0 ] \
 	    && cmp -s $(HANDOFF_FLOOR_FAULT)/negative.ports $(HANDOFF_FLOOR_FAULT)/floor.ports; then \
-	    echo "PASS check-handoff-model-context-floor-fault: the floors failed on every input whose hold the base's model misses at FF, and on nothing else"; \
-	else echo "FAIL check-handoff-model-context-floor-fault: exit $$$$status, the base's missed hold was not caught at those inputs alone"; exit 1; fi
+	    echo "PASS check-handoff-model-context-floor-fault: the floors failed on every input whose hold the released base model misses, and on nothing else"; \
+	else echo "FAIL check-handoff-model-context-floor-fault: exit $$$$status, the released model's missed hold was not caught at those inputs alone"; exit 1; fi
 endef
 $(eval $(call handoff_floor_fault))
 .PHONY: check-handoff-model-context-floor-fault
-endif
 
 .PHONY: check-handoff-model check-handoff-model-fault $(foreach revision,$(HANDOFF_REVISIONS),check-handoff-model-$(revision)) \
     check-handoff-model-context check-handoff-model-context-fault \
