@@ -144,35 +144,45 @@ check-pins-frame-fault:
 	    echo "PASS check-pins-frame-fault: the comparison refused the unframed LEF"; \
 	else echo "FAIL check-pins-frame-fault: exit $$status, the unframed LEF was not refused"; exit 1; fi
 
-# Final DEFs of the base and the second revision against release 1.2's
-# (runs/release-1.2-final-defs.sha256), so that a release run shows that the
-# 900 MHz layouts did not move. Lines that differ are printed.
+# Final DEFs against a release's record, so that a release run shows which
+# layouts did not move: the 900 MHz base and second revision against
+# release 1.2's (runs/release-1.2-final-defs.sha256), and the 1.0 GHz grade
+# against release 1.3's (runs/release-1.3-grade-final-defs.sha256). Lines
+# that differ are printed.
 BASE_DEFS_RECORD ?= runs/release-1.2-final-defs.sha256
 BASE_DEFS := gsch_slice/final/gsch_slice.def gsch_engine/final/gsch_engine.def \
     gsch_top/final/gsch_top.def gsch_top-rev2/final/gsch_top.def
+GRADE_DEFS_RECORD ?= runs/release-1.3-grade-final-defs.sha256
+GRADE_DEFS := 1ghz/gsch_slice/final/gsch_slice.def 1ghz/gsch_engine/final/gsch_engine.def 1ghz/gsch_top/final/gsch_top.def
 
-.PHONY: check-base-defs check-base-defs-fault record-base-defs
-check-base-defs:
-	@grep -v '^#' $(abspath $(BASE_DEFS_RECORD)) > $(abspath build)/base_defs.sha256
-	@test "$$(wc -l < $(abspath build)/base_defs.sha256)" -eq $(words $(BASE_DEFS)) || \
-	    { echo "FAIL check-base-defs: $(BASE_DEFS_RECORD) does not list the $(words $(BASE_DEFS)) DEFs"; exit 1; }
-	@cd $(abspath build) && if sha256sum --strict -c base_defs.sha256; then \
-	    echo "PASS check-base-defs: the $(words $(BASE_DEFS)) final DEFs equal release 1.2's"; \
-	else echo "FAIL check-base-defs: a final DEF differs from release 1.2's, or is missing"; exit 1; fi
+# $(1) name, $(2) variable of the record, $(3) variable of the DEFs, $(4)
+# release, $(5) what the record holds, $(6) the top's DEF
+define defs_check
+.PHONY: check-$(1)-defs check-$(1)-defs-fault record-$(1)-defs
+check-$(1)-defs:
+	@grep -v '^#' $$(abspath $$($(2))) > $(abspath build)/$(1)_defs.sha256
+	@test "$$$$(wc -l < $(abspath build)/$(1)_defs.sha256)" -eq $(words $($(3))) || \
+	    { echo "FAIL check-$(1)-defs: $$($(2)) does not list the $(words $($(3))) DEFs"; exit 1; }
+	@cd $(abspath build) && if sha256sum --strict -c $(1)_defs.sha256; then \
+	    echo "PASS check-$(1)-defs: the $(words $($(3))) final DEFs equal release $(4)'s"; \
+	else echo "FAIL check-$(1)-defs: a final DEF differs from release $(4)'s, or is missing"; exit 1; fi
 
 # The same check against a record whose top hash has one digit changed must fail on the top alone.
-check-base-defs-fault:
-	@status=0; $(MAKE) --no-print-directory check-base-defs BASE_DEFS_RECORD=tests/cases/base_defs/top_changed.sha256 \
-	    > $(abspath build)/base_defs_fault.log 2>&1 || status=$$?; cat $(abspath build)/base_defs_fault.log; \
-	if [ $$status -ne 0 ] && [ "$$(grep -c ': FAILED' $(abspath build)/base_defs_fault.log)" -eq 1 ] \
-	    && grep -q '^gsch_top/final/gsch_top.def: FAILED' $(abspath build)/base_defs_fault.log; then \
-	    echo "PASS check-base-defs-fault: the changed top hash alone was caught"; \
-	else echo "FAIL check-base-defs-fault: exit $$status, the changed top hash alone was not caught"; exit 1; fi
+check-$(1)-defs-fault:
+	@status=0; $$(MAKE) --no-print-directory check-$(1)-defs $(2)=tests/cases/$(1)_defs/top_changed.sha256 \
+	    > $(abspath build)/$(1)_defs_fault.log 2>&1 || status=$$$$?; cat $(abspath build)/$(1)_defs_fault.log; \
+	if [ $$$$status -ne 0 ] && [ "$$$$(grep -c ': FAILED' $(abspath build)/$(1)_defs_fault.log)" -eq 1 ] \
+	    && grep -q '^$(6): FAILED' $(abspath build)/$(1)_defs_fault.log; then \
+	    echo "PASS check-$(1)-defs-fault: the changed top hash alone was caught"; \
+	else echo "FAIL check-$(1)-defs-fault: exit $$$$status, the changed top hash alone was not caught"; exit 1; fi
 
 # Writes the record from the build as it stands. Run it only on a build of
 # the released sources.
-record-base-defs:
-	@{ echo "# Final DEFs of the base and the second revision, paths in build/"; \
-	   echo "# Written by 'make record-base-defs' on the build of commit $$(git rev-parse --short HEAD)"; \
-	   cd $(abspath build) && sha256sum $(BASE_DEFS); } > $(BASE_DEFS_RECORD).new
-	mv $(BASE_DEFS_RECORD).new $(BASE_DEFS_RECORD)
+record-$(1)-defs:
+	@{ echo "# Final DEFs of $(5), paths in build/"; \
+	   echo "# Written by 'make record-$(1)-defs' on the build of commit $$$$(git rev-parse --short HEAD)"; \
+	   cd $(abspath build) && sha256sum $($(3)); } > $$($(2)).new
+	mv $$($(2)).new $$($(2))
+endef
+$(eval $(call defs_check,base,BASE_DEFS_RECORD,BASE_DEFS,1.2,the base and the second revision,gsch_top/final/gsch_top.def))
+$(eval $(call defs_check,grade,GRADE_DEFS_RECORD,GRADE_DEFS,1.3,the 1.0 GHz grade,1ghz/gsch_top/final/gsch_top.def))
