@@ -61,22 +61,29 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release run: both revisions and the 1.0 GHz grade rebuilt to GDS, the
-# whole sign-off of every level one at a time, partitions first, and the own
-# checks on the same layouts, with the base's final DEFs against release 1.2's. Each step runs even after a failure; a sign-off counts as passed
-# only with SIGNOFF PASS, and OPEN is listed as open.
+# Release run: both revisions and the 1.0 GHz grade rebuilt to GDS, ECO 1
+# on the released tops of both revisions, the whole sign-off of every level
+# that ships, one at a time, partitions first, and the own checks on the same
+# layouts, with the final DEFs against the records of releases 1.2 and 1.3.
+# The released tops of release 1.2 are rebuilt, since ECO 1 starts from them,
+# but ship no more and are not signed off again. Each step runs even after a
+# failure; a sign-off counts as passed only with SIGNOFF PASS, and OPEN is
+# listed as open.
 # The grade's hand-off views and their checks
 GRADE_HANDOFF_STEPS := handoff-1ghz check-handoff-sdc-1ghz check-handoff-model-1ghz check-handoff-model-context-1ghz
 
-SIGNOFF_LEVELS := gsch_slice gsch_engine gsch_top gsch_top-rev2 gsch_slice_1ghz gsch_engine_1ghz gsch_top_1ghz
-SIGNOFF_CHECKS := check-base-defs $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-gsch_top-rev2 \
-    checks checks-rev2 check-clock check-clock-rev2 flat-timing flat-timing-rev2 \
-    check-blackbox-markers check-blackbox-markers-rev2 handoff check-handoff-sdc check-handoff-model \
-    check-handoff-model-context \
+GDS_LEVELS := gsch_slice gsch_engine gsch_top gsch_top-rev2 gsch_top-eco1 gsch_top-rev2-eco1 \
+    gsch_slice_1ghz gsch_engine_1ghz gsch_top_1ghz
+SIGNOFF_LEVELS := gsch_slice gsch_engine gsch_top-eco1 gsch_top-rev2-eco1 gsch_slice_1ghz gsch_engine_1ghz gsch_top_1ghz
+SIGNOFF_CHECKS := check-base-defs check-grade-defs $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-gsch_top-rev2 \
+    check-eco1-defs checks checks-eco1 $(foreach level,gsch_top-eco1 gsch_top-rev2-eco1,check-clock-$(level) flat-timing-$(level)) \
+    check-blackbox-markers-eco1 check-blackbox-markers-rev2-eco1 \
+    handoff-released handoff check-handoff-sdc check-handoff-model check-handoff-model-context check-eco1-model \
     $(foreach level,$(LEVELS),check-floorplan-$(level)_1ghz) checks-1ghz check-clock-1ghz flat-timing-1ghz \
     check-blackbox-markers-1ghz $(GRADE_HANDOFF_STEPS) \
-    check-base-defs-fault check-pins-fault check-pins-frame-fault check-blackbox-markers-fault \
-    check-handoff-sdc-fault check-handoff-model-fault check-handoff-model-context-fault \
+    check-base-defs-fault check-grade-defs-fault check-eco1-defs-fault check-eco1-model-fault \
+    check-pins-fault check-pins-frame-fault check-blackbox-markers-fault \
+    check-handoff-sdc-fault check-handoff-model-fault check-handoff-model-context-fault check-handoff-model-context-floor-fault \
     check-handoff-sdc-fault-1ghz check-handoff-model-fault-1ghz check-handoff-model-context-fault-1ghz \
     check-handoff-model-context-floor-fault-1ghz
 SIGNOFF_SUMMARY := build/signoff/summary.txt
@@ -84,7 +91,7 @@ SIGNOFF_SUMMARY := build/signoff/summary.txt
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY))
 	@echo "Release run on $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes'), $$(signoff --version)" > $(SIGNOFF_SUMMARY)
-	@for step in $(foreach level,$(SIGNOFF_LEVELS),gds-$(level)) $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)) $(SIGNOFF_CHECKS); do \
+	@for step in $(foreach level,$(GDS_LEVELS),gds-$(level)) $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)) $(SIGNOFF_CHECKS); do \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory -j 4 $$step > build/signoff/$$step.log 2>&1; status=$$?; \
 	    verdict=$$(grep -hoE '^SIGNOFF [A-Z]+' build/signoff/$$step.log | tail -1); \
