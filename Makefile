@@ -27,7 +27,7 @@ endif
 
 # Testbench and mutants on the RTL
 bench:
-	signoff run signoff/gsch_top$(GRADE_SUFFIX).toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/gsch_top$(GRADE_SUFFIX).bench
+	signoff run signoff/gsch_top$(GRADE_SUFFIX).toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/gsch_top$(GRADE_SUFFIX).bench
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
@@ -38,7 +38,7 @@ early: $(foreach level,$(LEVELS),early-$(level))
 bench-1ghz:
 	@if [ -n "$(wildcard eco/1ghz/*.patch)" ]; then \
 	    $(MAKE) --no-print-directory GRADE=1ghz rtl && \
-	    signoff run signoff/gsch_top_1ghz.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/gsch_top_1ghz.bench; \
+	    signoff run signoff/gsch_top_1ghz.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/gsch_top_1ghz.bench; \
 	else echo "bench-1ghz: not run, eco/1ghz holds no patch, so the grade's RTL is rtl/, which the base's bench run judges"; fi
 
 # Every landing: the testbench and its mutants, the slice through global placement with
