@@ -75,6 +75,22 @@ gsch_top,setup_slack_ns,0.022046
 gsch_top,synth_cells,3840
 gsch_top,timed_endpoints,9016
 gsch_top,wire_length_um,57889.6
+gsch_top-eco1,bench_cycles_per_100_arrivals,200
+gsch_top-eco1,bench_grant_latency_cycles,15
+gsch_top-eco1,bench_refill_cycles_per_message,16.07
+gsch_top-eco1,cell_area_um2,1301.56
+gsch_top-eco1,core_area_um2,47381.4
+gsch_top-eco1,die_area_um2,53475.6
+gsch_top-eco1,excepted_endpoints,4
+gsch_top-eco1,exceptions,6
+gsch_top-eco1,hold_slack_ns,0.011324
+gsch_top-eco1,max_delays_ns,2.222
+gsch_top-eco1,period_ns,1.111
+gsch_top-eco1,power_mw,207.448
+gsch_top-eco1,setup_slack_ns,0.02043
+gsch_top-eco1,synth_cells,3840
+gsch_top-eco1,timed_endpoints,9016
+gsch_top-eco1,wire_length_um,58396.2
 gsch_top-rev2,bench_cycles_per_100_arrivals,200
 gsch_top-rev2,bench_grant_latency_cycles,15
 gsch_top-rev2,bench_refill_cycles_per_message,16.07
@@ -92,6 +108,23 @@ gsch_top-rev2,setup_slack_ns,0.046593
 gsch_top-rev2,synth_cells,3840
 gsch_top-rev2,timed_endpoints,9016
 gsch_top-rev2,wire_length_um,58825.7
+gsch_top-rev2-eco1,bench_cycles_per_100_arrivals,200
+gsch_top-rev2-eco1,bench_grant_latency_cycles,15
+gsch_top-rev2-eco1,bench_refill_cycles_per_message,16.07
+gsch_top-rev2-eco1,cell_area_um2,1337.9
+gsch_top-rev2-eco1,core_area_um2,47075.2
+gsch_top-rev2-eco1,die_area_um2,48128
+gsch_top-rev2-eco1,excepted_endpoints,4
+gsch_top-rev2-eco1,exceptions,6
+gsch_top-rev2-eco1,hold_slack_ns,0.010334
+gsch_top-rev2-eco1,max_delays_ns,2.222
+gsch_top-rev2-eco1,outline_ratio,1.69551
+gsch_top-rev2-eco1,period_ns,1.111
+gsch_top-rev2-eco1,power_mw,207.426
+gsch_top-rev2-eco1,setup_slack_ns,0.034395
+gsch_top-rev2-eco1,synth_cells,3840
+gsch_top-rev2-eco1,timed_endpoints,9016
+gsch_top-rev2-eco1,wire_length_um,59144.4
 gsch_top_1ghz,bench_cycles_per_100_arrivals,200
 gsch_top_1ghz,bench_grant_latency_cycles,15
 gsch_top_1ghz,bench_refill_cycles_per_message,16.07
