@@ -9,14 +9,17 @@ edge, with AXI4-Lite registers on the north edge. It contains four slices
 Ports, formats and registers are in the interface specification, and the
 design is in the specification.
 
-The block ships in two revisions. The base revision is the routed top of
-run aclk-port-1, judged by its whole sign-off in signoff-top-11 and in the
-release run release-5. The second revision cedes a strip along the south
-edge to the packet buffer. It is the routed top of the same run, judged in
-signoff-rev2-2 and release-5. Both differ
-from release 1.1 (runs top-hold-1 and rev2-1) by the buffer that drives
-``s_axil_aclk`` and the top's routing after the tree. Every figure below
-names the run or file that gave it.
+The block ships in two revisions. The second revision cedes a strip along
+the south edge to the packet buffer. From release 1.4 each revision ships
+as its ECO 1 top (``gsch_top-eco1`` and ``gsch_top-rev2-eco1``): the
+routed top of release 1.2 with 39 hold buffers added ahead of the
+AXI4-Lite capture registers, so that the timing models meet those inputs'
+hold in a chip at every corner with a minimum input delay of 0 (run eco1-1,
+see `ECO 1`_). The release 1.2 tops are the routed tops of run aclk-port-1
+(signoff-top-11, signoff-rev2-2, release-5), which differ from release 1.1
+(runs top-hold-1 and rev2-1) by the buffer that drives ``s_axil_aclk`` and
+the top's routing after the tree. Every figure below names the run or file
+that gave it.
 
 A 1.0 GHz speed grade of the base revision, ``gsch_top_1ghz``, has the
 same die, pins and behaviour. Its differences are in `The 1.0 GHz speed
@@ -731,7 +734,8 @@ Timing models
 -------------
 
 Every figure in this section comes from run handoff-model-3, on the
-layouts of commit a9cb1d4. In them a buffer of its own
+release 1.2 layouts of commit a9cb1d4, unless it names another run. The
+ECO 1 models of release 1.4 differ from those only as `ECO 1`_ gives. In them a buffer of its own
 (``aclk_port_buffer``) drives ``s_axil_aclk`` from the divider's output,
 ahead of the root buffer of the ``clk_axi`` tree (see Clocks). Each model
 has one clock pin, ``clk``. Every setup, hold and clock-to-output arc is
@@ -949,10 +953,13 @@ routed top gives the model's setup exactly, at every corner.
      - 296.65, 307.94
      - 251.06, 258.34
 
-So the model asks 48.6 ps (60.9 ps in the second revision) more setup of
-``s_axil_aresetn`` than the block does at SS. Its hold is the block's,
-since the block's hold binds at a ``clk_axi`` register with or without the
-exception.
+So the release 1.2 model asked 48.6 ps (60.9 ps in the second revision)
+more setup of ``s_axil_aresetn`` than the block did at SS. Its hold is the
+block's, since the block's hold binds at a ``clk_axi`` register with or
+without the exception. In the ECO 1 tops the hold buffer ahead of
+``axi_reset_stage_q`` makes that register's path the worst in both, and
+the model's setup equals the block's at every corner (-163.07 ps at SS in
+the base, handoff-eco1-1).
 
 The load on ``s_axil_aclk``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1045,7 +1052,7 @@ Every relation is the block's (2,222 ps for setup, 0 for hold on all 73
 ports with a path, at every corner, in both revisions). Every slack is
 lower in the model, by the same amount on nearly every port.
 
-.. list-table:: AXI4-Lite slack in ps, model with the context against block, base (handoff-model-3)
+.. list-table:: AXI4-Lite slack in ps, model with the context against block, base ECO 1 top (handoff-eco1-1)
    :header-rows: 1
 
    * - Ports and check
@@ -1053,44 +1060,90 @@ lower in the model, by the same amount on nearly every port.
      - TT
      - FF
    * - inputs, setup: worst model, worst block, difference
-     - 732.71, 771.24, -38.53 to -34.52
-     - 849.46, 878.77, -29.37 to -27.07
-     - 910.94, 935.01, -24.15 to -22.82
+     - 624.70, 662.69, -37.99 to -34.53
+     - 782.21, 810.93, -28.72 to -27.07
+     - 864.51, 888.04, -23.59 to -22.83
    * - inputs, hold
-     - 14.53, 48.69, -34.17
-     - -2.99, 23.70, -26.69
-     - -13.50, 9.07, -22.57
+     - 99.29, 133.46, -34.18 to -34.17
+     - 54.69, 81.37, -26.69 to -26.68
+     - 28.73, 51.29, -22.57 to -22.56
    * - outputs, setup
-     - 768.07, 802.54, -34.83 to -34.32
-     - 868.52, 895.84, -27.32 to -26.84
-     - 925.70, 948.37, -22.92 to -22.59
+     - 768.03, 802.52, -34.84 to -34.33
+     - 868.50, 895.82, -27.32 to -26.85
+     - 925.69, 948.36, -22.92 to -22.59
    * - outputs, hold
-     - 68.78, 103.58, -35.25 to -34.80
-     - 43.43, 70.65, -27.57 to -27.19
-     - 28.59, 51.54, -23.20 to -22.93
+     - 68.79, 103.59, -35.25 to -34.80
+     - 43.44, 70.66, -27.58 to -27.19
+     - 28.59, 51.55, -23.22 to -22.93
    * - ``s_axil_aresetn`` setup
-     - 837.76, 920.85, -83.09
-     - 917.96, 984.79, -66.83
-     - 962.83, 1,012.75, -49.92
+     - 777.00, 811.53, -34.53
+     - 888.37, 915.44, -27.07
+     - 944.11, 966.94, -22.83
 
 The forwarded clock and the capturing or launching ``clk_axi`` register
 share the clock path from the ``clk`` pin to the divider's output. The
-block removes that path's derate pessimism from each of these checks
-(36.5 ps at SS on the hold of ``s_axil_araddr[2]``). In the model the two
-clocks are separate arcs, which a timer cannot credit, so the model is
-pessimistic by that amount: 34 to 39 ps at SS, 27 to 30 ps at TT and 22
-to 24 ps at FF. ``s_axil_aresetn`` setup adds the dropped exception above.
-The second revision gives the same picture (-39.09 to -34.42 ps at SS,
--95.54 ps on ``s_axil_aresetn`` setup). These are listed, with their
-bounds, in ``tests/handoff/context_differences.txt``.
+block removes that path's derate pessimism from each of these checks. In
+the model the two clocks are separate arcs, which a timer cannot credit, so
+the model is pessimistic by that amount: 34 to 39 ps at SS, 27 to 29 ps at
+TT and 22 to 24 ps at FF. The second revision gives the same picture
+(-38.66 to -34.42 ps at SS). These are listed, with their bounds, in
+``tests/handoff/context_differences.txt``. In release 1.2,
+``s_axil_aresetn`` setup also lost the dropped exception above (-83.09 ps
+at SS). ECO 1's buffer ahead of ``axi_reset_stage_q`` makes that register's
+path the worst on both sides, so it now differs by the common path alone.
 
-The hold of the AXI4-Lite inputs is where this matters. With the
-interface's 0 ps minimum input delay the model misses hold by up to
-13.5 ps at FF (3.0 ps at TT), where the routed top meets it with 9.1 ps
-(23.7 ps). A chip timed with the model must either give those inputs at
-least 14 ps of minimum delay at FF or take the block's own figure, which
-sign-off judges, for these paths. No way to give the model the block's
-common path credit was tried.
+The hold of the AXI4-Lite inputs is where this matters. The chip times
+them against the model with the interface's minimum input delay of 0, and
+the model meets their hold at every corner:
+
+.. list-table:: Least AXI4-Lite input hold slack in ps with a minimum input delay of 0, model in its chip context (block in brackets)
+   :header-rows: 1
+
+   * - Top
+     - SS
+     - TT
+     - FF
+   * - base, release 1.2 (handoff-model-3)
+     - 14.53 (48.69)
+     - -2.99 (23.70)
+     - -13.50 (9.07)
+   * - base, ECO 1 (handoff-eco1-1)
+     - 99.29 (133.46)
+     - 54.69 (81.37)
+     - 28.73 (51.29)
+   * - second revision, release 1.2 (handoff-model-3)
+     - 8.15 (42.58)
+     - -2.10 (24.72)
+     - -13.25 (9.42)
+   * - second revision, ECO 1 (handoff-eco1-1)
+     - 94.13 (128.55)
+     - 55.56 (82.38)
+     - 31.60 (54.27)
+
+``make check-handoff-model-context`` holds every AXI4-Lite input's model
+hold slack at SS, TT and FF to 0 or more (``tests/handoff/context_floors.txt``),
+whatever the listed differences allow. The margin is derived in the
+specification (AXI4-Lite input hold). Release 1.2 and 1.3 asked a chip
+that used their 900 MHz models to give these inputs at least 14 ps of
+minimum input delay at FF. That request is withdrawn for the release 1.4
+models.
+
+A chip that loaded the release 1.2 or 1.3 models of ``gsch_top`` must take
+every view of the revision from release 1.4 together: the GDS, LEF,
+netlist, SPEF and Liberty at SS, TT and FF. The pins, the die and the
+library and cell names are unchanged, so the chip's floorplan, netlist and
+scripts stand. The Liberty changes on the AXI4-Lite inputs' setup and hold
+arcs (up to 52.7 ps at FF and 115.9 ps at SS) and within 1.3 ps elsewhere,
+and the cell area grows by 3.9 um2 (`ECO 1`_). An extra minimum input delay
+that the chip put on the AXI4-Lite inputs for the 1.2 models can be
+removed. The released GDS must not be mixed with the new models, since the
+new models time buffers that only the new layout holds.
+
+``make check-handoff-model-context-floor-fault`` runs the floors on the
+release 1.2 base top and model (``make handoff-released`` writes them), at
+SS, TT and FF. It must fail on the floor of exactly the inputs and corners
+whose model hold is negative there, and on nothing else. It does, on 39 of
+them (handoff-eco1-1).
 
 ``make check-handoff-model-context-fault`` runs the same comparison on the
 base with a copy of the context file from which
@@ -1296,6 +1349,55 @@ signal and clock pins with the same layer, rectangle and side (``make
 check-pins``). ``make check-pins-fault`` shows it failing on a pin moved by
 0.128 um, and ``make check-pins-frame-fault`` on an abstract whose frame it
 can't establish.
+
+ECO 1
+-----
+
+ECO 1 is a late change on the routed tops of both revisions. It adds one
+hold buffer (``HB3xp67`` or ``HB4xp67``, RVT) ahead of each of the 39
+AXI4-Lite capture registers whose hold from an input was short of the
+margin that the specification derives (AXI4-Lite input hold), next to the
+register's D pin. Nothing else moves: the partitions, the pins, the clock
+trees and every other cell keep their places, and only the 39 split nets
+and the 39 new nets were routed again. The frozen design is untouched, so
+``make`` still rebuilds the release 1.2 tops, and ``make check-base-defs``
+still finds their final DEFs equal to release 1.2's. ``flow/eco1.tcl`` is
+the ECO's script, ``make eco1`` runs it on both revisions, and
+``runs/eco1.rst`` records it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base (``gsch_top-eco1``)
+     - Second revision (``gsch_top-rev2-eco1``)
+   * - starts from
+     - ``build/gsch_top/final``
+     - ``build/gsch_top-rev2/final``
+   * - hold buffers added
+     - 34 ``HB4xp67``, 5 ``HB3xp67``
+     - 36 ``HB4xp67``, 3 ``HB3xp67``
+   * - cells of the top
+     - 7,841 (7,802 before)
+     - 8,290 (8,251 before)
+   * - sign-off configuration
+     - ``signoff/gsch_top_eco1.toml``
+     - ``signoff/gsch_top_rev2_eco1.toml``
+   * - hand-off folder
+     - ``build/handoff/base``
+     - ``build/handoff/rev2``
+
+``make check-eco1-defs`` compares each ECO'd final DEF with the released one
+and finds the 39 buffers on 39 split nets, the fillers that gave way beside
+them, and no other change: no other cell, connection, pin or supply shape,
+and no other net's wiring (eco1-1). ``make check-eco1-model`` compares the
+new timing models with the released ones arc by arc at SS, TT and FF. Only
+the AXI4-Lite inputs' setup and hold arcs move by the buffers' delay (up to
+52.7 ps at FF, 74.9 ps at TT and 115.9 ps at SS). Coupling to the new
+wires moves other arcs by a fraction of a picosecond at FF and at most
+1.3 ps at SS (``scan_out[2]`` of the second revision), and the pins'
+capacitance by at most 0.04 fF. Every bound and its cause is in
+``tests/eco/model_bounds.txt``.
 
 The 1.0 GHz speed grade
 -----------------------

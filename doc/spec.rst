@@ -980,6 +980,51 @@ file is small and placed next to the divider to keep that tree short. The
 the status paths from ``clk`` into the register file need hold buffers for
 that.
 
+AXI4-Lite input hold
+~~~~~~~~~~~~~~~~~~~~
+
+A chip times our AXI4-Lite inputs through the top's timing model, with the
+interface's minimum input delay of 0 against the forwarded ``s_axil_aclk``.
+Inside the block the forwarded clock and the ``clk_axi`` capture registers
+share the clock path from the ``clk`` pin to the divider's output, and the
+block's own timing removes the derate pessimism of that path. The model has
+the two clocks as separate arcs, so the chip's timer cannot remove it, and
+every AXI4-Lite hold slack reads lower in the model than in the block by
+that amount. The context check measures it on each revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Model less block, AXI4-Lite input hold
+   * - SS
+     - -34.2 ps (-34.4 in the second revision)
+   * - TT
+     - -26.7 ps (-26.8)
+   * - FF
+     - -22.6 ps (-22.7)
+
+So an input meets hold in the chip only if the block keeps more than that
+at its capture register. FF binds, because the block's own hold slack falls
+from SS to FF faster than the pessimism does. Release 1.2 kept
+9.1 ps at FF, and its model missed hold by up to 13.5 ps (3.0 ps at TT).
+
+We keep 50 ps at FF in the block on every AXI4-Lite input, with the
+interface's minimum input delay of 0 and an ideal input edge, as the model
+is written. That is the 40 ps that the 1.0 GHz grade's flow adds to the
+inputs' hold requirement on top of the flow's usual 10 ps hold margin. It
+leaves the model about 27 ps at FF after the 23 ps of pessimism, which
+covers the hold that flat timing reads worse than a block alone (4 to
+6 ps) and a chip's own clock uncertainty on the forwarded clock. At SS and
+TT the delay cells that give this margin are slower still, so those corners
+keep more. Setup pays the same delay, and these inputs keep over 600 ps of
+setup slack at SS.
+
+The 900 MHz tops get this margin from ECO 1, which adds hold buffers on the
+released routed databases (runs/eco1.rst). The 1.0 GHz grade gets it from
+its flow, which times the inputs with a minimum input delay 40 ps below 0
+while it repairs hold.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
@@ -1371,8 +1416,8 @@ The grade hands over the same views as the base. Its timing model must
 also meet the hold of the AXI4-Lite inputs at FF in its chip context with a
 minimum input delay of 0. The 1.2 models miss it by up to 13.5 ps, because
 a model cannot credit the clock path that ``clk_axi`` and the forwarded
-clock share (22 to 39 ps of pessimism over the corners, see the integration
-notes, The AXI4-Lite link). So the grade's layout times these inputs with a minimum input delay
+clock share (22 to 39 ps of pessimism over the corners, see `AXI4-Lite
+input hold`_). So the grade's layout times these inputs with a minimum input delay
 40 ps below the interface's 0 while it repairs hold, and the repair keeps
 that margin on top of its usual 10 ps. The delay comes from their setup,
 which kept at least 771 ps of slack at SS in release 1.2 (handoff-model-3),

@@ -758,6 +758,36 @@ sources the run used.
      - 0
      - 1,960, 1,507 and 1,948 (M4.W.3, tool rows)
      - 50 of 53 steps: slices and engines PASS, three tops OPEN on the tool row alone; every own check and fault case passes; base DEFs equal release 1.2's (release 1.3)
+   * - eco1-1
+     - ddb3cb6
+     - ECO 1 on both 900 MHz tops
+     - ECO and final stage
+     - +0.018 (base), +0.028 (second revision), unchanged
+     - 0
+     - +0.012, +0.008 at FF, unchanged
+     - 0
+     - 0
+     - 39 hold buffers a top (7,841 and 8,290 cells); least AXI4-Lite input hold at FF with a minimum input delay of 0, ideal edge: +0.051, +0.054
+   * - handoff-eco1-1
+     - 5f6aad2 to 9057753
+     - ECO 1 tops, both revisions
+     - hand-off views and checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - pins, SDC, model, context (every floor met) and ECO model comparison pass; least model hold of an AXI4-Lite input at SS, TT, FF +0.099, +0.055, +0.029 (base), +0.094, +0.056, +0.032 (second revision)
+   * - signoff-eco1-1, signoff-rev2-eco1-1
+     - 5fa2e61 (layouts of eco1-1)
+     - ECO 1 tops, both revisions
+     - whole sign-off with --record
+     - +0.020, +0.034
+     - 0
+     - +0.011, +0.010
+     - 0
+     - 1,960 and 1,507 (M4.W.3, tool rows)
+     - base OPEN on the tool row alone; second revision FAIL on drc alone, its row added during the run; frozen: 39 cells added, none moved
 
 Records
 -------
@@ -784,3 +814,4 @@ Records
 * `1.0 GHz grade: synthesis, placement and the first layouts <grade-1.rst>`_
 * `Release run release-6 <release-6.rst>`_
 * `Hand-off SDCs resolved on the routed levels <handoff-sdc-1.rst>`_
+* `ECO 1: AXI4-Lite input hold of the 900 MHz tops <eco1.rst>`_
