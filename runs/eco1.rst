@@ -40,7 +40,11 @@ and ``HB2`` never did, ``HB3`` did on 5 pins of the base (3 of the second
 revision) and ``HB4``, about 44 ps at FF, on the rest. None needed a
 second buffer. The capture registers are ``u_axil_regs``' address, data,
 strobe and handshake registers and ``axi_reset_stage_q``, and every
-AXI4-Lite input with a path has its worst path into one of them.
+AXI4-Lite input with a path has its worst path into one of them. They sit
+in the register file at the north end of the centre column, and the
+buffers lie among them, within x = 136 to 144 um and y = 177 to 186 um in
+both revisions. ``runs/eco1-1-base.txt`` and ``runs/eco1-1-rev2.txt`` list each
+pin with its buffer, the buffer's place and the pin's hold after routing.
 
 Fillers within 8 um and two rows of each register were taken out, every
 other cell was locked, and the legalizer placed the new cells. The nets
