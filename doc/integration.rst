@@ -29,8 +29,9 @@ Hand-off
 --------
 
 ``make handoff`` builds the views of each revision into its own folder
-under ``build/handoff/``. None of them is committed, and each is rebuilt
-from the committed sources.
+under ``build/handoff/``, from the ECO 1 top of that revision and the
+routed partitions. None of them is committed, and each is rebuilt from the
+committed sources.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +59,8 @@ from the committed sources.
        FF, resolved on its routed database (see Constraints)
    * - pin comparison
      - every signal and clock pin's layer, rectangle and side in the
-       second revision against the base, in the DEF and in the LEF
+       second revision against the base, and in the base's ECO 1 top
+       against the release 1.2 top, in the DEF and in the LEF
 
 The timing models are written from the functional constraints, with
 ``scan_en`` timed as an input as in the partitions' own models. A model
