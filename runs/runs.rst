@@ -789,6 +789,17 @@ sources the run used.
      - 1,960 and 1,507 (M4.W.3, tool rows)
      - base OPEN on the tool row alone; second revision FAIL on drc alone, its row added during the run; frozen: 39 cells added, none moved
 
+   * - release-7
+     - 7b6ccaf
+     - every level that ships, both revisions with ECO 1 and the 1.0 GHz grade
+     - release run from empty
+     - +0.020 (base), +0.034 (second revision), +0.010 (grade)
+     - 0
+     - +0.011, +0.010, +0.011
+     - 0
+     - 1,960, 1,507 and 1,948 (M4.W.3, tool rows)
+     - 60 of 63 steps: slices and engines PASS, three tops OPEN on the tool row alone; every own check and fault case passes; ECO 1 DEFs equal eco1-1's, release 1.2 tops' equal release 1.2's, the grade's equal release 1.3's (release 1.4)
+
 Records
 -------
 
@@ -815,3 +826,4 @@ Records
 * `Release run release-6 <release-6.rst>`_
 * `Hand-off SDCs resolved on the routed levels <handoff-sdc-1.rst>`_
 * `ECO 1: AXI4-Lite input hold of the 900 MHz tops <eco1.rst>`_
+* `Release run release-7 <release-7.rst>`_
