@@ -2,9 +2,9 @@ source $::env(FLOW_SCRIPTS)/lib/setup.tcl
 source $::env(FLOW_SCRIPTS)/lib/stages.tcl
 
 # ECO 1: delay cells ahead of the AXI4-Lite capture registers of a released
-# routed top. Timed at FF alone, since with the slow corner loaded too the
-# divided clock's latency mixes both corners and hold at s_axil_aclk reads
-# better than sign-off's.
+# routed top. Timed at FF alone, as sign-off times one corner at a time,
+# since with the slow corner loaded too a divided clock's latency can mix
+# both corners.
 set released $::env(ECO_FROM)/$level.odb
 set ::clock_tree_built 1
 read_physical

@@ -19,12 +19,15 @@ check-base-defs``). The hand-off and the checks ran on commits 5f6aad2 to
 The ECO
 -------
 
-``flow/eco1.tcl`` reads a released top with the FF libraries alone. With
-the slow corner loaded too, the divided clock's latency mixes both corners
-and hold at ``s_axil_aclk`` read about 4 ps better than sign-off's. The
-constraints are the functional SDC without ``set_driving_cell``, plus
-40 ps more hold required on every AXI4-Lite input, and the target is the
-flow's hold margin of 10 ps. 39 capture pins fell short, from -30.9 to
+``flow/eco1.tcl`` reads a released top with the FF libraries alone, as
+sign-off times one corner at a time, since with several corners loaded a
+divided clock's latency can mix them. (On these paths a session with SS
+and FF loaded read the same hold at FF, 12.7 ps on ``s_axil_wdata[6]``.)
+The constraints are the functional SDC without ``set_driving_cell``, as
+the model is written: the ports' driving cells give the inputs slower
+edges and 3.6 ps more hold (12.7 against 9.1 ps on that input), which the
+model does not keep. On top come 40 ps more hold required on every
+AXI4-Lite input, and the target is the flow's hold margin of 10 ps. 39 capture pins fell short, from -30.9 to
 -12.2 ps in the base:
 
 .. code-block:: text
@@ -51,7 +54,7 @@ other cell was locked, and the legalizer placed the new cells. The nets
 whose pins changed (39 split, 39 new) lost their wires, and the router
 routed them from incremental global routes with 0 violations. The rows
 were filled again. The ECO takes about 10 s a revision, and the final
-stage (``flow/finish.tcl``, the base's) about a minute.
+stage (``flow/finish.tcl``, the base's) about 6 s.
 
 Results
 -------
