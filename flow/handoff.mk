@@ -9,6 +9,15 @@ HANDOFF_LEVELS := $(HANDOFF_PARTITIONS) gsch_top
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
 
+# The grade's views are written with the base's names into built/, and the
+# hand-off renames every level with the grade's suffix, so that a chip
+# library can hold both grades.
+HANDOFF_MADE := $(if $(GRADE),$(HANDOFF_BUILD)/built,$(HANDOFF_BUILD))
+HANDOFF_SUFFIX := $(GRADE_SUFFIX)
+handoff_name = $(1)$(HANDOFF_SUFFIX)
+handoff_comma := ,
+handoff_space := $(subst ,, )
+
 # Routed top of each revision: the ECO 1 tops of the base and the second
 # revision, and the grade's own top. The second revision reuses the base's
 # partitions untouched, so both hand over the same partition views.
@@ -36,20 +45,20 @@ endef
 
 # Liberty of the top, one corner a session; the slow session also writes the LEF
 define handoff_top_corner
-$(HANDOFF_BUILD)/$(1)/gsch_top.$(call layout_lower,$(2)).lib $(if $(filter SS,$(2)),$(HANDOFF_BUILD)/$(1)/gsch_top.lef) &: \
+$(HANDOFF_MADE)/$(1)/gsch_top.$(call layout_lower,$(2)).lib $(if $(filter SS,$(2)),$(HANDOFF_MADE)/$(1)/gsch_top.lef) &: \
     $(call handoff_layout,$(1),gsch_top)/gsch_top.odb flow/abstract.tcl $(LAYOUT_LIBRARY) $(gsch_top_SDC) \
     $(HANDOFF_PARTITION_VIEWS) $(call handoff_partition_libs,$(call layout_lower,$(2)))
 	$(call run_router,$(call handoff_environment,gsch_top) FLOW_STAGE=final FLOW_CORNER=$(2) \
-	  ABSTRACT_DATABASE=$(call handoff_layout,$(1),gsch_top)/gsch_top.odb ABSTRACT_VIEWS=$(HANDOFF_BUILD)/$(1) \
+	  ABSTRACT_DATABASE=$(call handoff_layout,$(1),gsch_top)/gsch_top.odb ABSTRACT_VIEWS=$(HANDOFF_MADE)/$(1) \
 	  ABSTRACT_WORK=$(HANDOFF_BUILD)/logs/$(1),flow/abstract.tcl,$(HANDOFF_BUILD)/logs/$(1)/gsch_top.$(call layout_lower,$(2)).log,$(HANDOFF_THREADS))
 endef
 
 # Parasitics of a level at every corner, from one extraction
 define handoff_parasitics
-$(foreach corner,$(handoff_corners),$(HANDOFF_BUILD)/$(1)/$(2).$(corner).spef) &: \
+$(foreach corner,$(handoff_corners),$(HANDOFF_MADE)/$(1)/$(2).$(corner).spef) &: \
     $(call handoff_layout,$(1),$(2))/$(2).odb flow/parasitics.tcl $(LAYOUT_LIBRARY) $(if $(filter gsch_top,$(2)),$(HANDOFF_PARTITION_VIEWS))
 	$(call run_router,$(call handoff_environment,$(2)) PARASITICS_DATABASE=$(call handoff_layout,$(1),$(2))/$(2).odb \
-	  PARASITICS_FILES="$(foreach corner,$(handoff_corners),$(HANDOFF_BUILD)/$(1)/$(2).$(corner).spef)",flow/parasitics.tcl,$(HANDOFF_BUILD)/logs/$(1)/$(2).spef.log,$(HANDOFF_THREADS))
+	  PARASITICS_FILES="$(foreach corner,$(handoff_corners),$(HANDOFF_MADE)/$(1)/$(2).$(corner).spef)",flow/parasitics.tcl,$(HANDOFF_BUILD)/logs/$(1)/$(2).spef.log,$(HANDOFF_THREADS))
 endef
 
 # Constraints of a level, mode and corner as the timer resolves them on the
@@ -57,12 +66,12 @@ endef
 # numbers with their reference pins and nothing calls the sign-off
 # command's helper
 define handoff_constraints
-$(HANDOFF_BUILD)/$(1)/$(2).$(3).$(4).sdc: $(call handoff_layout,$(1),$(2))/$(2).odb flow/handoff_constraints.tcl \
-    $(LAYOUT_LIBRARY) constraints/$(2)$(GRADE_SUFFIX).$(3).sdc $(HANDOFF_BUILD)/$(1)/$(2).$(4).spef \
+$(HANDOFF_MADE)/$(1)/$(2).$(3).$(4).sdc: $(call handoff_layout,$(1),$(2))/$(2).odb flow/handoff_constraints.tcl \
+    $(LAYOUT_LIBRARY) constraints/$(2)$(GRADE_SUFFIX).$(3).sdc $(HANDOFF_MADE)/$(1)/$(2).$(4).spef \
     $(if $(filter gsch_top,$(2)),$(HANDOFF_PARTITION_VIEWS) $(call handoff_partition_libs,$(4)))
 	$(call run_router,$(call handoff_environment,$(2)) FLOW_SDC=$(abspath constraints/$(2)$(GRADE_SUFFIX).$(3).sdc) HANDOFF_CORNER=$(4) \
-	  HANDOFF_DATABASE=$(call handoff_layout,$(1),$(2))/$(2).odb HANDOFF_SDC=$(HANDOFF_BUILD)/$(1)/$(2).$(3).$(4).sdc HANDOFF_WORK=$(HANDOFF_BUILD)/logs/$(1) \
-	  HANDOFF_PARASITICS=$(HANDOFF_BUILD)/$(1)/$(2).$(4).spef,flow/handoff_constraints.tcl,$(HANDOFF_BUILD)/logs/$(1)/$(2).$(3).$(4).sdc.log,$(HANDOFF_THREADS))
+	  HANDOFF_DATABASE=$(call handoff_layout,$(1),$(2))/$(2).odb HANDOFF_SDC=$(HANDOFF_MADE)/$(1)/$(2).$(3).$(4).sdc HANDOFF_WORK=$(HANDOFF_BUILD)/logs/$(1) \
+	  HANDOFF_PARASITICS=$(HANDOFF_MADE)/$(1)/$(2).$(4).spef,flow/handoff_constraints.tcl,$(HANDOFF_BUILD)/logs/$(1)/$(2).$(3).$(4).sdc.log,$(HANDOFF_THREADS))
 endef
 
 # Timing models and LEF of the released tops of both revisions, as they were
@@ -105,47 +114,79 @@ handoff_pins_reference_def = $(if $(and $(filter base,$(1)),$(if $(GRADE),,yes))
 handoff_pins_reference_lef = $(if $(and $(filter base,$(1)),$(if $(GRADE),,yes)),$(HANDOFF_RELEASED)/base/gsch_top.lef,$(HANDOFF_BASE_VIEWS)/gsch_top.lef)
 handoff_pins_label = $(if $(and $(filter base,$(1)),$(if $(GRADE),,yes)),released,base)
 define handoff_pins
-$(HANDOFF_BUILD)/$(1)/gsch_top.pins.rpt: tests/pins/compare_pins.py \
-    $(call handoff_pins_reference_def,$(1)) $(call handoff_pins_reference_lef,$(1)) $(HANDOFF_BUILD)/$(1)/gsch_top.def $(HANDOFF_BUILD)/$(1)/gsch_top.lef
+$(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).pins.rpt: tests/pins/compare_pins.py \
+    $(call handoff_pins_reference_def,$(1)) $(call handoff_pins_reference_lef,$(1)) \
+    $(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).def $(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).lef
 	rm -f $$@
 	mkdir -p $(HANDOFF_BUILD)/logs/$(1)
-	$(PYTHON_EXE) tests/pins/compare_pins.py --top gsch_top --labels $(call handoff_pins_label,$(1)) $(or $(GRADE),$(1)) \
+	$(PYTHON_EXE) tests/pins/compare_pins.py --top gsch_top --revision-top $(call handoff_name,gsch_top) --labels $(call handoff_pins_label,$(1)) $(or $(GRADE),$(1)) \
 	  --base-def $(call handoff_pins_reference_def,$(1)) --base-lef $(call handoff_pins_reference_lef,$(1)) \
-	  --def $(HANDOFF_BUILD)/$(1)/gsch_top.def --lef $(HANDOFF_BUILD)/$(1)/gsch_top.lef > $(HANDOFF_BUILD)/logs/$(1)/gsch_top.pins.rpt; \
+	  --def $(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).def --lef $(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).lef > $(HANDOFF_BUILD)/logs/$(1)/gsch_top.pins.rpt; \
 	status=$$$$?; grep -E '^(FRAME|NOTE|FAIL|PASS)' $(HANDOFF_BUILD)/logs/$(1)/gsch_top.pins.rpt; \
 	test $$$$status -eq 0 && cp $(HANDOFF_BUILD)/logs/$(1)/gsch_top.pins.rpt $$@
 endef
 
+# The grade's named copy of a view, and its router database read back from
+# the named DEF and LEF
+define handoff_rename
+$(HANDOFF_BUILD)/$(1)/$(call handoff_name,$(2)).$(3): $(HANDOFF_MADE)/$(1)/$(2).$(3) flow/handoff_names.py
+	mkdir -p $$(@D)
+	$(PYTHON_EXE) flow/handoff_names.py --level $(2) --suffix $(HANDOFF_SUFFIX) \
+	  --levels $(subst $(handoff_space),$(handoff_comma),$(HANDOFF_LEVELS)) $$< $$@.new
+	mv $$@.new $$@
+endef
+
+handoff_named_lefs = $(if $(filter gsch_top,$(2)),$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_BUILD)/$(1)/$(call handoff_name,$(partition)).lef))
+define handoff_database
+$(HANDOFF_BUILD)/$(1)/$(call handoff_name,$(2)).odb: $(HANDOFF_BUILD)/$(1)/$(call handoff_name,$(2)).def flow/handoff_database.tcl \
+    $(call handoff_named_lefs,$(1),$(2))
+	$(call run_router,FLOW_PLATFORM=$(LAYOUT_PLATFORM) RENAMED_LEVEL=$(call handoff_name,$(2)) RENAMED_DEF=$$< \
+	  RENAMED_DATABASE=$$@.new RENAMED_LEFS="$(call handoff_named_lefs,$(1),$(2))",flow/handoff_database.tcl,$(HANDOFF_BUILD)/logs/$(1)/$(2).database.log,$(HANDOFF_THREADS))
+	mv $$@.new $$@
+endef
+
+handoff_level_of = $(firstword $(subst ., ,$(notdir $(1))))
+handoff_view_of = $(patsubst $(call handoff_level_of,$(1)).%,%,$(notdir $(1)))
+
+# Views of a revision as the layout writes them
+handoff_views = \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,$(if $(GRADE),,odb) def v,$(HANDOFF_MADE)/$(1)/$(level).$(kind))) \
+  $(HANDOFF_MADE)/$(1)/gsch_top.gds $(HANDOFF_MADE)/$(1)/gsch_top.lef \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(handoff_corners),$(HANDOFF_MADE)/$(1)/$(level).$(corner).lib)) \
+  $(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_MADE)/$(1)/$(partition).lef) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(handoff_corners),$(HANDOFF_MADE)/$(1)/$(level).$(corner).spef)) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(handoff_corners),\
+    $(HANDOFF_MADE)/$(1)/$(level).$(mode).$(corner).sdc)))
+
 define handoff_revision
 HANDOFF_PRODUCTS_$(1) := \
-  $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb def v,$(HANDOFF_BUILD)/$(1)/$(level).$(kind))) \
-  $(HANDOFF_BUILD)/$(1)/gsch_top.gds $(HANDOFF_BUILD)/$(1)/gsch_top.lef \
-  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(handoff_corners),$(HANDOFF_BUILD)/$(1)/$(level).$(corner).lib)) \
-  $(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_BUILD)/$(1)/$(partition).lef) \
-  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(handoff_corners),$(HANDOFF_BUILD)/$(1)/$(level).$(corner).spef)) \
-  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(handoff_corners),\
-    $(HANDOFF_BUILD)/$(1)/$(level).$(mode).$(corner).sdc))) \
-  $(HANDOFF_BUILD)/$(1)/gsch_top.pins.rpt
+  $(if $(GRADE),$(foreach view,$(call handoff_views,$(1)),$(HANDOFF_BUILD)/$(1)/$(call handoff_name,$(call handoff_level_of,$(view))).$(call handoff_view_of,$(view))) \
+    $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(1)/$(call handoff_name,$(level)).odb),$(call handoff_views,$(1))) \
+  $(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).pins.rpt
 
 # Routed databases, netlists and the merged GDS as the layout left them
 $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb def v,\
-  $(eval $(call handoff_copy,$(HANDOFF_BUILD)/$(1)/$(level).$(kind),$(call handoff_layout,$(1),$(level))/$(level).$(kind)))))
-$(eval $(call handoff_copy,$(HANDOFF_BUILD)/$(1)/gsch_top.gds,$(call handoff_layout,$(1),gsch_top)/gsch_top.gds))
+  $(eval $(call handoff_copy,$(HANDOFF_MADE)/$(1)/$(level).$(kind),$(call handoff_layout,$(1),$(level))/$(level).$(kind)))))
+$(eval $(call handoff_copy,$(HANDOFF_MADE)/$(1)/gsch_top.gds,$(call handoff_layout,$(1),gsch_top)/gsch_top.gds))
 
 # Partitions' routed abstracts
 $(foreach partition,$(HANDOFF_PARTITIONS),$(foreach view,lef $(addsuffix .lib,$(handoff_corners)),\
-  $(eval $(call handoff_copy,$(HANDOFF_BUILD)/$(1)/$(partition).$(view),$(LAYOUT_BUILD)/$(partition)/final/$(partition).$(view)))))
+  $(eval $(call handoff_copy,$(HANDOFF_MADE)/$(1)/$(partition).$(view),$(LAYOUT_BUILD)/$(partition)/final/$(partition).$(view)))))
 
 # Constraints of every level, mode and corner. The second revision's
 # partitions are the base's databases, so their constraints are the base's.
 $(foreach level,$(if $(filter base,$(1)),$(HANDOFF_LEVELS),gsch_top),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(handoff_corners),\
   $(eval $(call handoff_constraints,$(1),$(level),$(mode),$(corner))))))
 $(if $(filter base,$(1)),,$(foreach partition,$(HANDOFF_PARTITIONS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(handoff_corners),\
-  $(eval $(call handoff_copy,$(HANDOFF_BUILD)/$(1)/$(partition).$(mode).$(corner).sdc,$(HANDOFF_BUILD)/base/$(partition).$(mode).$(corner).sdc))))))
+  $(eval $(call handoff_copy,$(HANDOFF_MADE)/$(1)/$(partition).$(mode).$(corner).sdc,$(HANDOFF_MADE)/base/$(partition).$(mode).$(corner).sdc))))))
 
 $(foreach corner,$(LAYOUT_CORNERS),$(eval $(call handoff_top_corner,$(1),$(corner))))
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_parasitics,$(1),$(level))))
 $(eval $(call handoff_pins,$(1)))
+
+# The grade's named copies
+$(if $(GRADE),$(foreach view,$(call handoff_views,$(1)),$(eval $(call handoff_rename,$(1),$(call handoff_level_of,$(view)),$(call handoff_view_of,$(view))))))
+$(if $(GRADE),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_database,$(1),$(level)))))
 
 handoff-$(1): $$(HANDOFF_PRODUCTS_$(1))
 .PHONY: handoff-$(1)
@@ -154,7 +195,7 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
-check-pins: $(HANDOFF_BUILD)/$(lastword $(HANDOFF_REVISIONS))/gsch_top.pins.rpt
+check-pins: $(HANDOFF_BUILD)/$(lastword $(HANDOFF_REVISIONS))/$(call handoff_name,gsch_top).pins.rpt
 
 # The grade's pins are held to the base's hand-off, which the base's own
 # targets build. The grade never remakes it, since that could remake the
@@ -183,7 +224,7 @@ define handoff_check_session
 $(5)/$(4).txt: FORCE $(if $(filter handoff.ss,$(4)),$(6))
 	rm -f $(5)/$(4).txt
 	$(call run_router,CHECK_PLATFORM=$(LAYOUT_PLATFORM) CHECK_LEVEL=$(2) CHECK_VIEWS=$(HANDOFF_BUILD)/$(1) \
-	  CHECK_SDC=$(if $(filter handoff.%,$(4)),$(or $(if $(filter handoff.ss,$(4)),$(6)),$(HANDOFF_BUILD)/$(1)/$(2).$(3)$(suffix $(4)).sdc),$(abspath constraints/$(2)$(GRADE_SUFFIX).$(3).sdc)) \
+	  CHECK_SUFFIX=$(HANDOFF_SUFFIX) CHECK_SDC=$(if $(filter handoff.%,$(4)),$(or $(if $(filter handoff.ss,$(4)),$(6)),$(HANDOFF_BUILD)/$(1)/$(call handoff_name,$(2)).$(3)$(suffix $(4)).sdc),$(abspath constraints/$(2)$(GRADE_SUFFIX).$(3).sdc)) \
 	  CHECK_KIND=$(basename $(4)) CHECK_CORNER=$(call handoff_upper,$(subst .,,$(suffix $(4)))) CHECK_OUTPUT=$(5)/$(4).txt \
 	  CHECK_THREADS=$(HANDOFF_THREADS),tests/handoff/port_slack.tcl,$(5)/$(4).log,$(HANDOFF_THREADS))
 endef
@@ -203,8 +244,8 @@ HANDOFF_FAULT_SDC := $(HANDOFF_CHECK)/fault/gsch_top.func.ss.sdc
 
 $(HANDOFF_FAULT_SDC): FORCE
 	mkdir -p $(@D)
-	sed -f tests/cases/handoff/arr_valid_late.sed $(HANDOFF_BUILD)/base/gsch_top.func.ss.sdc > $@
-	@changed=$$(diff $(HANDOFF_BUILD)/base/gsch_top.func.ss.sdc $@ | grep -c '^>'); \
+	sed -f tests/cases/handoff/arr_valid_late.sed $(HANDOFF_BUILD)/base/$(call handoff_name,gsch_top).func.ss.sdc > $@
+	@changed=$$(diff $(HANDOFF_BUILD)/base/$(call handoff_name,gsch_top).func.ss.sdc $@ | grep -c '^>'); \
 	test "$$changed" -eq 1 || { echo "FAIL check-handoff-sdc-fault: the rule changed $$changed lines"; rm -f $@; false; }
 
 $(foreach session,$(HANDOFF_CHECK_SESSIONS),\
@@ -249,20 +290,20 @@ handoff_model_session = $(call run_router,$(call handoff_environment,gsch_top) F
 define handoff_model_sessions
 $(call handoff_model_session,$(2),$(3),block,PORT_SIDE=block PORT_DATABASE=$(call handoff_layout,$(1),gsch_top)/gsch_top.odb PORT_EXCEPTIONS=keep)
 $(call handoff_model_session,$(2),$(3),block_drop,PORT_SIDE=block PORT_DATABASE=$(call handoff_layout,$(1),gsch_top)/gsch_top.odb PORT_EXCEPTIONS=drop)
-$(call handoff_model_session,$(2),$(3),model,PORT_SIDE=model PORT_LIBERTY=$(4) PORT_DERATES=on)
-$(call handoff_model_session,$(2),$(3),model_plain,PORT_SIDE=model PORT_LIBERTY=$(4) PORT_DERATES=off)
+$(call handoff_model_session,$(2),$(3),model,PORT_SIDE=model PORT_CELL=$(call handoff_name,gsch_top) PORT_LIBERTY=$(4) PORT_DERATES=on)
+$(call handoff_model_session,$(2),$(3),model_plain,PORT_SIDE=model PORT_CELL=$(call handoff_name,gsch_top) PORT_LIBERTY=$(4) PORT_DERATES=off)
 endef
 
 # The report stays in the revision's folder whether it passes or not.
 define handoff_model_check
 check-handoff-model-$(1): $(HANDOFF_MODEL_SCRIPTS)
-	rm -rf $(HANDOFF_BUILD)/logs/$(1)/model $(HANDOFF_BUILD)/$(1)/gsch_top.model.rpt
-$(call handoff_model_sessions,$(1),SS,$(HANDOFF_BUILD)/logs/$(1)/model,$(HANDOFF_BUILD)/$(1)/gsch_top.ss.lib)
-$(call handoff_model_sessions,$(1),TT,$(HANDOFF_BUILD)/logs/$(1)/model,$(HANDOFF_BUILD)/$(1)/gsch_top.tt.lib)
-$(call handoff_model_sessions,$(1),FF,$(HANDOFF_BUILD)/logs/$(1)/model,$(HANDOFF_BUILD)/$(1)/gsch_top.ff.lib)
+	rm -rf $(HANDOFF_BUILD)/logs/$(1)/model $(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).model.rpt
+$(call handoff_model_sessions,$(1),SS,$(HANDOFF_BUILD)/logs/$(1)/model,$(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).ss.lib)
+$(call handoff_model_sessions,$(1),TT,$(HANDOFF_BUILD)/logs/$(1)/model,$(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).tt.lib)
+$(call handoff_model_sessions,$(1),FF,$(HANDOFF_BUILD)/logs/$(1)/model,$(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).ff.lib)
 	tclsh tests/handoff/compare_model.tcl $(call handoff_label,$(1)) $(HANDOFF_BUILD)/logs/$(1)/model "SS TT FF" \
-	  $(HANDOFF_MODEL_DIFFERENCES) $(HANDOFF_BUILD)/$(1)/gsch_top.model.rpt; \
-	status=$$$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_BUILD)/$(1)/gsch_top.model.rpt; exit $$$$status
+	  $(HANDOFF_MODEL_DIFFERENCES) $(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).model.rpt; \
+	status=$$$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).model.rpt; exit $$$$status
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_model_check,$(revision))))
@@ -277,11 +318,11 @@ define handoff_model_fault
 check-handoff-model-fault: $(HANDOFF_MODEL_SCRIPTS) tests/cases/handoff/gnt_ready_setup.awk
 	rm -rf $(HANDOFF_MODEL_FAULT)
 	mkdir -p $(HANDOFF_MODEL_FAULT)/built
-	awk -f tests/cases/handoff/gnt_ready_setup.awk $(HANDOFF_BUILD)/base/gsch_top.ss.lib > $(HANDOFF_MODEL_FAULT)/gsch_top.ss.lib
-	! cmp -s $(HANDOFF_BUILD)/base/gsch_top.ss.lib $(HANDOFF_MODEL_FAULT)/gsch_top.ss.lib
+	awk -f tests/cases/handoff/gnt_ready_setup.awk $(HANDOFF_BUILD)/base/$(call handoff_name,gsch_top).ss.lib > $(HANDOFF_MODEL_FAULT)/gsch_top.ss.lib
+	! cmp -s $(HANDOFF_BUILD)/base/$(call handoff_name,gsch_top).ss.lib $(HANDOFF_MODEL_FAULT)/gsch_top.ss.lib
 $(call handoff_model_sessions,base,SS,$(HANDOFF_MODEL_FAULT),$(HANDOFF_MODEL_FAULT)/gsch_top.ss.lib)
-$(call handoff_model_session,SS,$(HANDOFF_MODEL_FAULT)/built,model,PORT_SIDE=model PORT_LIBERTY=$(HANDOFF_BUILD)/base/gsch_top.ss.lib PORT_DERATES=on)
-$(call handoff_model_session,SS,$(HANDOFF_MODEL_FAULT)/built,model_plain,PORT_SIDE=model PORT_LIBERTY=$(HANDOFF_BUILD)/base/gsch_top.ss.lib PORT_DERATES=off)
+$(call handoff_model_session,SS,$(HANDOFF_MODEL_FAULT)/built,model,PORT_SIDE=model PORT_CELL=$(call handoff_name,gsch_top) PORT_LIBERTY=$(HANDOFF_BUILD)/base/$(call handoff_name,gsch_top).ss.lib PORT_DERATES=on)
+$(call handoff_model_session,SS,$(HANDOFF_MODEL_FAULT)/built,model_plain,PORT_SIDE=model PORT_CELL=$(call handoff_name,gsch_top) PORT_LIBERTY=$(HANDOFF_BUILD)/base/$(call handoff_name,gsch_top).ss.lib PORT_DERATES=off)
 	cp $(HANDOFF_MODEL_FAULT)/block.ss.txt $(HANDOFF_MODEL_FAULT)/block_drop.ss.txt $(HANDOFF_MODEL_FAULT)/built/
 	tclsh tests/handoff/compare_model.tcl base-built $(HANDOFF_MODEL_FAULT)/built SS \
 	  $(HANDOFF_MODEL_DIFFERENCES) $(HANDOFF_MODEL_FAULT)/built/gsch_top.model.rpt || true
@@ -321,18 +362,18 @@ handoff-context-minimum:
 # $(1) revision, $(2) corner, $(3) folder of the figures, $(4) context file
 define handoff_context_sessions
 $(call handoff_model_session,$(2),$(3),block_context,PORT_MODE=context PORT_SIDE=block PORT_DATABASE=$(call handoff_layout,$(1),gsch_top)/gsch_top.odb)
-$(call handoff_model_session,$(2),$(3),model_context,PORT_MODE=context PORT_SIDE=model PORT_LIBERTY=$(HANDOFF_BUILD)/$(1)/gsch_top.$(call layout_lower,$(2)).lib PORT_CONTEXT=$(abspath $(4)))
+$(call handoff_model_session,$(2),$(3),model_context,PORT_MODE=context PORT_SIDE=model PORT_CELL=$(call handoff_name,gsch_top) PORT_LIBERTY=$(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).$(call layout_lower,$(2)).lib PORT_CONTEXT=$(abspath $(4)))
 endef
 
 define handoff_context_check
 check-handoff-model-context-$(1): $(HANDOFF_CONTEXT_SCRIPTS) $(HANDOFF_CONTEXT_FLOORS) handoff-context-minimum
-	rm -rf $(HANDOFF_BUILD)/logs/$(1)/context $(HANDOFF_BUILD)/$(1)/gsch_top.context.rpt
+	rm -rf $(HANDOFF_BUILD)/logs/$(1)/context $(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).context.rpt
 $(call handoff_context_sessions,$(1),SS,$(HANDOFF_BUILD)/logs/$(1)/context,$(HANDOFF_CONTEXT))
 $(call handoff_context_sessions,$(1),TT,$(HANDOFF_BUILD)/logs/$(1)/context,$(HANDOFF_CONTEXT))
 $(call handoff_context_sessions,$(1),FF,$(HANDOFF_BUILD)/logs/$(1)/context,$(HANDOFF_CONTEXT))
 	tclsh tests/handoff/compare_context.tcl $(call handoff_label,$(1)) $(HANDOFF_BUILD)/logs/$(1)/context "SS TT FF" \
-	  $(HANDOFF_CONTEXT_DIFFERENCES) $(HANDOFF_BUILD)/$(1)/gsch_top.context.rpt $(HANDOFF_CONTEXT_FLOORS); \
-	status=$$$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_BUILD)/$(1)/gsch_top.context.rpt; exit $$$$status
+	  $(HANDOFF_CONTEXT_DIFFERENCES) $(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).context.rpt $(HANDOFF_CONTEXT_FLOORS); \
+	status=$$$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_BUILD)/$(1)/$(call handoff_name,gsch_top).context.rpt; exit $$$$status
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_context_check,$(revision))))
@@ -348,7 +389,7 @@ check-handoff-model-context: $(foreach revision,$(HANDOFF_REVISIONS),check-hando
 HANDOFF_CONTEXT_FAULT := $(HANDOFF_BUILD)/logs/base/context-fault
 HANDOFF_CONTEXT_FAULT_FILE := $(HANDOFF_CONTEXT_FAULT)/gsch_top.model_context.tcl
 handoff_context_fault_session = $(call handoff_model_session,$(1),$(HANDOFF_CONTEXT_FAULT),model_context,PORT_MODE=context \
-  PORT_SIDE=model PORT_LIBERTY=$(HANDOFF_BUILD)/base/gsch_top.$(call layout_lower,$(1)).lib PORT_CONTEXT=$(HANDOFF_CONTEXT_FAULT_FILE))
+  PORT_SIDE=model PORT_CELL=$(call handoff_name,gsch_top) PORT_LIBERTY=$(HANDOFF_BUILD)/base/$(call handoff_name,gsch_top).$(call layout_lower,$(1)).lib PORT_CONTEXT=$(HANDOFF_CONTEXT_FAULT_FILE))
 
 define handoff_context_fault
 check-handoff-model-context-fault: $(HANDOFF_CONTEXT_SCRIPTS) tests/cases/handoff/context_no_multicycle.sed

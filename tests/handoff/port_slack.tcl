@@ -2,6 +2,7 @@
 
 set platform $::env(CHECK_PLATFORM)
 set level $::env(CHECK_LEVEL)
+set suffix [expr {[info exists ::env(CHECK_SUFFIX)] ? $::env(CHECK_SUFFIX) : ""}]
 set views $::env(CHECK_VIEWS)
 set sdc $::env(CHECK_SDC)
 set kind $::env(CHECK_KIND)
@@ -15,7 +16,7 @@ file delete -force $output
 set_thread_count $::env(CHECK_THREADS)
 
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128}
-set partitions [expr {$level eq "gsch_top" ? {gsch_slice gsch_engine} : {}}]
+set partitions [expr {$level eq "gsch_top" ? [list gsch_slice$suffix gsch_engine$suffix] : {}}]
 
 # The kit's views and the partitions' hand-off views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -41,8 +42,8 @@ foreach partition $partitions {
   read_liberty $views/$partition.$name.lib
 }
 
-read_db $views/$level.odb
-read_spef $views/$level.$name.spef
+read_db $views/$level$suffix.odb
+read_spef $views/$level$suffix.$name.spef
 
 # Constraints
 # The project's constraints measure their port budgets on the built tree.
@@ -89,7 +90,7 @@ proc worst {side args} {
 }
 
 set checks {setup max hold min}
-set lines [list "session $kind [llength [concat [all_inputs] [all_outputs]]] ports, corner $corner" "sdc $sdc" "database $views/$level.odb"]
+set lines [list "session $kind [llength [concat [all_inputs] [all_outputs]]] ports, corner $corner" "sdc $sdc" "database $views/$level$suffix.odb"]
 foreach {check side} $checks {
   lappend lines "all $check $name [worst $side]"
 }

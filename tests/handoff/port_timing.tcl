@@ -44,10 +44,11 @@ if {$side eq "block"} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   set source "$::env(PORT_DATABASE) with $copy"
 } elseif {$side eq "model"} {
+  set cell [expr {[info exists ::env(PORT_CELL)] ? $::env(PORT_CELL) : "gsch_top"}]
   read_liberty $::env(PORT_LIBERTY)
-  set cells [get_lib_cells -quiet */gsch_top]
+  set cells [get_lib_cells -quiet */$cell]
   if {[llength $cells] != 1} {
-    error "port timing: no single gsch_top cell in $::env(PORT_LIBERTY)"
+    error "port timing: no single $cell cell in $::env(PORT_LIBERTY)"
   }
 
   # Wrapper with the block's ports, whose only cell is the model
@@ -68,7 +69,7 @@ if {$side eq "block"} {
     set range [expr {[llength $indices] ? "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] " : ""}]
     puts $channel "  [dict get $directions $base] $range$base;"
   }
-  puts $channel "  gsch_top u_model ([join [lmap base [dict keys $bits] {string cat . $base ( $base )}] {, }]);"
+  puts $channel "  $cell u_model ([join [lmap base [dict keys $bits] {string cat . $base ( $base )}] {, }]);"
   puts $channel "endmodule"
   close $channel
   read_verilog $wrapper

@@ -338,6 +338,7 @@ def describe(view):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", default="gsch_top")
+    parser.add_argument("--revision-top", help="the revision's design name, where it differs")
     parser.add_argument("--base-def", required=True)
     parser.add_argument("--base-lef", required=True)
     parser.add_argument("--def", dest="revision_def", required=True)
@@ -349,12 +350,13 @@ def main():
     # Both revisions in the base's frame
     views = {}
     try:
-        for label, def_path, lef_path in ((base_label, arguments.base_def, arguments.base_lef),
-                                          (revision_label, arguments.revision_def, arguments.revision_lef)):
-            design = read_def(def_path, arguments.top)
+        for label, top, def_path, lef_path in (
+                (base_label, arguments.top, arguments.base_def, arguments.base_lef),
+                (revision_label, arguments.revision_top or arguments.top, arguments.revision_def, arguments.revision_lef)):
+            design = read_def(def_path, top)
             if design["units"] != 1000:
                 raise ReadError(f"{def_path}: {design['units']} units a micron, 1000 expected")
-            lef = read_lef(lef_path, arguments.top, design["units"])
+            lef = read_lef(lef_path, top, design["units"])
             (dx, dy), box = lef_frame(lef, design, label)
             print(f"FRAME {label} DEF: die {' '.join(um(v) for v in design['box'])}")
             print(f"FRAME {label} LEF: SIZE {um(lef['size'][0])} x {um(lef['size'][1])}, "
