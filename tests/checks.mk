@@ -147,13 +147,18 @@ check-pins-frame-fault:
 # Final DEFs against a release's record, so that a release run shows which
 # layouts did not move: the 900 MHz base and second revision against
 # release 1.2's (runs/release-1.2-final-defs.sha256), and the 1.0 GHz grade
-# against release 1.3's (runs/release-1.3-grade-final-defs.sha256). Lines
-# that differ are printed.
+# against release 1.3's (runs/release-1.3-grade-final-defs.sha256), and
+# every level that ships (the partitions, the ECO 1 tops and the grade)
+# against release 1.4's (runs/release-1.4-final-defs.sha256). Lines that
+# differ are printed.
 BASE_DEFS_RECORD ?= runs/release-1.2-final-defs.sha256
 BASE_DEFS := gsch_slice/final/gsch_slice.def gsch_engine/final/gsch_engine.def \
     gsch_top/final/gsch_top.def gsch_top-rev2/final/gsch_top.def
 GRADE_DEFS_RECORD ?= runs/release-1.3-grade-final-defs.sha256
 GRADE_DEFS := 1ghz/gsch_slice/final/gsch_slice.def 1ghz/gsch_engine/final/gsch_engine.def 1ghz/gsch_top/final/gsch_top.def
+SHIPPING_DEFS_RECORD ?= runs/release-1.4-final-defs.sha256
+SHIPPING_DEFS := gsch_slice/final/gsch_slice.def gsch_engine/final/gsch_engine.def \
+    gsch_top-eco1/final/gsch_top.def gsch_top-rev2-eco1/final/gsch_top.def $(GRADE_DEFS)
 
 # $(1) name, $(2) variable of the record, $(3) variable of the DEFs, $(4)
 # release, $(5) what the record holds, $(6) the top's DEF
@@ -186,3 +191,4 @@ record-$(1)-defs:
 endef
 $(eval $(call defs_check,base,BASE_DEFS_RECORD,BASE_DEFS,1.2,the base and the second revision,gsch_top/final/gsch_top.def))
 $(eval $(call defs_check,grade,GRADE_DEFS_RECORD,GRADE_DEFS,1.3,the 1.0 GHz grade,1ghz/gsch_top/final/gsch_top.def))
+$(eval $(call defs_check,shipping,SHIPPING_DEFS_RECORD,SHIPPING_DEFS,1.4,every shipping level,gsch_top-eco1/final/gsch_top.def))
