@@ -20,7 +20,7 @@ include flow/handoff.mk
 include tools/tools.mk
 include tests/checks.mk
 ifeq ($(GRADE),)
-include tests/eco/checks.mk tests/eco/model.mk
+include tests/eco/checks.mk tests/eco/model.mk tests/handoff/names.mk
 endif
 
 .PHONY: bench bench-1ghz ci signoff early $(foreach level,$(LEVELS),signoff-$(level)) signoff-gsch_top-rev2
@@ -64,7 +64,8 @@ ci:
 # Release run: both revisions and the 1.0 GHz grade rebuilt to GDS, ECO 1
 # on the released tops of both revisions, the whole sign-off of every level
 # that ships, one at a time, partitions first, and the own checks on the same
-# layouts, with the final DEFs against the records of releases 1.2 and 1.3.
+# layouts, with the final DEFs against the records of releases 1.2, 1.3 and
+# 1.4, and the base's and the grade's hand-off views loaded together.
 # The released tops of release 1.2 are rebuilt, since ECO 1 starts from them,
 # but ship no more and are not signed off again. Each step runs even after a
 # failure; a sign-off counts as passed only with SIGNOFF PASS, and OPEN is
@@ -75,13 +76,13 @@ GRADE_HANDOFF_STEPS := handoff-1ghz check-handoff-sdc-1ghz check-handoff-model-1
 GDS_LEVELS := gsch_slice gsch_engine gsch_top gsch_top-rev2 gsch_top-eco1 gsch_top-rev2-eco1 \
     gsch_slice_1ghz gsch_engine_1ghz gsch_top_1ghz
 SIGNOFF_LEVELS := gsch_slice gsch_engine gsch_top-eco1 gsch_top-rev2-eco1 gsch_slice_1ghz gsch_engine_1ghz gsch_top_1ghz
-SIGNOFF_CHECKS := check-base-defs check-grade-defs $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-gsch_top-rev2 \
+SIGNOFF_CHECKS := check-base-defs check-grade-defs check-shipping-defs $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-gsch_top-rev2 \
     check-eco1-defs checks checks-eco1 $(foreach level,gsch_top-eco1 gsch_top-rev2-eco1,check-clock-$(level) flat-timing-$(level)) \
     check-blackbox-markers-eco1 check-blackbox-markers-rev2-eco1 \
     handoff-released handoff check-handoff-sdc check-handoff-model check-handoff-model-context check-eco1-model \
     $(foreach level,$(LEVELS),check-floorplan-$(level)_1ghz) checks-1ghz check-clock-1ghz flat-timing-1ghz \
-    check-blackbox-markers-1ghz $(GRADE_HANDOFF_STEPS) \
-    check-base-defs-fault check-grade-defs-fault check-eco1-defs-fault check-eco1-model-fault \
+    check-blackbox-markers-1ghz $(GRADE_HANDOFF_STEPS) check-handoff-names \
+    check-base-defs-fault check-grade-defs-fault check-shipping-defs-fault check-handoff-names-fault check-eco1-defs-fault check-eco1-model-fault \
     check-pins-fault check-pins-frame-fault check-blackbox-markers-fault \
     check-handoff-sdc-fault check-handoff-model-fault check-handoff-model-context-fault check-handoff-model-context-floor-fault \
     check-handoff-sdc-fault-1ghz check-handoff-model-fault-1ghz check-handoff-model-context-fault-1ghz \
