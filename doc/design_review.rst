@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before any design work, and read a second time
-later. The 1.0 GHz speed grade was reviewed when it was added. Concrete
-cases were worked through the plan step by step and its budgets were
-recomputed. Each row below
-gives the failing case, its severity, the fix now in the design (or the
-reason for none) and the test or run that covers it. No requirement was
-eased. Runs named here are runs of the top-level testbench.
+The plan was reviewed before any design work, and read a second time later.
+The 1.0 GHz speed grade was reviewed when it was added. Concrete cases were
+worked through the plan step by step and its budgets were recomputed. Each
+row below gives the failing case, its severity, the fix now in the design
+(or the reason for none) and the test or run that covers it. No requirement
+was eased. A run named in the tables of the plan and its second reading is
+a run of the top-level testbench.
 
 The plan review
 ---------------
@@ -217,21 +217,49 @@ Findings for a later change
 State of the cover
 ------------------
 
-Every run of the top-level testbench that the tables name passed in the
-sign-off runs signoff-slice-9, signoff-engine-7 and signoff-top-7, on the frozen RTL, together with the corners run: ownership (R1, R2),
-totals (R4, case 4), config (R5, case 3), axi_reset and core_reset (R5,
-R6), order (case 1, case 3), backpressure (case 2), refill (R3, with its
-rate judged against 18 cycles per message), latency and workload. For R6
-the project's scan shift check passes on every chain of the stitched
-netlists, with the divider and the two synchronizer flops off the chains,
-and the four-state reset check passes on the synthesized and on the
-stitched netlists (route-3), where every chain ends on a flop that reset
-decides. For case 5 the
-maximum delay into the first synchronizer flop matches its path in the
-sign-off's exception check, and the slice and engine sign-off runs pass
-their timing checks, as does the top's whole sign-off (signoff-top-7). R7 and
-R8 are held by the floorplan check (1.526:1 and 1.696:1, channels of 10 um),
-and R9 by the cell counts in the run table.
+Every run of the top-level testbench that the tables name passed in each
+whole sign-off of release-7, on the frozen RTL: ownership (R1, R2), totals
+(R4, case 4), config (R5, case 3), axi_reset and core_reset (R5, R6), order
+(case 1, case 3), backpressure (case 2), refill (R3, with its rate judged
+against 18 cycles per message), latency, workload, errors and corners.
+Each level's sign-off runs them in two of its checks.
+
+.. list-table:: Where the testbench ran in release-7
+   :header-rows: 1
+
+   * - Sign-off check
+     - What runs
+     - Levels
+   * - bench
+     - the twelve runs on the RTL, seed 1, at 1.111 ns (1.112 ns applied)
+       in the 900 MHz levels and at 1.000 ns in the grade's
+     - all seven levels that ship, 12 of 12 runs each
+   * - gatesim
+     - the twelve runs with the level's synthesized netlist and then its
+       routed netlist in place of its RTL, each from three random initial
+       states and from all ones. A slice's netlist stands in all four slice
+       places. Every other level stays RTL.
+     - all seven levels, 24 of 24 items each
+
+So each netlist was simulated inside the RTL of the other levels, never all
+netlists together. The gate-level runs have no cell delays (no SDF is
+read), the memories are our behavioural models in both kinds of run, and
+the simulator is two-state, with the gate-level runs started from random
+values or all ones. Timing therefore rests on the sign-off's timing checks
+and on flat timing, and unknown values on our four-state reset check.
+
+For R6, the scan shift check passes on every chain of the stitched
+netlists with the divider and the two synchronizer flops off the chains,
+and the four-state reset check passes on the synthesized netlists and on
+the stitched netlists after placement, where every chain ends on a flop
+that reset decides. In release-7 both ran on the base (``checks``), on
+each ECO'd top's routed netlist with the partitions' placed netlists
+(``checks-eco1``) and on the grade (``checks-1ghz``). For case 5 the maximum
+delay into the first synchronizer flop matches its path in the sign-off's
+exception check, and every level passes its timing checks in its whole
+sign-off. R7 and R8 are held by the floorplan check (1.526:1 and 1.696:1,
+channels of 9.99 to 10.19 um in release-7), and R9 by the cell counts in the
+run table.
 
 The order run also holds the entry rule against the other slices. A
 message enters the list only when it is no larger than every message in
@@ -246,8 +274,9 @@ The backpressure run sends bursts into an idle block at both slot phases
 and checks the exact number of transfers that the arrival port takes in a
 row. The corners run also checks the pull rule of the total banks in a
 long stream of first packets to one bank, where the second pull fills the
-third place of the bank's write buffer. These checks have been run on the
-RTL only, since the gate-level runs of the bench need the routed netlists.
+third place of the bank's write buffer. All of these checks ran in the
+bench and gatesim checks above, so on the RTL and on every level's
+netlists without delays.
 
 The bench has these known weaknesses:
 
@@ -291,9 +320,23 @@ The bench has these known weaknesses:
 * The STATUS check has no cycle to spare, since the interface
   specification makes STATUS.ready rise at the edge at which ``arr_ready``
   does. It rests on the status copy loading only at edges where
-  ``s_axil_aclk`` falls, and has not yet been run at gate level.
-* The mutants that survive are listed with their analysis in
-  ``signoff/pending``. That analysis is reasoning, not a proof.
+  ``s_axil_aclk`` falls. It passed on the top's netlists in the gatesim
+  check, but never in a simulation with cell delays, so only static timing
+  covers that edge.
+* The survivors analyzed above are those of the top's run over all
+  modules (survivors 8, 10 and 12 in release-7). That analysis is
+  reasoning, not a proof. Every mutant check passes its bar (all modules:
+  28 of 30 in the slice, 27 of 30 in the engine and at the top; control:
+  20 of 20, 15 of 20 and 15 of 20), so no survivor has a pending row. The
+  other survivors that the reports list (two of the slice's own run, three
+  of the engine's, and five control survivors each in the engine's and the
+  top's runs) have had no analysis of their own.
+* Two branches are never taken in the top's coverage in release-7: the
+  pop of a total bank's read queue while it holds two reads
+  (``gsch_engine_banks``, line 288), which the fourth point explains, and
+  the forwarded key in a slice's leaf (``gsch_slice_leaf``, line 82). The
+  slice's own sign-off reports all 51 of its branches covered, and we have
+  not looked into why the two reports differ.
 
 Review of the 1.0 GHz speed grade
 ---------------------------------
@@ -328,7 +371,7 @@ requirement was eased.
        check-floorplan-gsch_slice_1ghz`` and
        ``check-floorplan-gsch_engine_1ghz``, whose ``frozen_core`` item
        holds the core and which print the measured utilization), and the
-       utilization in the grade's run record runs/grade-1.rst
+       utilization in the grade's run record (grade-1)
    * - G2
      - Port times taken without the 35 ps of uncertainty (550, 390 and
        900 ps) overstate the block's share. Arrivals, grants and AXI4-Lite
@@ -342,7 +385,8 @@ requirement was eased.
        the arrival inputs go straight into a register at their edge if the
        top's placement leaves them short.
      - the sign-off slack and sdc checks of ``gsch_top_1ghz``, and the
-       placement section of runs/grade-1.rst with the port paths
+       placement section of the grade's run record (grade-1) with the port
+       paths
    * - G3
      - The grade engine's cell ceiling of 64,000 lies above the base's
        40,000 for the same RTL, so the size check passes a larger engine
@@ -354,8 +398,8 @@ requirement was eased.
        40,000 an engine that grew by half (31,619 x 1.5, about 47,400
        cells) would fail. The slice and top ceilings are far below the
        base's.
-     - the cell counts in the synthesis section of runs/grade-1.rst and the
-       sign-off size check
+     - the cell counts in the synthesis section of the grade's run record
+       (grade-1) and the sign-off size check
    * - G4
      - The bound on ``s_axil_aresetn`` is one ``clk_axi`` period, which is
        2,222 ps in release 1.2. A constraint file copied from the base
@@ -376,5 +420,7 @@ the period, and static drop with the memories' power scaled by 1.111
 2.44% together, against 2%, 1% and 3%).
 
 The checks in the last column run on the grade's build. Their results are
-recorded in runs/grade-1.rst and in the grade's whole sign-offs, not in
-this table.
+recorded in the grade's run record (grade-1) and in its whole sign-offs
+(signoff-slice-1ghz-1, signoff-engine-1ghz-1 and signoff-top-1ghz-1, then
+release-6 and release-7), not in this table. Every one of them passed in
+release-7, the top's sign-off apart from its M4.W.3 'tool:' row.

@@ -1,36 +1,61 @@
 Integration notes
 =================
 
-The grant scheduler is one hard block, ``gsch_top``, for ASAP7 at 900 MHz.
-It takes a report of every inbound packet on the west edge, orders up to
-4,092 messages by remaining length and sends grant descriptors on the east
-edge, with AXI4-Lite registers on the north edge. It contains four slices
-(``gsch_slice``) and an engine (``gsch_engine``) as hardened partitions.
-Ports, formats and registers are in the interface specification, and the
-design is in the specification.
+The grant scheduler is one hard block for ASAP7. It takes a report of every
+inbound packet on the west edge, orders up to 4,092 messages by remaining
+length and sends grant descriptors on the east edge, with AXI4-Lite
+registers on the north edge. It contains four slices (``gsch_slice``) and an
+engine (``gsch_engine``) as hardened partitions. Ports, formats and
+registers are in the interface specification, and the design is in the
+specification.
 
-The block ships in two revisions. The second revision cedes a strip along
-the south edge to the packet buffer. From release 1.4 each revision ships
-as its ECO 1 top (``gsch_top-eco1`` and ``gsch_top-rev2-eco1``): the
-routed top of release 1.2 with 39 hold buffers added ahead of the
-AXI4-Lite capture registers, so that the timing models meet those inputs'
-hold in a chip at every corner with a minimum input delay of 0 (run eco1-1,
-see `ECO 1`_). The release 1.2 tops are the routed tops of run aclk-port-1
-(signoff-top-11, signoff-rev2-2, release-5), which differ from release 1.1
-(runs top-hold-1 and rev2-1) by the buffer that drives ``s_axil_aclk`` and
-the top's routing after the tree. Every figure below names the run or file
-that gave it.
+Three view sets ship in release 1.4.
 
-A 1.0 GHz speed grade of the base revision, ``gsch_top_1ghz``, has the
-same die, pins and behaviour. Its differences are in `The 1.0 GHz speed
-grade`_.
+.. list-table::
+   :header-rows: 1
+
+   * - View set
+     - Built from
+     - ``clk``
+     - Die (um)
+     - Built by
+   * - base
+     - ``gsch_top-eco1``
+     - 1.111 ns
+     - 285.66 x 187.20
+     - ``make handoff``, into ``build/handoff/base``
+   * - second revision
+     - ``gsch_top-rev2-eco1``
+     - 1.111 ns
+     - 285.66 x 168.48
+     - ``make handoff``, into ``build/handoff/rev2``
+   * - 1.0 GHz grade
+     - ``gsch_top_1ghz``
+     - 1.000 ns
+     - 285.66 x 187.20
+     - ``make handoff-1ghz``, into ``build/1ghz/handoff/base``
+
+The second revision is the base with a strip along the south edge given to
+the packet buffer of the next stepping, and every west, east and north pin
+where the base has it. It replaces the base in that stepping, so a chip
+loads one revision or the other. The grade is the base's block closed at
+1.0 GHz, with the base's die, pins and behaviour. A chip may load either
+revision together with the grade (see `Names in the views`_).
+
+Each 900 MHz top is the routed top of release 1.2 with 39 hold buffers
+added ahead of the AXI4-Lite capture registers (ECO 1), so that its timing
+model meets those inputs' hold in a chip at every corner with a minimum
+input delay of 0. Most of this page covers the two revisions. The grade's
+differences are in `The 1.0 GHz speed grade`_, and what a chip that used
+older views must change is in `Moving from earlier releases`_. Every figure
+names the run that gave it. Where a section names none, its figures come
+from the release run release-7, on commit 7b6ccaf.
 
 Hand-off
 --------
 
-``make handoff`` builds the views of each revision into its own folder
-under ``build/handoff/``, from the ECO 1 top of that revision and the
-routed partitions. None of them is committed, and each is rebuilt from the
+The hand-off builds the views of each set into its own folder from the
+routed databases. None of them is committed, and each is rebuilt from the
 committed sources.
 
 .. list-table::
@@ -39,16 +64,17 @@ committed sources.
    * - View
      - Contents
    * - routed databases
-     - the top and each partition (slice and engine)
+     - the top and each partition (slice and engine), with their DEF
    * - GDS
      - the top merged with its partitions and the standard cells. The
        kit's memories have no layout, so they are empty cells in it.
-   * - abstract
-     - LEF of the top, with pins and obstructions
+   * - abstracts
+     - LEF of the top, with pins and obstructions, and of each partition
    * - timing models
-     - Liberty of the top at SS, TT and FF, each written in a session of
-       its own from an SDC without ``set_driving_cell``, so that the chip's
-       own drivers set the input slews
+     - Liberty of the top and of each partition at SS, TT and FF. The top's
+       are each written in a session of their own from an SDC without
+       ``set_driving_cell``, so that the chip's own drivers set the input
+       slews.
    * - netlists
      - Verilog of the top and each partition
    * - parasitics
@@ -56,19 +82,61 @@ committed sources.
        rules, so the corners' parasitics are the same.
    * - constraints
      - SDC of the ``func`` and ``shift`` modes of each level at SS, TT and
-       FF, resolved on its routed database (see Constraints)
+       FF, resolved on its routed database (see `Constraints`_)
    * - pin comparison
-     - every signal and clock pin's layer, rectangle and side in the
-       second revision against the base, and in the base's ECO 1 top
-       against the release 1.2 top, in the DEF and in the LEF
+     - every signal and clock pin's layer, rectangle and side in the DEF
+       and in the LEF, of the second revision and the grade against the
+       base, and of the base's ECO 1 top against the release 1.2 top
 
 The timing models are written from the functional constraints, with
 ``scan_en`` timed as an input as in the partitions' own models. A model
 keeps no exception that ends at a register (the router warns that it drops
-``-to`` exceptions), so the model times ``s_axil_aresetn`` against ``clk``
-more tightly than the block's own constraints do. Timing models below
-gives that figure and the other places where a model and the routed top
+``-to`` exceptions). `Timing models`_ gives what that does to
+``s_axil_aresetn`` and the other places where a model and the routed top
 differ.
+
+Names in the views
+------------------
+
+Every view of a set names its levels alike: the modules of the netlists,
+the LEF macros, the Liberty cells, the GDS structures, the design names of
+the SPEF and DEF, and ``current_design`` in each SDC. The Liberty library of
+each level and corner has a name of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View set
+     - Top, partitions
+     - Liberty libraries
+   * - base, second revision
+     - ``gsch_top``, ``gsch_slice``, ``gsch_engine``
+     - ``LEVEL_CORNER``: ``gsch_top_ss``, ``gsch_slice_tt``,
+       ``gsch_engine_ff`` and so on
+   * - 1.0 GHz grade
+     - ``gsch_top_1ghz``, ``gsch_slice_1ghz``, ``gsch_engine_1ghz``
+     - ``LEVEL_1ghz_CORNER``: ``gsch_top_1ghz_ss``, ``gsch_slice_1ghz_tt``,
+       ``gsch_engine_1ghz_ff`` and so on
+
+The kit's standard cells and memories keep the kit's names in every set.
+With these names a chip can load the base and the grade together, or the
+second revision and the grade, in one netlist, one timing session and one
+layout. The two revisions share every name while their tops differ, so
+they are never loaded together.
+
+``make check-handoff-names`` loads the base's and the grade's views into one
+timer session at each corner, and both GDS into one layout. It fails on any
+cell or structure that both sets define with different content. Cells that
+both define alike, such as the kit's, pass. ``make
+check-handoff-names-fault`` is its fault case. In handoff-names-1 the check
+passed on the renamed views, with 253 GDS structures shared and equal (kit
+cells, via cells and memories) and no other name shared, and the fault
+case, on the grade's views with the base's names, failed on exactly the
+three levels and their nine library names. The release 1.4 views of the
+grade still carry the base's names. Loaded beside the base's, the router
+keeps both Liberty libraries of one name with only a warning, and takes a
+shared cell's pins from the first and its delays from the last, so those
+views must not be loaded together with any base views.
 
 Constraints
 -----------
@@ -99,7 +167,7 @@ constraints as the timer holds them. A port budget becomes a plain input or
 output delay with a ``-reference_pin``, the clock pin of the register that
 lies nearest the mean clock arrival at that corner. For example, the base
 top's ``arr_valid`` gets a late input delay of 450 ps from
-``u_arrival_fifo.g_entry[8].entry_data_q[13]$_DFF_P_/CLK`` in
+``u_arrival_fifo.g_entry[10].entry_data_q[7]$_DFF_P_/CLK`` in
 ``gsch_top.func.ss.sdc``. Every port of a level shares the one reference
 pin of its corner, which is the same in both modes. The second revision's
 partitions are the base's databases, so it hands over the base's partition
@@ -121,13 +189,13 @@ SDCs.
      - ``g_slice[1].u_port.g_table[25].id_q[2]$_DFF_P_``
      - ``u_list.x_remaining[1]$_DFF_P_``
    * - ``gsch_top``, base
-     - ``u_arrival_fifo.g_entry[8].entry_data_q[13]$_DFF_P_``
-     - ``u_grant_fifo.g_entry[15].entry_data_q[30]$_DFF_P_``
-     - ``u_grant_fifo.g_entry[13].entry_data_q[27]$_DFF_P_``
+     - ``u_arrival_fifo.g_entry[10].entry_data_q[7]$_DFF_P_``
+     - ``u_grant_fifo.g_entry[12].entry_data_q[11]$_DFF_P_``
+     - ``u_arrival_fifo.input_data_q[19]$_DFFE_PP_``
    * - ``gsch_top``, second revision
-     - ``u_arrival_fifo.out_data_q[0]$_DFFE_PP_``
-     - ``u_grant_fifo.g_entry[1].entry_data_q[1]$_DFF_P_``
-     - ``u_grant_fifo.g_entry[5].entry_data_q[25]$_DFF_P_``
+     - ``u_arrival_fifo.write_pointer_q[3]$_DFFE_PP_``
+     - ``u_grant_fifo.g_entry[0].entry_data_q[16]$_DFF_P_``
+     - ``u_grant_fifo.g_entry[2].entry_data_q[15]$_DFF_P_``
 
 Besides the port delays, each file holds the clocks (at the top
 ``clk_axi`` on ``u_clock_divider.u_clock_buffer/Y`` and ``s_axil_aclk`` on
@@ -163,19 +231,18 @@ Some things cannot be carried in the files:
 * Only the reasons come along as comments. The derivation of each budget is
   in this document and in the specification.
 
-The figures also depend on the reader's timer. During handoff-sdc-1 the
-base top's earlier functional SDC, resolved at the three corners together,
-was read in OpenSTA 3.1 on the hand-off netlist and SPEF at SS. It differed
-from the router in three places, which no file can remove. OpenSTA does
-not time ``s_axil_aclk`` as an output endpoint. It counts an output budget
-from the reference pin's late clock arrival, where the router takes the
-early arrival with the credit for the shared clock path, so the 77 outputs
-with a reference pin read 15 to 39 ps more setup slack. On the path from
-``s_axil_aresetn`` into the synchronizer it adds the 461 ps latency of
-``s_axil_aclk`` at its pin despite ``-ignore_clock_latency``, which leaves
-608 ps of slack where the router finds 1,069 ps (the top's sign-off in
-release-2, which runs OpenROAD on its own extraction, reports 596 ps). The
-files of one corner were not read in OpenSTA.
+The figures also depend on the reader's timer. In handoff-sdc-1 an earlier
+form of the base top's functional SDC, resolved at the three corners
+together, was read in OpenSTA 3.1 on the hand-off netlist and SPEF at SS.
+It differed from the router in three places, which no file can remove.
+OpenSTA does not time ``s_axil_aclk`` as an output endpoint. It counts an
+output budget from the reference pin's late clock arrival, where the router
+takes the early arrival with the credit for the shared clock path, so the
+77 outputs with a reference pin read 15 to 39 ps more setup slack. On the
+path from ``s_axil_aresetn`` into the synchronizer it adds the 461 ps
+latency of ``s_axil_aclk`` at its pin despite ``-ignore_clock_latency``,
+which left 608 ps of slack where the router found 1,069 ps. The files of
+one corner have not been read in OpenSTA.
 
 Checking the constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -198,7 +265,7 @@ top's ``gsch_top.func.ss.sdc`` whose late input delay on ``arr_valid`` is
 20 ps more (``tests/cases/handoff``) and passes only when the comparison
 fails on that port alone.
 
-.. list-table:: Worst port slack in ps under the hand-off SDCs (handoff-sdc-1)
+.. list-table:: Worst port slack in ps under the hand-off SDCs
    :header-rows: 1
 
    * - Level, revision, mode
@@ -227,30 +294,31 @@ fails on that port alone.
      - +18.0
      - +7.3
    * - ``gsch_top``, base, ``func``
-     - +19.0
-     - +160.7
-     - +25.9
-     - +12.8
+     - +19.2
+     - +165.2
+     - +51.8
+     - +29.8
    * - ``gsch_top``, base, ``shift``
-     - +218.2
-     - +339.6
-     - +25.9
-     - +12.8
+     - +207.2
+     - +332.9
+     - +51.8
+     - +29.8
    * - ``gsch_top``, second, ``func``
-     - +39.8
-     - +173.4
-     - +32.8
-     - +17.0
+     - +33.3
+     - +180.8
+     - +58.0
+     - +35.9
    * - ``gsch_top``, second, ``shift``
-     - +202.0
-     - +329.7
-     - +32.8
-     - +17.0
+     - +189.2
+     - +322.9
+     - +58.0
+     - +35.9
 
 The project's constraints read at the same corner gave the same figures on
-all 12,960 port and level pairs that have a timed path, to the fourth
-decimal place. The partitions' rows hold for both revisions, which read the
-same databases and SDCs.
+all 13,520 port and level pairs (12,960 of them with a timed path), to the
+fourth decimal place. The
+partitions' rows hold for both revisions, which read the same databases and
+SDCs.
 
 Outline
 -------
@@ -283,7 +351,8 @@ y = 22.848 um.
 The die boxes are the DEF's DIEAREA and the core boxes its rows. In the
 base the core already starts above the strip, so nothing of the block lies
 in it. The second revision removes the 4 rows (and 35 tap cells) that were
-less than 1.08 um above the new edge (rev2-1 floorplan log).
+less than 1.08 um above the new edge (rev2-1 floorplan log). Neither the
+ECO nor any later layout change moved the die, rows or partitions.
 
 Pins
 ----
@@ -299,8 +368,8 @@ or x (north).
 .. Signal pin tables begin, generated by doc/pin_tables.tcl.
 
 The tables and slot rules of this section are generated by
-``doc/pin_tables.tcl`` from ``build/gsch_top/final/gsch_top.def`` and
-``build/gsch_top-rev2/final/gsch_top.def``. The script writes them only when each of the
+``doc/pin_tables.tcl`` from ``build/gsch_top-eco1/final/gsch_top.def`` and
+``build/gsch_top-rev2-eco1/final/gsch_top.def``. The script writes them only when each of the
 257 signal pins has the same layer, shape, place and
 orientation in both files.
 
@@ -568,11 +637,11 @@ Clocks
 Insertion delay is measured from the ``clk`` pin to every sink, through the
 partitions. The partitions' own arrivals come from their routed databases
 and are added to the arrival at each partition's clock pin (``make
-check-clock``, ``make check-clock-rev2``). The limits are 595 ps on
-``clk``, 714 ps on ``clk_axi`` and 100 ps of skew. All of them hold in
-both revisions at both corners.
+check-clock-gsch_top-eco1`` and ``check-clock-gsch_top-rev2-eco1``). The
+limits are 595 ps on ``clk``, 714 ps on ``clk_axi`` and 100 ps of skew. All
+of them hold in both revisions at both corners.
 
-.. list-table:: Insertion delay and skew in ps (check-clock logs of aclk-port-1)
+.. list-table:: Insertion delay and skew in ps
    :header-rows: 1
 
    * - Figure
@@ -591,14 +660,14 @@ both revisions at both corners.
      - 100
      - 59.5
      - 48.3
-     - 68.9
+     - 69.0
      - 54.6
    * - ``clk_axi`` insertion, latest sink or pin
      - 714
-     - 505.9
+     - 506.0
      - 305.1
-     - 525.2
-     - 312.4
+     - 525.4
+     - 312.5
    * - ``clk_axi`` skew
      - 100
      - 2.2
@@ -609,10 +678,10 @@ both revisions at both corners.
      - 714
      - 422.0 to 482.6
      - 253.3 to 288.0
-     - 435.8 to 500.8
-     - 257.7 to 294.2
+     - 435.9 to 500.9
+     - 257.8 to 294.3
 
-.. list-table:: Arrival of ``clk`` at the partitions' clock pins in ps, early to late (same logs)
+.. list-table:: Arrival of ``clk`` at the partitions' clock pins in ps, early to late
    :header-rows: 1
 
    * - Partition
@@ -628,13 +697,13 @@ both revisions at both corners.
    * - ``u_slice0``
      - 103.2 to 117.6
      - 68.2 to 77.3
-     - 95.9 to 109.3
+     - 95.9 to 109.4
      - 63.9 to 72.4
    * - ``u_slice1``
      - 97.4 to 111.0
      - 65.1 to 73.8
-     - 102.5 to 117.0
-     - 66.6 to 75.5
+     - 102.6 to 117.0
+     - 66.7 to 75.5
    * - ``u_slice2``
      - 104.5 to 119.1
      - 69.4 to 78.6
@@ -643,7 +712,7 @@ both revisions at both corners.
    * - ``u_slice3``
      - 98.6 to 112.4
      - 66.3 to 75.1
-     - 103.0 to 117.5
+     - 103.1 to 117.6
      - 67.1 to 76.1
 
 ``s_axil_aclk`` is ``clk_axi`` forwarded to the north pin. The north
@@ -656,7 +725,8 @@ generates it from ``clk`` by two, as ``clk_axi``. Its arrival at the pin
 lies between the earliest and the latest ``clk_axi`` register, counts in
 the ``clk_axi`` insertion limit, and is held within 714 ps of the ``clk``
 edge that makes it by an output delay of the period less 714 ps against
-``clk``. The pin's arrival against its load is given in Timing models.
+``clk``. The pin's arrival against its load is given in `The load on
+s_axil_aclk`_.
 
 Port budgets
 ------------
@@ -735,23 +805,18 @@ synchronizer for the divider's reset. That path is bounded at 2,222 ps
 Timing models
 -------------
 
-Every figure in this section comes from run handoff-model-3, on the
-release 1.2 layouts of commit a9cb1d4, unless it names another run. The
-ECO 1 models of release 1.4 differ from those only as `ECO 1`_ gives. In them a buffer of its own
-(``aclk_port_buffer``) drives ``s_axil_aclk`` from the divider's output,
-ahead of the root buffer of the ``clk_axi`` tree (see Clocks). Each model
-has one clock pin, ``clk``. Every setup, hold and clock-to-output arc is
-related to its rising edge, and its clock tree delays cover every register
-that it clocks, through the divider and into the partitions.
-``s_axil_aclk`` is an output with an arc from ``clk``, indexed by the
-pin's load. The router writes the delay arcs and the clock tree delays
-without the SDC's 5% derates, and the setup and hold values with them. The
-chip must therefore time the model with the same derates on cell delays.
-Read without them, every clock-to-output of the core clock comes out about
-5% early at SS (30.6 ps on ``arr_ready``) and 5% late at FF (17.1 ps),
-which is optimistic both ways. The models of the three corners differ as
-the corners do (``arr_ready`` 649.9 ps late at SS, 328.3 ps early at FF),
-so the corners are not mixed.
+Each model has one clock pin, ``clk``. Every setup, hold and
+clock-to-output arc is related to its rising edge, and its clock tree
+delays cover every register that it clocks, through the divider and into
+the partitions. ``s_axil_aclk`` is an output with an arc from ``clk``,
+indexed by the pin's load. The router writes the delay arcs and the clock
+tree delays without the SDC's 5% derates, and the setup and hold values
+with them. The chip must therefore time the model with the same derates on
+cell delays. Read without them, every clock-to-output of the core clock
+comes out about 5% early at SS (30.6 ps on ``arr_ready``) and 5% late at FF
+(17.1 ps), which is optimistic both ways. The models of the three corners
+differ as the corners do (``arr_ready`` 649.9 ps late at SS, 328.3 ps early
+at FF), so the corners are not mixed.
 
 Comparison with the routed top
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -793,7 +858,7 @@ built and on a copy of the base's SS model whose ``gnt_ready`` setup asks
 30 ps more, and passes only when the copy adds exactly one failure, on
 ``gnt_ready``.
 
-.. list-table:: Largest difference per port group in ps, model less block, base (handoff-model-3)
+.. list-table:: Largest difference per port group in ps, model less block, base
    :header-rows: 1
 
    * - Group and figure
@@ -817,28 +882,24 @@ built and on a copy of the base's SS model whose ``gnt_ready`` setup asks
      - -0.14 (``gnt_data[8]``)
      - -0.22 (``gnt_data[22]``)
    * - AXI4-Lite, late
-     - +4.01 (``s_axil_wvalid`` setup)
-     - +2.30 (``s_axil_arvalid`` setup)
-     - +1.32 (``s_axil_arvalid`` setup)
+     - +3.46 (``s_axil_wvalid`` setup)
+     - +1.65 (``s_axil_wvalid`` setup)
+     - +0.75 (``s_axil_awvalid`` setup)
    * - AXI4-Lite, early
      - -0.72 (``s_axil_rdata[5]``)
      - -0.51 (``s_axil_rdata[24]``)
-     - -0.37 (``s_axil_rdata[5]``)
-   * - reset, late
-     - +48.57 (``s_axil_aresetn`` setup)
-     - +39.75 (``s_axil_aresetn`` setup)
-     - +27.10 (``s_axil_aresetn`` setup)
-   * - reset, early
+     - -0.38 (``s_axil_rdata[5]``)
+   * - reset, late and early
      - 0.00
      - 0.00
      - 0.00
    * - scan, late
-     - +0.59 (``scan_out[22]``)
+     - +0.58 (``scan_out[22]``)
      - +0.61 (``scan_out[25]``)
      - +0.30 (``scan_out[22]``)
    * - scan, early
      - -0.30 (``scan_out[20]``)
-     - -0.29 (``scan_out[23]``)
+     - -0.28 (``scan_out[19]``)
      - -0.20 (``scan_out[7]``)
    * - ``clk``, latest insertion
      - -23.62
@@ -849,7 +910,7 @@ built and on a copy of the base's SS model whose ``gnt_ready`` setup asks
      - +2.49
      - +2.15
 
-.. list-table:: Largest difference per port group in ps, model less block, second revision (handoff-model-3)
+.. list-table:: Largest difference per port group in ps, model less block, second revision
    :header-rows: 1
 
    * - Group and figure
@@ -859,117 +920,96 @@ built and on a copy of the base's SS model whose ``gnt_ready`` setup asks
    * - arrival, late
      - +0.26 (``arr_ready``)
      - +0.25 (``arr_ready``)
-     - +0.08 (``arr_ready``)
+     - +0.09 (``arr_ready``)
    * - arrival, early
-     - -0.19 (``arr_ready``)
-     - -0.24 (``arr_ready``)
+     - -0.18 (``arr_ready``)
+     - -0.25 (``arr_ready``)
      - -0.22 (``arr_ready``)
    * - grant, late
      - +0.37 (``gnt_data[23]``)
      - +0.33 (``gnt_data[41]``)
-     - +0.18 (``gnt_data[41]``)
+     - +0.19 (``gnt_data[41]``)
    * - grant, early
      - -0.47 (``gnt_data[41]``)
      - -0.26 (``gnt_data[6]``)
      - -0.24 (``gnt_data[22]``)
    * - AXI4-Lite, late
-     - +4.42 (``s_axil_awvalid`` setup)
-     - +2.45 (``s_axil_awvalid`` setup)
-     - +1.49 (``s_axil_awvalid`` setup)
+     - +3.99 (``s_axil_awvalid`` setup)
+     - +1.85 (``s_axil_awvalid`` setup)
+     - +0.99 (``s_axil_awvalid`` setup)
    * - AXI4-Lite, early
      - -0.71 (``s_axil_rdata[5]``)
-     - -0.56 (``s_axil_rdata[5]``)
+     - -0.55 (``s_axil_rdata[5]``)
      - -0.38 (``s_axil_rdata[5]``)
-   * - reset, late
-     - +60.87 (``s_axil_aresetn`` setup)
-     - +46.39 (``s_axil_aresetn`` setup)
-     - +30.86 (``s_axil_aresetn`` setup)
-   * - reset, early
+   * - reset, late and early
      - 0.00
      - 0.00
      - 0.00
    * - scan, late
-     - +0.56 (``scan_out[19]``)
+     - +0.55 (``scan_out[16]``)
      - +0.57 (``scan_out[15]``)
-     - +0.30 (``scan_out[19]``)
+     - +0.29 (``scan_out[19]``)
    * - scan, early
      - -0.58 (``scan_out[9]``)
-     - -0.30 (``scan_out[20]``)
-     - -0.23 (``scan_out[5]``)
+     - -0.30 (``scan_out[19]``)
+     - -0.24 (``scan_out[26]``)
    * - ``clk``, latest insertion
-     - -24.53
-     - -18.14
+     - -24.54
+     - -18.15
      - -14.66
    * - ``clk``, earliest insertion
-     - +2.92
+     - +2.93
      - +2.28
      - +1.95
 
-Every arrival, grant, AXI4-Lite and scan port (``scan_in[26]`` and
-``scan_out[26]`` on ``clk_axi`` included), ``scan_en``, the hold of
-``s_axil_aresetn`` and ``s_axil_aclk`` itself agree within 5 ps at every
-corner. ``s_axil_aclk`` leaves the model 473.1 ps after the ``clk`` edge
-at SS against 472.6 ps in the block (latest, base), and 411.8 ps against
-411.8 ps earliest. Up to release 1.1 the pin sat on the root net of the
-``clk_axi`` tree, and the model took every ``clk_axi`` register's clock
-with 0 fF on the pin early and 184 fF late (differences of up to 332 ps in
-run handoff-model-1). That is gone. Two causes remain above 5 ps.
+Every arrival, grant, AXI4-Lite, reset and scan port (``scan_in[26]`` and
+``scan_out[26]`` on ``clk_axi`` included), ``scan_en`` and ``s_axil_aclk``
+itself agree within 5 ps at every corner. ``s_axil_aclk`` leaves the model
+473.1 ps after the ``clk`` edge at SS against 472.6 ps in the block
+(latest, base), and 411.8 ps against 411.8 ps earliest. One cause remains
+above 5 ps, in 3 of the 1,386 figures of each revision.
 
 The latest insertion of ``clk`` is 5% lower in the model, because its
 clock tree delays are written without the derates. The latest sink is a
 ``clk_axi`` register of the top, whose whole clock path takes the late
 derate in the block, and the model gives the block's figure divided by
-1.05 (472.36 ps against 495.98 ps at SS in the base, 490.59 against
-515.12 ps in the second revision). Balance the chip's clock to the
-block's figures in Clocks, not to the model's. The earliest sinks are in
-the partitions, whose own tree delays carry no derate on either side, so
-the earliest insertion differs by the top's trunk alone (2 to 3 ps).
+1.05 (472.43 ps against 496.05 ps at SS in the base, 490.77 against
+515.31 ps in the second revision). Balance the chip's clock to the block's
+figures in `Clocks`_, not to the model's. The earliest sinks are in the
+partitions, whose own tree delays carry no derate on either side, so the
+earliest insertion differs by the top's trunk alone (2 to 3 ps).
 
 The model drops the SDC's ``set_max_delay`` and ``set_false_path -hold``
 to ``u_axi_reset_sync.sync_stage1*/D`` and times the first synchronizer
-stage against the next ``clk`` edge. Without its ``-to`` exceptions the
-routed top gives the model's setup exactly, at every corner.
+stage against the next ``clk`` edge. In the ECO 1 tops the hold buffer
+ahead of ``axi_reset_stage_q`` makes that register's path the worst for
+``s_axil_aresetn`` with or without those exceptions, so the model gives
+the block's figures at every corner.
 
-.. list-table:: ``s_axil_aresetn`` in ps, base and second revision (handoff-model-3)
+.. list-table:: ``s_axil_aresetn`` in ps, model and block, base and second revision
    :header-rows: 1
 
    * - Figure
      - SS
      - TT
      - FF
-   * - setup, model
-     - -223.81, -226.62
-     - -181.90, -183.73
-     - -159.55, -161.23
-   * - setup, block with its exceptions (at ``axi_reset_stage_q``)
-     - -272.38, -287.49
-     - -221.65, -230.12
-     - -186.65, -192.09
-   * - setup, block without its ``-to`` exceptions (at
-       ``u_axi_reset_sync.sync_stage1``)
-     - -223.81, -226.62
-     - -181.90, -183.73
-     - -159.55, -161.23
-   * - hold, model and block
-     - 380.35, 399.90
-     - 296.65, 307.94
-     - 251.06, 258.34
+   * - setup
+     - -163.07, -179.81
+     - -152.32, -161.81
+     - -140.84, -147.02
+   * - hold
+     - 304.64, 326.01
+     - 239.48, 251.88
+     - 206.08, 214.19
 
-So the release 1.2 model asked 48.6 ps (60.9 ps in the second revision)
-more setup of ``s_axil_aresetn`` than the block did at SS. Its hold is the
-block's, since the block's hold binds at a ``clk_axi`` register with or
-without the exception. In the ECO 1 tops the hold buffer ahead of
-``axi_reset_stage_q`` makes that register's path the worst in both, and
-the model's setup equals the block's at every corner (-163.07 ps at SS in
-the base, handoff-eco1-1).
-
-The load on ``s_axil_aclk``
-^^^^^^^^^^^^^^^^^^^^^^^^^^^
+The load on s_axil_aclk
+^^^^^^^^^^^^^^^^^^^^^^^
 
 The port buffer keeps the north neighbour's load off the ``clk_axi``
 registers. Timed by hand at SS with 10 to 184 fF on the pin, the capture
-edge at ``u_axil_regs.read_word_q[5]`` does not move in either revision.
-The pin's own arrival grows with the load, as the model's arc does, and it
+edge at ``u_axil_regs.read_word_q[5]`` does not move in either revision
+(aclk-port-1, on the release 1.2 tops, whose clock trees ECO 1 kept). The
+pin's own arrival grows with the load, as the model's arc does, and it
 counts in the 714 ps insertion limit of ``clk_axi``.
 
 .. list-table:: Latest arrival of ``s_axil_aclk`` at its pin at SS against its load (aclk-port-1)
@@ -993,7 +1033,8 @@ counts in the 714 ps insertion limit of ``clk_axi``.
 
 The pin meets the 714 ps limit with 92 fF and misses it with 184 fF, so
 the north neighbour must keep its load at 92 fF or less. The port budgets
-assume 10 fF.
+assume 10 fF. On the ECO 1 tops the clock check reads 482.6 and 500.9 ps
+at 10 fF.
 
 The AXI4-Lite link
 ^^^^^^^^^^^^^^^^^^
@@ -1048,13 +1089,16 @@ of launch and capture edge on the worst path. A relation that differs, a
 slack on one side only, a model without the arc from ``clk`` to
 ``s_axil_aclk`` or a slack difference above 5 ps that
 ``tests/handoff/context_differences.txt`` does not list fails the check.
-The report is ``build/handoff/REVISION/gsch_top.context.rpt``.
+So does any AXI4-Lite input whose model hold slack is below its floor of 0
+at SS, TT or FF in ``tests/handoff/context_floors.txt``, whatever the listed
+differences allow. The report is
+``build/handoff/REVISION/gsch_top.context.rpt``.
 
 Every relation is the block's (2,222 ps for setup, 0 for hold on all 73
 ports with a path, at every corner, in both revisions). Every slack is
 lower in the model, by the same amount on nearly every port.
 
-.. list-table:: AXI4-Lite slack in ps, model with the context against block, base ECO 1 top (handoff-eco1-1)
+.. list-table:: AXI4-Lite slack in ps, model with the context against block, base
    :header-rows: 1
 
    * - Ports and check
@@ -1086,66 +1130,42 @@ The forwarded clock and the capturing or launching ``clk_axi`` register
 share the clock path from the ``clk`` pin to the divider's output. The
 block removes that path's derate pessimism from each of these checks. In
 the model the two clocks are separate arcs, which a timer cannot credit, so
-the model is pessimistic by that amount: 34 to 39 ps at SS, 27 to 29 ps at
+the model is pessimistic by that amount: 34 to 38 ps at SS, 27 to 29 ps at
 TT and 22 to 24 ps at FF. The second revision gives the same picture
 (-38.66 to -34.42 ps at SS). These are listed, with their bounds, in
-``tests/handoff/context_differences.txt``. In release 1.2,
-``s_axil_aresetn`` setup also lost the dropped exception above (-83.09 ps
-at SS). ECO 1's buffer ahead of ``axi_reset_stage_q`` makes that register's
-path the worst on both sides, so it now differs by the common path alone.
+``tests/handoff/context_differences.txt``.
 
 The hold of the AXI4-Lite inputs is where this matters. The chip times
 them against the model with the interface's minimum input delay of 0, and
-the model meets their hold at every corner:
+every shipping model meets their hold at every corner. The specification
+derives the margin (AXI4-Lite input hold). A chip needs no extra minimum
+input delay on these inputs.
 
 .. list-table:: Least AXI4-Lite input hold slack in ps with a minimum input delay of 0, model in its chip context (block in brackets)
    :header-rows: 1
 
-   * - Top
+   * - View set
      - SS
      - TT
      - FF
-   * - base, release 1.2 (handoff-model-3)
-     - 14.53 (48.69)
-     - -2.99 (23.70)
-     - -13.50 (9.07)
-   * - base, ECO 1 (handoff-eco1-1)
+   * - base
      - 99.29 (133.46)
      - 54.69 (81.37)
      - 28.73 (51.29)
-   * - second revision, release 1.2 (handoff-model-3)
-     - 8.15 (42.58)
-     - -2.10 (24.72)
-     - -13.25 (9.42)
-   * - second revision, ECO 1 (handoff-eco1-1)
+   * - second revision
      - 94.13 (128.55)
      - 55.56 (82.38)
      - 31.60 (54.27)
-
-``make check-handoff-model-context`` holds every AXI4-Lite input's model
-hold slack at SS, TT and FF to 0 or more (``tests/handoff/context_floors.txt``),
-whatever the listed differences allow. The margin is derived in the
-specification (AXI4-Lite input hold). Release 1.2 and 1.3 asked a chip
-that used their 900 MHz models to give these inputs at least 14 ps of
-minimum input delay at FF. That request is withdrawn for the release 1.4
-models.
-
-A chip that loaded the release 1.2 or 1.3 models of ``gsch_top`` must take
-every view of the revision from release 1.4 together: the GDS, LEF,
-netlist, SPEF and Liberty at SS, TT and FF. The pins, the die and the
-library and cell names are unchanged, so the chip's floorplan, netlist and
-scripts stand. The Liberty changes on the AXI4-Lite inputs' setup and hold
-arcs (up to 52.7 ps at FF and 115.9 ps at SS) and within 1.3 ps elsewhere,
-and the cell area grows by 3.9 um2 (`ECO 1`_). An extra minimum input delay
-that the chip put on the AXI4-Lite inputs for the 1.2 models can be
-removed. The released GDS must not be mixed with the new models, since the
-new models time buffers that only the new layout holds.
+   * - 1.0 GHz grade
+     - 97.01 (131.19)
+     - 56.49 (83.29)
+     - 29.56 (52.32)
 
 ``make check-handoff-model-context-floor-fault`` runs the floors on the
-release 1.2 base top and model (``make handoff-released`` writes them), at
+release 1.2 base top and model, which ``make handoff-released`` writes, at
 SS, TT and FF. It must fail on the floor of exactly the inputs and corners
 whose model hold is negative there, and on nothing else. It does, on 39 of
-them (handoff-eco1-1).
+them.
 
 ``make check-handoff-model-context-fault`` runs the same comparison on the
 base with a copy of the context file from which
@@ -1162,9 +1182,10 @@ What is not compared
 * Input slews other than 0. The models were written without
   ``set_driving_cell``, and both sides of the comparisons leave it out.
   Timed as ``make check-handoff-sdc`` times the block, with the SDC's
-  drivers and ``scan_en`` held at 0, the AXI4-Lite inputs of the 42ee062
-  layout had 5.4 to 10.3 ps less setup slack and 5.5 to 8.4 ps more hold
-  slack at SS, and the outputs moved by less than 2 ps (handoff-model-2).
+  drivers and ``scan_en`` held at 0, the AXI4-Lite inputs of an earlier
+  layout (42ee062) had 5.4 to 10.3 ps less setup slack and 5.5 to 8.4 ps
+  more hold slack at SS, and the outputs moved by less than 2 ps
+  (handoff-model-2). This has not been measured on the ECO 1 tops.
 * Loads other than those of the port budgets, except the ``s_axil_aclk``
   sweep above, at SS alone and by hand.
 * The ``shift`` mode, from which no model is written.
@@ -1172,6 +1193,8 @@ What is not compared
   context file on the base's SS model of the 42ee062 layout in the same
   wrapper and gave the router's relations and slacks on the two paths
   tried (handoff-model-2).
+* The base's and the grade's views loaded together, until ``make
+  check-handoff-names`` has run (see `Names in the views`_).
 
 Power
 -----
@@ -1233,9 +1256,9 @@ connection.
 
 The second revision's straps are 1.08 um shorter at their south ends, with
 the same x positions. VSS and VDD straps alternate across the width,
-each VDD strap 3.2 um east of a VSS strap. Sign-off holds the 13 VDD and 14 VSS strap shapes at the
-ideal supply, so any drop in the chip's grid up to the straps comes on top
-of the block's figures.
+each VDD strap 3.2 um east of a VSS strap. Sign-off holds the 13 VDD and 14
+VSS strap shapes at the ideal supply, so any drop in the chip's grid up to
+the straps comes on top of the block's figures.
 
 The static IR-drop limit of 3% per rail is shared between the levels,
 because their drops add. The top's grid takes 2%, from the M9 straps to
@@ -1249,47 +1272,39 @@ those of the whole sign-off of each level.
      - Share
      - VDD
      - VSS
-     - Run
-   * - ``gsch_top``, base
+   * - ``gsch_top-eco1``, base
      - 2%
      - 1.39%
      - 1.45%
-     - signoff-top-11
-   * - ``gsch_top``, second revision
+   * - ``gsch_top-rev2-eco1``, second revision
      - 2%
      - 1.44%
      - 1.45%
-     - signoff-rev2-2
    * - ``gsch_slice``
      - 1%
      - 0.75%
      - 0.70%
-     - signoff-slice-9
    * - ``gsch_engine``
      - 1%
      - 0.29%
      - 0.26%
-     - signoff-engine-7
    * - top and slice added, base
      - 3%
      - 2.14%
      - 2.15%
-     - signoff-top-11, signoff-slice-9
    * - top and slice added, second revision
      - 3%
      - 2.18%
      - 2.15%
-     - signoff-rev2-2, signoff-slice-9
 
 The worst nodes of the top are at the slices' supply pins (``u_slice0`` at
 x = 37.3 um in both revisions, and ``u_slice2`` for VSS in the second), so
 the slice's own drop is the one that adds. The figures rest on 207.4 mW at
 TT in both revisions (power check of each top's sign-off). Each slice
-counts with the 43.34 mW of signoff-slice-9 and the engine with the
-32.86 mW of signoff-engine-7, which leaves about 1.2 mW for the top's own
-cells. The
-activity comes from the testbench's sustained workload run, simulated
-without cell delays, so glitch power is left out.
+counts with the 43.34 mW of its own sign-off and the engine with its
+32.86 mW, which leaves about 1.2 mW for the top's own cells. The activity
+comes from the testbench's sustained workload run, simulated without cell
+delays, so glitch power is left out.
 
 Second revision
 ---------------
@@ -1301,7 +1316,9 @@ routing. The netlist changes only by buffering, sizing and clock-tree
 cells, and the four slices and the engine are the base's databases,
 untouched, at the same places. The sign-off compares the second
 revision's ports, logic, pins and pin order with the base's final DEF and
-finds no change (frozen check of signoff-rev2-2).
+finds no change (frozen check of the second revision's top in release-6,
+before ECO 1, which changes neither). ECO 1 then adds the same kind of
+hold buffers to each revision's top (see `ECO 1 in the shipping tops`_).
 
 .. list-table:: Results of both revisions
    :header-rows: 1
@@ -1309,31 +1326,31 @@ finds no change (frozen check of signoff-rev2-2).
    * - Figure
      - Base
      - Second revision
-   * - cells in the top, area
-     - 7,802, 1,297.6 um2 (aclk-port-1)
-     - 8,251, 1,334.0 um2 (aclk-port-1)
-   * - setup at SS, hold at FF, routed top
-     - +17.9, +11.8 ps (aclk-port-1)
-     - +27.9, +7.7 ps (aclk-port-1)
+   * - cells in the top, cell area
+     - 7,841, 1,301.6 um2
+     - 8,290, 1,337.9 um2
+   * - setup at SS, hold at FF, routed top (flow, eco1-1)
+     - +17.9, +11.8 ps
+     - +27.9, +7.7 ps
    * - flat timing, setup at SS and hold at FF, both modes
-     - +47.4, +10.3 ps (aclk-port-1)
-     - +47.4, +7.7 ps (aclk-port-1)
+     - +47.4, +10.3 ps
+     - +47.4, +7.7 ps
    * - sign-off setup and hold, worst over modes and corners
-     - +20.4, +11.3 ps (signoff-top-11)
-     - +34.4, +10.3 ps (signoff-rev2-2)
+     - +20.4, +11.3 ps
+     - +34.4, +10.3 ps
    * - SLVT share of the top's cells
-     - 5.0% (aclk-port-1)
-     - 4.4% (aclk-port-1)
+     - 5.0%
+     - 4.4%
    * - sign-off verdict
-     - OPEN (signoff-top-11)
-     - OPEN (signoff-rev2-2)
+     - OPEN
+     - OPEN
 
 Both tops are open on one listed item alone, the M4.W.3 markers on the
 memories' supply pins (1,960 in the base, 1,507 in the second revision,
-where the deck samples other windows). This is a limit of
-the sign-off command, which draws no memory pin inside a partition at the
-top, and the project's own marker check stands in for it and passes in both
-revisions. Every other check passes, the mutant bar included (27 of 30).
+where the deck samples other windows). This is a limit of the sign-off
+command, which draws no memory pin inside a partition at the top, and the
+project's own marker check stands in for it and passes in both revisions.
+Every other check passes, the mutant bar included (27 of 30).
 
 Both revisions' abstracts share the base's frame. The second revision's
 database keeps the die's lower-left corner at (0, 18.72), and the router
@@ -1352,20 +1369,19 @@ check-pins``). ``make check-pins-fault`` shows it failing on a pin moved by
 0.128 um, and ``make check-pins-frame-fault`` on an abstract whose frame it
 can't establish.
 
-ECO 1
------
+ECO 1 in the shipping tops
+--------------------------
 
-ECO 1 is a late change on the routed tops of both revisions. It adds one
-hold buffer (``HB3xp67`` or ``HB4xp67``, RVT) ahead of each of the 39
-AXI4-Lite capture registers whose hold from an input was short of the
-margin that the specification derives (AXI4-Lite input hold), next to the
-register's D pin. Nothing else moves: the partitions, the pins, the clock
-trees and every other cell keep their places, and only the 39 split nets
-and the 39 new nets were routed again. The frozen design is untouched, so
+Each 900 MHz top carries one hold buffer (``HB3xp67`` or ``HB4xp67``, RVT)
+ahead of each of the 39 AXI4-Lite capture registers whose hold from an
+input was short of the margin that the specification derives (AXI4-Lite
+input hold), next to the register's D pin. ECO 1 added them as a script on
+the released routed tops. The partitions, the pins, the clock trees and
+every other cell kept their places, and only the 39 split nets and the 39
+new nets were routed again (eco1-1). The frozen design is untouched, so
 ``make`` still rebuilds the release 1.2 tops, and ``make check-base-defs``
 still finds their final DEFs equal to release 1.2's. ``flow/eco1.tcl`` is
-the ECO's script, ``make eco1`` runs it on both revisions, and
-``runs/eco1.rst`` records it.
+the ECO's script and ``make eco1`` runs it on both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -1392,14 +1408,14 @@ the ECO's script, ``make eco1`` runs it on both revisions, and
 ``make check-eco1-defs`` compares each ECO'd final DEF with the released one
 and finds the 39 buffers on 39 split nets, the fillers that gave way beside
 them, and no other change: no other cell, connection, pin or supply shape,
-and no other net's wiring (eco1-1). ``make check-eco1-model`` compares the
-new timing models with the released ones arc by arc at SS, TT and FF. Only
-the AXI4-Lite inputs' setup and hold arcs move by the buffers' delay (up to
-52.7 ps at FF, 74.9 ps at TT and 115.9 ps at SS). Coupling to the new
-wires moves other arcs by a fraction of a picosecond at FF and at most
-1.3 ps at SS (``scan_out[2]`` of the second revision), and the pins'
-capacitance by at most 0.04 fF. Every bound and its cause is in
-``tests/eco/model_bounds.txt``.
+and no other net's wiring. ``make check-eco1-model`` compares the models
+with the released ones arc by arc at SS, TT and FF. Only the AXI4-Lite
+inputs' setup and hold arcs move by the buffers' delay (up to 52.7 ps at
+FF, 74.9 ps at TT and 115.9 ps at SS, eco1-1). Coupling to the new wires
+moves other arcs by a fraction of a picosecond at FF and at most 1.3 ps at
+SS (``scan_out[2]`` of the second revision), and the pins' capacitance by at
+most 0.04 fF. Every bound and its cause is in
+``tests/eco/model_bounds.txt``. Both checks passed in both revisions.
 
 The 1.0 GHz speed grade
 -----------------------
@@ -1427,6 +1443,15 @@ floorplan unchanged. Only what differs from the base is given here.
    * - ``s_axil_aclk`` output delay against ``clk``, late
      - 397 ps
      - 286 ps
+   * - ``clk`` insertion and skew at SS
+     - 324.3 ps, 59.5 ps
+     - 327.9 ps, 58.1 ps
+   * - ``clk_axi`` insertion at SS, ``s_axil_aclk`` at its pin
+     - 506.0 ps, 422.0 to 482.6 ps
+     - 505.9 ps, 420.8 to 481.7 ps
+   * - names in the views
+     - ``gsch_top``, ``gsch_slice``, ``gsch_engine``
+     - ``gsch_top_1ghz``, ``gsch_slice_1ghz``, ``gsch_engine_1ghz``
    * - constraints
      - ``constraints/gsch_top.MODE.sdc``
      - ``constraints/gsch_top_1ghz.MODE.sdc``
@@ -1441,24 +1466,22 @@ period for their own ports where the base keeps a quarter, which the chip
 does not see.
 
 Every top pin of the grade is equal to the base's in layer, rectangle and
-side, in the routed DEF and in the abstract (257 signal and clock pins,
-``build/1ghz/handoff/base/gsch_top.pins.rpt``, run handoff-1ghz-1). The
-grade's views are compared with the base's hand-off, which ``make
-handoff-base`` builds first.
+side, in the routed DEF and in the abstract (257 signal and clock pins in
+the pin comparison of ``make handoff-1ghz``). The grade's views are compared
+with the base's hand-off, which ``make handoff-base`` builds first.
 
 The grade's timing models are written as the base's, one corner a session,
-and carry the same library and cell names (``gsch_top``). A chip session
-loads one grade's models, never both. Their differences from the routed
-grade top are listed apart from the base's, and the largest is the latest
-``clk`` insertion, 472.6 ps in the model against 496.2 ps in the block at
-SS (handoff-1ghz-1). In the chip context (``gsch_top.model_context.tcl``,
-the same file as the base's), the model loses 22.8 to 34.2 ps of hold, the
-common clock path pessimism on every AXI4-Lite slack that a model cannot
-remove, up to 38.6 ps on setup. The grade's layout keeps 40 ps more hold on its AXI4-Lite inputs
-for that reason, so at FF the model meets their hold with a minimum input
-delay of 0 (least model slack 29.6 ps at ``s_axil_aresetn``, block
-52.3 ps, handoff-1ghz-1). A chip using the grade needs no extra minimum
-input delay on those inputs.
+and compared with the routed grade top in the same way. Their differences
+are listed apart from the base's, and the only one above 5 ps is again the
+latest ``clk`` insertion, 472.6 ps in the model against 496.2 ps in the
+block at SS (handoff-1ghz-1, and the same in release-7). In the chip
+context, with the same ``gsch_top.model_context.tcl`` as the base's, the
+model loses 22.8 to 34.2 ps of hold and up to 38.6 ps of setup to the
+common clock path pessimism on every AXI4-Lite slack. The grade's layout
+keeps 40 ps more hold on its AXI4-Lite inputs for that reason, so the model
+meets their hold at every corner with a minimum input delay of 0 (see the
+table in `The AXI4-Lite link`_, least model slack 29.6 ps at FF on
+``s_axil_aresetn``).
 
 What rests on typical-only SRAM views
 -------------------------------------
@@ -1467,11 +1490,12 @@ The kit's memory views (``fakeram_256x128``, ``fakeregfile_128x64`` and
 ``fakeregfile_64x64``) are typical only (0.7 V, 25 C). At SS and FF their
 timing is the typical figure derated by 10%, and their power is what the
 Liberty view and the specification's 2 mW per two-port macro and 4 mW per
-``fakeram_256x128`` give. Every figure that contains a memory's timing or
-power is therefore an estimate. That covers the partitions' slack and
-their Liberty models, the flat timing (aclk-port-1), the power of
-207.4 mW and every IR drop in the table above. The clock figures, the
-outline and the pin coordinates do not depend on these views.
+``fakeram_256x128`` give (2.25 and 4.5 mW in the grade). Every figure that
+contains a memory's timing or power is therefore an estimate. That covers
+the partitions' slack and their Liberty models, the flat timing, the power
+of 207.4 mW (231.1 mW in the grade) and every IR drop on this page. The
+clock figures, the outline and the pin coordinates do not depend on these
+views.
 
 Reset order at power-up
 -----------------------
@@ -1492,9 +1516,30 @@ Scan
 The block has 27 scan chains on ``scan_in`` and ``scan_out``, each within
 one clock domain, with 22,043 scan flops in all and 3 flops left off the
 chains (the divider and the two synchronizer flops), as the scan shift
-check of each revision reads them from the stitched netlists. The second
-revision keeps the base's stitched netlist, so its chains are the same. Every scan
-flop inverts, so a chain with an odd number of flops returns its pattern
-inverted. The chain on ``scan_in[26]`` is clocked by the divided clock and
-shifts on every second ``clk`` cycle. Hold ``s_axil_aresetn`` high during
-shift, so that the divider keeps running.
+check of each top reads them from the stitched netlists. The second
+revision and the grade have the same chains. Every scan flop inverts, so a
+chain with an odd number of flops returns its pattern inverted. The chain
+on ``scan_in[26]`` is clocked by the divided clock and shifts on every
+second ``clk`` cycle. Hold ``s_axil_aresetn`` high during shift, so that
+the divider keeps running.
+
+Moving from earlier releases
+----------------------------
+
+A chip that loaded the release 1.2 or 1.3 models of the 900 MHz
+``gsch_top`` must take every view of its revision from release 1.4
+together: the GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF. The
+pins, the die and the library and cell names are unchanged, so the chip's
+floorplan, netlist and scripts stand. The Liberty changes on the AXI4-Lite
+inputs' setup and hold arcs and within 1.3 ps elsewhere (`ECO 1 in the
+shipping tops`_). The older models asked for at least 14 ps of minimum
+input delay on the AXI4-Lite inputs at FF, and a chip that added it can
+remove it. The released GDS must not be mixed with the new models, since
+the new models time buffers that only the new layout holds.
+
+The grade's views of releases 1.3 and 1.4 carry the base's names
+(``gsch_top``, libraries ``gsch_top_ss`` and so on), so they cannot be loaded
+beside a revision's views. A chip that moves to the grade's views with
+names of their own must change its references to the grade's top, its
+partitions and its libraries to the names in `Names in the views`_. No
+run has yet compared the renamed views with release 1.4's.

@@ -27,6 +27,11 @@ Clocks and resets
      - 20.0 ns
      - output, ``clk`` divided by two, clocks the AXI4-Lite port
 
+The 1.0 GHz speed grade has the same ports and the same behaviour at them,
+with ``clk`` at 1.000 ns and ``s_axil_aclk`` at 2.000 ns (10.0 and 20.0 ns
+in ``shift``). Every other figure on this page counts cycles or edges, so
+it holds for both.
+
 All AXI4-Lite inputs are sampled, and all AXI4-Lite outputs change, on the
 rising edge of ``s_axil_aclk`` as it leaves the block. The neighbour on the
 north edge clocks its side of the link with this output.

@@ -338,9 +338,11 @@ at least as large. So no other slice may yield until the first one shows
 its next root. We accept this because the alternative, pulling from all
 four slices at once, is what lets a large message overtake smaller ones in
 the slice that just yielded. The refill run measured 16.07 cycles per
-message (seed 1, 15.87 to 16.37 over seeds 1 to 9). The 24 places beyond
-the largest ``degree`` then cover about 27 cycles of back-to-back
-completions, one every two cycles, before the granted places can run dry.
+message (seed 1, in every whole sign-off of release-7). Completions of listed messages, one
+every two cycles, then drain the list by 1/2 - 1/16 = 7/16 of a place a
+cycle, so the 24 places beyond the largest ``degree`` cover about
+24 / (7/16) = 55 cycles, or 27 back-to-back completions, before the granted
+places can run dry.
 
 The refill run of the testbench measures the rate with arrivals that follow
 the grants. The rate must average at most 18 cycles per message over the
@@ -978,7 +980,10 @@ for its clock-to-output, the ``clk_axi`` tree has about 170 ps. The register
 file is small and placed next to the divider to keep that tree short. The
 ``clk_axi`` sinks then land up to about 250 ps after the ``clk`` sinks, and
 the status paths from ``clk`` into the register file need hold buffers for
-that.
+that. These are budgets. As built, the latest ``clk`` sink lands at
+324.3 ps and the latest ``clk_axi`` sink at 506.0 ps at SS in the base's
+ECO 1 top (release-7), and the integration notes give every level's
+figures.
 
 AXI4-Lite input hold
 ~~~~~~~~~~~~~~~~~~~~
@@ -990,7 +995,8 @@ share the clock path from the ``clk`` pin to the divider's output, and the
 block's own timing removes the derate pessimism of that path. The model has
 the two clocks as separate arcs, so the chip's timer cannot remove it, and
 every AXI4-Lite hold slack reads lower in the model than in the block by
-that amount. The context check measures it on each revision:
+that amount. The context check measures it on each revision
+(handoff-eco1-1, and the same in release-7):
 
 .. list-table::
    :header-rows: 1
@@ -1007,7 +1013,8 @@ that amount. The context check measures it on each revision:
 So an input meets hold in the chip only if the block keeps more than that
 at its capture register. FF binds, because the block's own hold slack falls
 from SS to FF faster than the pessimism does. Release 1.2 kept
-9.1 ps at FF, and its model missed hold by up to 13.5 ps (3.0 ps at TT).
+9.1 ps at FF, and its model missed hold by up to 13.5 ps (3.0 ps at TT,
+handoff-model-3).
 
 We keep 50 ps at FF in the block on every AXI4-Lite input, with the
 interface's minimum input delay of 0 and an ideal input edge, as the model
@@ -1021,9 +1028,12 @@ keep more. Setup pays the same delay, and these inputs keep over 600 ps of
 setup slack at SS.
 
 The 900 MHz tops get this margin from ECO 1, which adds hold buffers on the
-released routed databases (runs/eco1.rst). The 1.0 GHz grade gets it from
-its flow, which times the inputs with a minimum input delay 40 ps below 0
-while it repairs hold.
+released routed databases. Their least AXI4-Lite input hold at FF in the
+block is then 51.3 ps in the base and 54.3 ps in the second revision
+(eco1-1), and their models keep 28.7 and 31.6 ps (handoff-eco1-1). The
+1.0 GHz grade gets the margin from its flow, which times the inputs with a
+minimum input delay 40 ps below 0 while it repairs hold. Its block keeps
+52.3 ps and its model 29.6 ps at FF (release-7).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -1221,9 +1231,10 @@ built as run rev2-1, and its die measures 285.66 x 168.48 um as derived.
 
 The sign-off configuration of each level holds a goal on its die area for
 the outline of RTL freeze. The runs below came before those goals were
-added, and the measured die areas sit inside every goal. The release run
-checks them in every level's whole sign-off (runs/release-1.rst). The
-engine's goal holds in both revisions because its die does not change.
+added, and the measured die areas sit inside every goal. The release runs
+check them in every level's whole sign-off, and every goal held in
+release-7 with the areas below. The engine's goal holds in both revisions
+because its die does not change.
 
 .. list-table:: Die area against the outline goals
    :header-rows: 1
@@ -1260,13 +1271,16 @@ Figures from runs
      - Measured
    * - largest arrival-to-grant latency
      - about 14 cycles
-     - 15 cycles (latency run, seed 1, largest of 24 probes)
+     - 15 cycles (latency run, seed 1)
    * - refill rate, whole list
      - 1 message every 16 cycles
      - 16.07 cycles per message (refill run, seed 1)
    * - sustained arrival rate
      - 1 every 2 cycles
      - 200 cycles per 100 arrivals (workload run, seed 1)
+
+Each figure is the one that every whole sign-off of release-7 printed, on
+the RTL at 1.111 ns for the 900 MHz levels and at 1.000 ns for the grade's.
 
 The 1.0 GHz speed grade
 -----------------------
@@ -1412,18 +1426,20 @@ An RTL change is a patch under ``eco/1ghz/`` that make applies to a copy in
 the ports' behaviour as the interface specification gives it, since the
 released testbench checks it unchanged.
 
-The grade hands over the same views as the base. Its timing model must
-also meet the hold of the AXI4-Lite inputs at FF in its chip context with a
-minimum input delay of 0. The 1.2 models miss it by up to 13.5 ps, because
-a model cannot credit the clock path that ``clk_axi`` and the forwarded
-clock share (22 to 39 ps of pessimism over the corners, see `AXI4-Lite
-input hold`_). So the grade's layout times these inputs with a minimum input delay
-40 ps below the interface's 0 while it repairs hold, and the repair keeps
-that margin on top of its usual 10 ps. The delay comes from their setup,
-which kept at least 771 ps of slack at SS in release 1.2 (handoff-model-3),
-less the 222 ps that the shorter period takes. The hand-off's context check
-of the grade then holds every AXI4-Lite input's model hold slack at FF to
-0 or more.
+The grade hands over the same views as the base, under names of its own
+(``gsch_top_1ghz``, ``gsch_slice_1ghz`` and ``gsch_engine_1ghz``), so that
+a chip can load it beside the base (integration notes, Names in the views).
+Its timing model must also meet the hold of the AXI4-Lite inputs at FF in
+its chip context with a minimum input delay of 0. The 1.2 models miss it by
+up to 13.5 ps, because a model cannot credit the clock path that
+``clk_axi`` and the forwarded clock share (22 to 39 ps of pessimism over
+the corners, see `AXI4-Lite input hold`_, handoff-model-3). So the grade's
+layout times these inputs with a minimum input delay 40 ps below the
+interface's 0 while it repairs hold, and the repair keeps that margin on
+top of its usual 10 ps. The delay comes from their setup, which kept at
+least 771 ps of slack at SS in release 1.2 (handoff-model-3), less the
+222 ps that the shorter period takes. The hand-off's context check of the grade
+then holds every AXI4-Lite input's model hold slack at FF to 0 or more.
 
 The levers were needed only in part. Synthesis with SLVT offered and the
 flow's repair at both corners closed every level, once the partitions'
@@ -1432,10 +1448,10 @@ under ``eco/1ghz/``. ``gnt_ready`` and the arrival inputs met their
 budgets at the top's placement without registers at the edges (grade-1).
 
 The grade's measured figures (cell counts, utilization at each stage,
-slack, insertion, drop) are recorded in its run record (runs/grade-1.rst)
-and judged in the whole sign-offs signoff-gsch_slice_1ghz,
-signoff-gsch_engine_1ghz and signoff-gsch_top_1ghz. Its SRAM timing figures
-are estimates for the reason given in `What is estimated`_.
+slack, insertion, drop) are recorded in its run record (grade-1) and judged
+in the whole sign-offs signoff-slice-1ghz-1, signoff-engine-1ghz-1 and
+signoff-top-1ghz-1, and again in release-6 and release-7. Its SRAM timing
+figures are estimates for the reason given in `What is estimated`_.
 
 What is estimated
 -----------------

@@ -799,6 +799,16 @@ sources the run used.
      - 0
      - 1,960, 1,507 and 1,948 (M4.W.3, tool rows)
      - 60 of 63 steps: slices and engines PASS, three tops OPEN on the tool row alone; every own check and fault case passes; ECO 1 DEFs equal eco1-1's, release 1.2 tops' equal release 1.2's, the grade's equal release 1.3's (release 1.4)
+   * - handoff-names-1
+     - 47d9b9a to 5325da8
+     - 1.0 GHz grade and base, hand-off
+     - hand-off views renamed and checked
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the grade's 46 views renamed; SDC, model, context, pins and the four fault cases pass on them; both grades in one library: 253 structures shared and equal, none differs; fault case 27 of 27 names, edited LEFs 30 of 30
 
 Records
 -------
@@ -827,3 +837,4 @@ Records
 * `Hand-off SDCs resolved on the routed levels <handoff-sdc-1.rst>`_
 * `ECO 1: AXI4-Lite input hold of the 900 MHz tops <eco1.rst>`_
 * `Release run release-7 <release-7.rst>`_
+* `The grade's views under names of their own <handoff-names-1.rst>`_

@@ -1,0 +1,257 @@
+Releases
+========
+
+A release is a commit whose sources a release run built and judged: ``make
+signoff`` on a clean clone with an empty build folder, which builds every
+level to GDS, runs the whole sign-off of each level that ships and then the
+project's own checks, the hand-off and the fault cases. A step counts as
+passed only with exit 0 and, for a sign-off, SIGNOFF PASS. The RTL of every
+release is the one frozen at commit 9920a90 (rtl-freeze). CI ran on a
+fresh clone of each release commit with an empty home folder while the
+release run shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release run
+     - Steps passed, time
+     - CI steps, time
+   * - 1.0
+     - 8c37875
+     - release-2
+     - 22 of 24, 75 minutes
+     - 8 of 8, 1,154 s
+   * - 1.1
+     - 0cf8cc1
+     - release-3
+     - 26 of 28, 83 minutes
+     - 8 of 8, 811 s
+   * - 1.2
+     - f9bc806
+     - release-5
+     - 28 of 30, 72 minutes
+     - 8 of 8, 1,052 s (1,075 s on dbbff3e)
+   * - 1.3
+     - eee5015
+     - release-6
+     - 50 of 53, 118 minutes
+     - 12 of 12, 1,383 s
+   * - 1.4
+     - 7b6ccaf
+     - release-7
+     - 60 of 63, 126 minutes
+     - 12 of 12, 1,069 s
+
+In every release the steps that did not pass are the tops' whole
+sign-offs, each SIGNOFF OPEN on its M4.W.3 'tool:' row alone. So no release
+is signed off. The slices and engines have passed in every release.
+
+Release 1.0
+-----------
+
+The first release ships both revisions of the 900 MHz block: the base, and
+the second revision that cedes the south strip to the packet buffer with
+every west, east and north pin at the base's coordinates. The slice and the
+engine passed their whole sign-offs. The two tops were OPEN on 2,064 and
+1,507 M4.W.3 markers, all on memories' supply pins, which our marker check
+confirmed. Every own check passed: floorplan and scan, scan shift, the
+four-state reset, SLVT share, insertion and skew, flat timing in both modes
+and the pin comparison of the revisions (257 pins in DEF and LEF).
+
+A first release run, release-1 on commit c7ff0f8, passed 22 of 24 steps.
+Besides the base top's OPEN, the second revision's sign-off failed its
+record check, because eight of its figures had never been recorded. They
+were recorded in commit 8c37875, and release-1's layouts were equal to the
+working build's, so nothing else moved.
+
+Left open:
+
+* the M4.W.3 'tool:' rows of both tops
+* the hand-off SDCs computed their port budgets with the sign-off command's
+  helpers, so a chip needed those helpers to read them
+* the top's timing models had not been compared with the routed top
+* the release run left out the early sign-off and the slice's placed
+  equivalence proof, which CI runs
+
+Release 1.1
+-----------
+
+No layout changed. Every final DEF of release-3 equals release-2's.
+
+* The hand-off SDCs are written from a timing session on each routed
+  level, one file for every level, mode and corner, with the budgets
+  resolved to numbers and reference pins, so they need no helper. ``make
+  check-handoff-sdc`` found 13,520 port figures equal to the project's
+  constraints within 1 ps (handoff-sdc-1).
+* ``make check-handoff-model`` compares the top's SS and FF models with the
+  routed top port by port (handoff-model-1).
+* Every memory entry of the sign-off configurations names the kit's LEF and
+  Liberty as a black box. This third attempt at the M4.W.3 rows changed
+  nothing (top-fix-3).
+* The second revision's higher VDD drop was traced to its horizontal
+  straps, which moved 1.08 um with the core's lower edge (ir-trace-2). The
+  layout was kept.
+* Build stamps count paths from the checkout, and floorplan and placement
+  have stamps too.
+
+Left open:
+
+* the M4.W.3 rows
+* ``s_axil_aclk`` hung on the root net of the ``clk_axi`` tree, so the
+  north neighbour's load moved every ``clk_axi`` register's clock. The
+  model took that clock at 0 fF early and 184 fF late, and its latest
+  ``clk`` insertion was 784.5 ps against the block's 504.3 ps at SS, with
+  AXI4-Lite clock-to-output up to 332 ps late (handoff-model-1). The
+  integration notes asked the chip to balance its clock to the block's
+  figures and to keep the load on the pin under 92 fF.
+* the model drops the constraints' exceptions into the ``s_axil_aresetn``
+  synchronizer and times that input more tightly than the block
+
+Release 1.2
+-----------
+
+* ``s_axil_aclk`` has a buffer of its own, fed from the divider's output
+  ahead of the ``clk_axi`` root buffer and placed beside the pin after the
+  tree is built (aclk-port-1). Synthesis, placement and the tree are 1.1's,
+  and the tops were routed again. The SDC generates ``s_axil_aclk`` from
+  ``clk`` by two. The model's latest ``clk`` insertion fell to 472.4 ps at
+  SS, and the M4.W.3 markers of the base top to 1,960.
+* The model check runs at SS, TT and FF on both figures of every port.
+  ``gsch_top.model_context.tcl`` gives a chip the AXI4-Lite link's
+  two-cycle relation, and ``make check-handoff-model-context`` times the
+  link of a model in its chip context against the routed top
+  (handoff-model-2, handoff-model-3).
+
+The run before, release-4 on commit dbbff3e, passed 27 of 30 steps. The
+context check's fault case failed in its harness, which counted six listed
+differences that no port matched once the multicycle paths were gone. The
+harness was mended in f9bc806, and no check of the design failed.
+
+Left open:
+
+* the M4.W.3 rows
+* The models missed the AXI4-Lite inputs' hold in their chip context with
+  the interface's minimum input delay of 0, while the routed tops met it.
+  A model cannot credit the clock path that ``clk_axi`` and the forwarded
+  clock share, which costs 22 to 39 ps on every AXI4-Lite slack. The
+  integration notes asked a chip for at least 14 ps of minimum input delay
+  on these inputs at FF.
+* The model asked 48.6 ps (60.9 ps in the second revision) more setup of
+  ``s_axil_aresetn`` at SS than the block, because it drops the ``-to``
+  exceptions into the synchronizer.
+
+.. list-table:: Release 1.2 models: least AXI4-Lite input hold slack in ps, minimum input delay 0, model in its chip context (block in brackets, handoff-model-3)
+   :header-rows: 1
+
+   * - Top
+     - SS
+     - TT
+     - FF
+   * - base
+     - 14.53 (48.69)
+     - -2.99 (23.70)
+     - -13.50 (9.07)
+   * - second revision
+     - 8.15 (42.58)
+     - -2.10 (24.72)
+     - -13.25 (9.42)
+
+.. list-table:: Release 1.2 models: ``s_axil_aresetn`` in ps, base and second revision (handoff-model-3)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup, model, and block without its ``-to`` exceptions
+     - -223.81, -226.62
+     - -181.90, -183.73
+     - -159.55, -161.23
+   * - setup, block with its exceptions
+     - -272.38, -287.49
+     - -221.65, -230.12
+     - -186.65, -192.09
+   * - hold, model and block
+     - 380.35, 399.90
+     - 296.65, 307.94
+     - 251.06, 258.34
+
+Release 1.3
+-----------
+
+Release 1.3 adds the 1.0 GHz speed grade, ``gsch_slice_1ghz``,
+``gsch_engine_1ghz`` and ``gsch_top_1ghz``, built from the frozen RTL by the
+base's make targets with ``GRADE=1ghz``, with constraints, sign-off
+configurations and locked limits of its own. Its partitions keep the cores
+of RTL freeze, synthesis offers SLVT, hold repair keeps each level's setup
+margin, the partitions keep 35% of the period for their ports, and the
+top's AXI4-Lite inputs keep 40 ps more hold, so that the grade's model
+meets their hold at FF in its chip context (29.6 ps, handoff-1ghz-1). The
+grade's slice and engine passed their whole sign-offs, and its top was
+OPEN on 1,948 M4.W.3 markers (grade-1, release-6).
+
+The base and the second revision are unchanged. ``make check-base-defs``
+found their final DEFs equal to release 1.2's. That record comes from a
+rebuild of release 1.2's sources (commit 8d9137e), because release-5's own
+build folder no longer existed.
+
+Left open:
+
+* the M4.W.3 rows of three tops
+* the 900 MHz models still missed the AXI4-Lite inputs' hold, and the
+  request for 14 ps of minimum input delay stood
+* The grade's views carry the base's names (``gsch_top``, library
+  ``gsch_top_ss`` and so on), so the integration notes asked a chip to load
+  one grade's views, never both.
+* CI took 1,383 s, above the 20 minutes aimed at. The grade's three early
+  sign-offs take about four of them.
+* not run: a whole sign-off under another seed of the drc windows (the deck
+  ran on 111 of the top's 551 windows), and the grade's CI testbench step,
+  which runs only with an RTL patch for the grade
+
+Release 1.4
+-----------
+
+Release 1.4 ships ECO 1 on the 900 MHz tops of both revisions (eco1-1). The
+ECO is a script on the released routed tops. It adds a hold buffer
+(``HB3xp67`` or ``HB4xp67``) at the D pin of each of the 39 AXI4-Lite
+capture registers whose hold from an input was short of the margin that
+the specification derives, legalizes only the new cells and routes only
+their 78 nets. The ECO levels ``gsch_top-eco1`` and ``gsch_top-rev2-eco1``
+have sign-off configurations of their own with the locked limits and a
+``[frozen]`` table on the released final DEF, and they are the shipping
+views of both revisions. The release 1.2 tops are rebuilt only as the
+ECO's start.
+
+* The models meet every AXI4-Lite input's hold in the chip context at SS,
+  TT and FF with a minimum input delay of 0 (least 28.7 ps at FF in the
+  base, 31.6 ps in the second revision, handoff-eco1-1), and the request
+  for 14 ps of minimum input delay is withdrawn.
+* The model's ``s_axil_aresetn`` setup now equals the block's, because the
+  ECO's buffer makes the same register's path the worst on both sides.
+* The models' AXI4-Lite input setup and hold arcs moved by the buffers'
+  delay (up to 52.7 ps at FF, 74.9 ps at TT and 115.9 ps at SS), every
+  other arc by 1.3 ps at most, and the cell area grew by 3.9 um2.
+* New checks: ``check-eco1-defs`` and ``check-eco1-model`` compare each
+  ECO'd DEF and model with the released one, ``check-grade-defs`` holds the
+  grade's final DEFs to release 1.3's, and the context check holds every
+  AXI4-Lite input's model hold to 0 or more, each with a fault case.
+* The testbench step runs eight jobs. At four it took 1,070 s of a 1,700 s
+  CI run beside a whole sign-off.
+
+In release-7 the ECO'd final DEFs equal eco1-1's byte for byte, the
+release 1.2 tops' equal release 1.2's and the grade's equal release 1.3's.
+
+Left open:
+
+* the M4.W.3 rows of the three tops (1,960, 1,507 and 1,948 markers)
+* The release 1.2 tops were not signed off again. Their pending rows and
+  configurations stay, and their own checks (``check-clock``,
+  ``flat-timing``, ``checks-rev2`` and the marker checks) ran on the ECO'd
+  tops instead.
+* The grade's views still carry the base's names. They get names of their
+  own after release 1.4 (integration notes, Names in the views).
+* not run: a whole sign-off under another seed of the drc windows, and the
+  grade's CI testbench step, which printed that it was not run
