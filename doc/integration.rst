@@ -9,7 +9,7 @@ engine (``gsch_engine``) as hardened partitions. Ports, formats and
 registers are in the interface specification, and the design is in the
 specification.
 
-Three view sets ship in release 1.4.
+Three view sets ship in release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -128,12 +128,12 @@ they are never loaded together.
 timer session at each corner, and both GDS into one layout. It fails on any
 cell or structure that both sets define with different content. Cells that
 both define alike, such as the kit's, pass. ``make
-check-handoff-names-fault`` is its fault case. In handoff-names-1 the check
-passed on the renamed views, with 253 GDS structures shared and equal (kit
-cells, via cells and memories) and no other name shared, and the fault
-case, on the grade's views with the base's names, failed on exactly the
-three levels and their nine library names. The release 1.4 views of the
-grade still carry the base's names. Loaded beside the base's, the router
+check-handoff-names-fault`` is its fault case. In handoff-names-1 and
+again in release-8 the check passed on the renamed views, with 253 GDS
+structures shared and equal (kit cells, via cells and memories) and no
+other name shared, and the fault case, on the grade's views with the
+base's names, failed on exactly the three levels and their nine library
+names. The grade's views of releases 1.3 and 1.4 carry the base's names. Loaded beside the base's, the router
 keeps both Liberty libraries of one name with only a warning, and takes a
 shared cell's pins from the first and its delays from the last, so those
 views must not be loaded together with any base views.
@@ -1527,7 +1527,7 @@ Moving from earlier releases
 ----------------------------
 
 A chip that loaded the release 1.2 or 1.3 models of the 900 MHz
-``gsch_top`` must take every view of its revision from release 1.4
+``gsch_top`` must take every view of its revision from release 1.4 or later
 together: the GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF. The
 pins, the die and the library and cell names are unchanged, so the chip's
 floorplan, netlist and scripts stand. The Liberty changes on the AXI4-Lite
@@ -1539,7 +1539,8 @@ the new models time buffers that only the new layout holds.
 
 The grade's views of releases 1.3 and 1.4 carry the base's names
 (``gsch_top``, libraries ``gsch_top_ss`` and so on), so they cannot be loaded
-beside a revision's views. A chip that moves to the grade's views with
-names of their own must change its references to the grade's top, its
-partitions and its libraries to the names in `Names in the views`_. No
-run has yet compared the renamed views with release 1.4's.
+beside a revision's views. A chip that moves to the release 1.5 views
+must change its references to the grade's top, its partitions and its
+libraries to the names in `Names in the views`_. Nothing else changed: in
+release-8 the grade's views before renaming equal release 1.4's byte for
+byte.

@@ -43,6 +43,11 @@ release run shared the machine.
      - release-7
      - 60 of 63, 126 minutes
      - 12 of 12, 1,069 s
+   * - 1.5
+     - 846780e
+     - release-8
+     - 64 of 67, 125 minutes
+     - 12 of 12, 1,058 s
 
 In every release the steps that did not pass are the tops' whole
 sign-offs, each SIGNOFF OPEN on its M4.W.3 'tool:' row alone. So no release
@@ -253,5 +258,44 @@ Left open:
   tops instead.
 * The grade's views still carry the base's names. They get names of their
   own after release 1.4 (integration notes, Names in the views).
+* not run: a whole sign-off under another seed of the drc windows, and the
+  grade's CI testbench step, which printed that it was not run
+
+Release 1.5
+-----------
+
+Release 1.5 changes no layout. The 1.0 GHz grade's hand-off views carry
+names of their own (handoff-names-1): ``gsch_top_1ghz``, ``gsch_slice_1ghz``
+and ``gsch_engine_1ghz`` in the netlists, LEF, Liberty, GDS, DEF, SPEF and
+SDCs, with Liberty libraries named ``LEVEL_1ghz_CORNER``. A hand-off step
+renames the views that the layout writes, and every existing hand-off check
+runs on the renamed ones. The two revisions keep ``gsch_top``, since the
+second replaces the base in the next stepping.
+
+* New checks: ``check-handoff-names`` loads the base's and the grade's
+  views into one router session at each corner and both GDS into KLayout,
+  and fails on a name that both define with different content.
+  ``check-shipping-defs`` holds the final DEFs of every shipping level to
+  release 1.4's. Each has a fault case.
+* The README is short, the release history is in this document, and the
+  single targets are in `Building and checking <build.rst>`__. The design
+  review's state of the cover, the integration notes and the specification
+  now give release-7's figures and say what ran where.
+
+In release-8 the seven shipping levels' final DEFs equal release 1.4's,
+every hand-off view of both revisions and the grade's views before
+renaming equal release-7's byte for byte, and every figures line of the
+sign-off equals release-7's. Both grades in one library: 253 structures
+shared and equal, none differs.
+
+Left open:
+
+* the M4.W.3 rows of the three tops (1,960, 1,507 and 1,948 markers,
+  unchanged with sign-off 1.6d)
+* the release 1.2 tops, rebuilt only as the start of ECO 1, are not signed
+  off again
+* The names check compares definitions as text and reads only the top GDS
+  files. The SPEF and DEF design names rest on the renaming step's own
+  counts.
 * not run: a whole sign-off under another seed of the drc windows, and the
   grade's CI testbench step, which printed that it was not run

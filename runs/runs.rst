@@ -809,6 +809,16 @@ sources the run used.
      - -
      - -
      - the grade's 46 views renamed; SDC, model, context, pins and the four fault cases pass on them; both grades in one library: 253 structures shared and equal, none differs; fault case 27 of 27 names, edited LEFs 30 of 30
+   * - release-8
+     - 846780e
+     - every level that ships, both revisions with ECO 1 and the 1.0 GHz grade
+     - release run from empty
+     - +0.020 (base), +0.034 (second revision), +0.010 (grade)
+     - 0
+     - +0.011, +0.010, +0.011
+     - 0
+     - 1,960, 1,507 and 1,948 (M4.W.3, tool rows)
+     - 64 of 67 steps: slices and engines PASS, three tops OPEN on the tool row alone; every own check and fault case passes; the seven shipping levels' final DEFs equal release 1.4's; the grade's views renamed, both grades in one library pass (release 1.5)
 
 Records
 -------
@@ -838,3 +848,4 @@ Records
 * `ECO 1: AXI4-Lite input hold of the 900 MHz tops <eco1.rst>`_
 * `Release run release-7 <release-7.rst>`_
 * `The grade's views under names of their own <handoff-names-1.rst>`_
+* `Release run release-8 <release-8.rst>`_
