@@ -681,6 +681,13 @@ of them hold in both revisions at both corners.
      - 435.9 to 500.9
      - 257.8 to 294.3
 
+Note that the clock check's two ``clk_axi`` lines do not agree at one
+register. In release-8 it gives the base's insertion as 506.0 ps at
+``u_axil_regs.read_word_q[5]``, while its skew line puts the same
+register's clock pin at 472.5 ps. The 33.5 ps between them has not been
+explained, so the insertion figure should be read as the larger of the two
+and the skew as measured on the lower arrivals.
+
 .. list-table:: Arrival of ``clk`` at the partitions' clock pins in ps, early to late
    :header-rows: 1
 
