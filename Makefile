@@ -17,10 +17,11 @@ ifeq ($(GRADE),)
 include flow/eco1.mk
 endif
 include flow/handoff.mk
+include flow/eco2.mk
 include tools/tools.mk
 include tests/checks.mk
 ifeq ($(GRADE),)
-include tests/eco/checks.mk tests/eco/model.mk tests/handoff/names.mk
+include tests/eco/checks.mk tests/eco/model.mk tests/handoff/names.mk tests/eco2/eco2.mk
 endif
 
 .PHONY: bench bench-1ghz ci signoff early $(foreach level,$(LEVELS),signoff-$(level)) signoff-gsch_top-rev2
