@@ -63,28 +63,31 @@ ci:
 	test $$failed -eq 0
 
 # Release run: both revisions and the 1.0 GHz grade rebuilt to GDS, ECO 1
-# on the released tops of both revisions, the whole sign-off of every level
-# that ships, one at a time, partitions first, and the own checks on the same
-# layouts, with the final DEFs against the records of releases 1.2, 1.3 and
-# 1.4, and the base's and the grade's hand-off views loaded together.
-# The released tops of release 1.2 are rebuilt, since ECO 1 starts from them,
-# but ship no more and are not signed off again. Each step runs even after a
-# failure; a sign-off counts as passed only with SIGNOFF PASS, and OPEN is
-# listed as open.
+# on the released tops of both revisions, ECO 2 on the released partitions
+# of the base and the grade with the shipping tops streamed around them, the
+# whole sign-off of every level that ships, one at a time, partitions first,
+# and the own checks on the same layouts, with the final DEFs against the
+# records of releases 1.2, 1.3 and 1.4, and the base's and the grade's
+# hand-off views loaded together.
+# The levels that ECO 1 and ECO 2 start from are rebuilt but ship no more,
+# and are not signed off again. Each step runs even after a failure; a
+# sign-off counts as passed only with SIGNOFF PASS, and OPEN is listed as
+# open.
 # The grade's hand-off views and their checks
 GRADE_HANDOFF_STEPS := handoff-1ghz check-handoff-sdc-1ghz check-handoff-model-1ghz check-handoff-model-context-1ghz
 
+ECO2_LEVELS := gsch_slice-eco2 gsch_engine-eco2 gsch_top-eco2 gsch_top-rev2-eco2 \
+    gsch_slice_1ghz-eco2 gsch_engine_1ghz-eco2 gsch_top_1ghz-eco2
 GDS_LEVELS := gsch_slice gsch_engine gsch_top gsch_top-rev2 gsch_top-eco1 gsch_top-rev2-eco1 \
-    gsch_slice_1ghz gsch_engine_1ghz gsch_top_1ghz
-SIGNOFF_LEVELS := gsch_slice gsch_engine gsch_top-eco1 gsch_top-rev2-eco1 gsch_slice_1ghz gsch_engine_1ghz gsch_top_1ghz
+    gsch_slice_1ghz gsch_engine_1ghz gsch_top_1ghz $(ECO2_LEVELS)
+SIGNOFF_LEVELS := $(ECO2_LEVELS)
 SIGNOFF_CHECKS := check-base-defs check-grade-defs check-shipping-defs $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-gsch_top-rev2 \
-    check-eco1-defs checks checks-eco1 $(foreach level,gsch_top-eco1 gsch_top-rev2-eco1,check-clock-$(level) flat-timing-$(level)) \
-    check-blackbox-markers-eco1 check-blackbox-markers-rev2-eco1 \
+    check-eco1-defs check-eco2-target checks checks-eco1 $(foreach level,gsch_top-eco1 gsch_top-rev2-eco1,check-clock-$(level) flat-timing-$(level)) \
     handoff-released handoff check-handoff-sdc check-handoff-model check-handoff-model-context check-eco1-model \
     $(foreach level,$(LEVELS),check-floorplan-$(level)_1ghz) checks-1ghz check-clock-1ghz flat-timing-1ghz \
-    check-blackbox-markers-1ghz $(GRADE_HANDOFF_STEPS) check-handoff-names \
+    $(GRADE_HANDOFF_STEPS) check-handoff-names \
     check-base-defs-fault check-grade-defs-fault check-shipping-defs-fault check-handoff-names-fault check-eco1-defs-fault check-eco1-model-fault \
-    check-pins-fault check-pins-frame-fault check-blackbox-markers-fault \
+    check-eco2-target-fault check-pins-fault check-pins-frame-fault check-blackbox-markers-fault \
     check-handoff-sdc-fault check-handoff-model-fault check-handoff-model-context-fault check-handoff-model-context-floor-fault \
     check-handoff-sdc-fault-1ghz check-handoff-model-fault-1ghz check-handoff-model-context-fault-1ghz \
     check-handoff-model-context-floor-fault-1ghz

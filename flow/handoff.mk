@@ -18,20 +18,22 @@ handoff_name = $(1)$(HANDOFF_SUFFIX)
 handoff_comma := ,
 handoff_space := $(subst ,, )
 
-# Routed top of each revision: the ECO 1 tops of the base and the second
-# revision, and the grade's own top. The second revision reuses the base's
-# partitions untouched, so both hand over the same partition views.
-HANDOFF_TOP_base ?= $(if $(GRADE),$(LAYOUT_BUILD)/gsch_top/final,$(LAYOUT_BUILD)/gsch_top-eco1/final)
-HANDOFF_TOP_rev2 ?= $(LAYOUT_BUILD)/gsch_top-rev2-eco1/final
-handoff_layout = $(if $(filter gsch_top,$(2)),$(HANDOFF_TOP_$(1)),$(LAYOUT_BUILD)/$(2)/final)
+# Shipping layouts: the ECO 2 partitions, and the ECO 2 tops, which are the
+# ECO 1 tops of the base and the second revision and the grade's own top
+# streamed around them. The second revision reuses the base's partitions
+# untouched, so both hand over the same partition views.
+HANDOFF_PARTITION_STAGE ?= eco2
+HANDOFF_TOP_base ?= $(LAYOUT_BUILD)/gsch_top-eco2/final
+HANDOFF_TOP_rev2 ?= $(LAYOUT_BUILD)/gsch_top-rev2-eco2/final
+handoff_layout = $(if $(filter gsch_top,$(2)),$(HANDOFF_TOP_$(1)),$(LAYOUT_BUILD)/$(2)/$(HANDOFF_PARTITION_STAGE))
 
-HANDOFF_PARTITION_VIEWS = $(foreach partition,$(HANDOFF_PARTITIONS),$(LAYOUT_BUILD)/$(partition)/final/$(partition).lef)
-handoff_partition_libs = $(foreach partition,$(HANDOFF_PARTITIONS),$(LAYOUT_BUILD)/$(partition)/final/$(partition).$(1).lib)
+HANDOFF_PARTITION_VIEWS = $(foreach partition,$(HANDOFF_PARTITIONS),$(LAYOUT_BUILD)/$(partition)/$(HANDOFF_PARTITION_STAGE)/$(partition).lef)
+handoff_partition_libs = $(foreach partition,$(HANDOFF_PARTITIONS),$(LAYOUT_BUILD)/$(partition)/$(HANDOFF_PARTITION_STAGE)/$(partition).$(1).lib)
 handoff_corners := $(foreach corner,$(LAYOUT_CORNERS),$(call layout_lower,$(corner)))
 
 # Sessions of the hand-off read the routed partitions, whatever stage the
 # top's layout takes its abstracts from.
-handoff_environment = $(call layout_environment,$(1)) FLOW_PARTITION_STAGE=final FLOW_THREADS=$(HANDOFF_THREADS)
+handoff_environment = $(call layout_environment,$(1)) FLOW_PARTITION_STAGE=$(HANDOFF_PARTITION_STAGE) FLOW_THREADS=$(HANDOFF_THREADS)
 
 # Reports name the grade with the revision (1ghz/base).
 handoff_label = $(if $(GRADE),$(GRADE)/)$(1)
@@ -171,7 +173,7 @@ $(eval $(call handoff_copy,$(HANDOFF_MADE)/$(1)/gsch_top.gds,$(call handoff_layo
 
 # Partitions' routed abstracts
 $(foreach partition,$(HANDOFF_PARTITIONS),$(foreach view,lef $(addsuffix .lib,$(handoff_corners)),\
-  $(eval $(call handoff_copy,$(HANDOFF_MADE)/$(1)/$(partition).$(view),$(LAYOUT_BUILD)/$(partition)/final/$(partition).$(view)))))
+  $(eval $(call handoff_copy,$(HANDOFF_MADE)/$(1)/$(partition).$(view),$(LAYOUT_BUILD)/$(partition)/$(HANDOFF_PARTITION_STAGE)/$(partition).$(view)))))
 
 # Constraints of every level, mode and corner. The second revision's
 # partitions are the base's databases, so their constraints are the base's.
@@ -266,7 +268,7 @@ check-handoff-sdc-fault:
 HANDOFF_LAYOUT_FILES = $(sort \
   $(foreach revision,$(HANDOFF_REVISIONS),$(foreach kind,odb def v gds,$(HANDOFF_TOP_$(revision))/gsch_top.$(kind))) \
   $(foreach partition,$(HANDOFF_PARTITIONS),$(foreach view,odb def v lef $(addsuffix .lib,$(handoff_corners)),\
-    $(LAYOUT_BUILD)/$(partition)/final/$(partition).$(view))))
+    $(LAYOUT_BUILD)/$(partition)/$(HANDOFF_PARTITION_STAGE)/$(partition).$(view))))
 handoff-as-built: $(foreach revision,$(HANDOFF_REVISIONS),handoff-as-built-$(revision))
 $(foreach revision,$(HANDOFF_REVISIONS),handoff-as-built-$(revision)): handoff-as-built-%:
 	$(MAKE) --no-print-directory handoff-$* $(addprefix -o ,$(HANDOFF_LAYOUT_FILES))
