@@ -681,12 +681,14 @@ of them hold in both revisions at both corners.
      - 435.9 to 500.9
      - 257.8 to 294.3
 
-Note that the clock check's two ``clk_axi`` lines do not agree at one
-register. In release-8 it gives the base's insertion as 506.0 ps at
-``u_axil_regs.read_word_q[5]``, while its skew line puts the same
-register's clock pin at 472.5 ps. The 33.5 ps between them has not been
-explained, so the insertion figure should be read as the larger of the two
-and the skew as measured on the lower arrivals.
+The clock check's insertion line gives the latest late arrival of each
+clock at SS, while its skew line places every register midway between its
+early and late arrival, as sign-off does. At
+``u_axil_regs.read_word_q[5]`` in release-8 the early arrival is 439.0 ps
+and the late one 506.0 ps, so the skew line shows their mean of 472.5 ps,
+and both figures stand as printed. With the timing derates set to 1.0 in a
+probe session, the spread between early and late at that register fell
+from 67.0 to 19.8 ps.
 
 .. list-table:: Arrival of ``clk`` at the partitions' clock pins in ps, early to late
    :header-rows: 1
