@@ -82,12 +82,12 @@ GDS_LEVELS := gsch_slice gsch_engine gsch_top gsch_top-rev2 gsch_top-eco1 gsch_t
     gsch_slice_1ghz gsch_engine_1ghz gsch_top_1ghz $(ECO2_LEVELS)
 SIGNOFF_LEVELS := $(ECO2_LEVELS)
 SIGNOFF_CHECKS := check-base-defs check-grade-defs check-shipping-defs $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-gsch_top-rev2 \
-    check-eco1-defs check-eco2-target checks checks-eco1 $(foreach level,gsch_top-eco1 gsch_top-rev2-eco1,check-clock-$(level) flat-timing-$(level)) \
+    check-eco1-defs check-eco2-target check-eco2-top-defs checks checks-eco1 $(foreach level,gsch_top-eco1 gsch_top-rev2-eco1,check-clock-$(level) flat-timing-$(level)) \
     handoff-released handoff check-handoff-sdc check-handoff-model check-handoff-model-context check-eco1-model \
     $(foreach level,$(LEVELS),check-floorplan-$(level)_1ghz) checks-1ghz check-clock-1ghz flat-timing-1ghz \
     $(GRADE_HANDOFF_STEPS) check-handoff-names \
     check-base-defs-fault check-grade-defs-fault check-shipping-defs-fault check-handoff-names-fault check-eco1-defs-fault check-eco1-model-fault \
-    check-eco2-target-fault check-pins-fault check-pins-frame-fault check-blackbox-markers-fault \
+    check-eco2-target-fault check-eco2-top-defs-fault check-pins-fault check-pins-frame-fault check-blackbox-markers-fault \
     check-handoff-sdc-fault check-handoff-model-fault check-handoff-model-context-fault check-handoff-model-context-floor-fault \
     check-handoff-sdc-fault-1ghz check-handoff-model-fault-1ghz check-handoff-model-context-fault-1ghz \
     check-handoff-model-context-floor-fault-1ghz

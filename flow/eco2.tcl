@@ -3,12 +3,12 @@ source $::env(FLOW_SCRIPTS)/lib/stages.tcl
 
 # ECO 2: the partition grid's M4-M5 vias over the memories' M4 supply pins
 # get an M4 part that is legal with the memories black-boxed. The via keeps
-# its two V4 cuts and its M5 part. Its M4 part was 0.216 x 0.096 um, the
-# whole crossing of stripe and pin, and an even multiple of M4's 24 nm
-# width. It becomes 0.264 x 0.082 um: no taller than the two cuts (24 nm
-# each, 34 nm apart), so still inside the 0.096 um pin, and 24 nm wider on
-# each side, so that M4 encloses the cuts by 11 nm or more on two opposite
-# sides on the 24 nm grid of M4's vertical edges.
+# its name, its two V4 cuts and its M5 part. Its M4 part was 0.216 x 0.096
+# um, the whole crossing of stripe and pin, and an even multiple of M4's
+# 24 nm width. It becomes 0.264 x 0.082 um: no taller than the two cuts
+# (24 nm each, 34 nm apart), so still inside the 0.096 um pin, and 24 nm
+# wider on each side, so that M4 encloses the cuts by 11 nm or more on two
+# opposite sides on the 24 nm grid of M4's vertical edges.
 set released $::env(ECO_FROM)/$level.odb
 set ::clock_tree_built 1
 read_physical
@@ -98,25 +98,45 @@ foreach net_name [dict keys $pins] {
   }
 }
 
-# The replacement via, from the grid's own via parameters
-set original_name via4_5_216_96_2_1_250_58
-set original [$block findVia $original_name]
-if {$original eq "NULL"} {
-  error "no via $original_name in $released"
+# Every use of the grid's two-cut via lies on a memory pin, so the via's own
+# definition is redrawn and each placement keeps its name and place. A
+# renamed via would count as a change on V4 and M5 too.
+set via_name via4_5_216_96_2_1_250_58
+set via [$block findVia $via_name]
+if {$via eq "NULL"} {
+  error "no via $via_name in $released"
 }
-foreach target $targets {
-  if {[[lindex $target 1] getName] ne $original_name} {
-    error "a via over a memory pin is [[lindex $target 1] getName], not $original_name"
+set uses 0
+foreach net_name [dict keys $pins] {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [$sbox getBlockVia] eq $via} {
+        incr uses
+      }
+    }
   }
 }
-set params [$original getViaParams]
-$params setXBottomEnclosure 24
-$params setYBottomEnclosure 0
-set replacement [odb::dbVia_create $block via4_5_264_82_2_1_250_58]
-$replacement setViaParams $params
-$replacement setViaGenerateRule [$original getViaGenerateRule]
+foreach target $targets {
+  if {[lindex $target 1] ne $via} {
+    error "a via over a memory pin is [[lindex $target 1] getName], not $via_name"
+  }
+}
+if {$uses != [llength $targets]} {
+  error "$via_name has $uses uses, of which [llength $targets] lie on memory pins"
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] && ![dict exists $pins [$net getName]]} {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] && [$sbox getBlockVia] eq $via} {
+          error "$via_name is used on [$net getName], which reaches no memory pin"
+        }
+      }
+    }
+  }
+}
 
-# The cuts and the M5 part must be the original's, shape for shape.
+# The cuts and the M5 part must stay the same, shape for shape.
 proc shapes {via skipped} {
   set found {}
   foreach box [$via getBoxes] {
@@ -127,32 +147,32 @@ proc shapes {via skipped} {
   }
   return [lsort $found]
 }
-if {[shapes $replacement M4] ne [shapes $original M4]} {
-  error "the replacement via changes more than M4: [shapes $replacement M4]"
+set kept [shapes $via M4]
+set params [$via getViaParams]
+$params setXBottomEnclosure 24
+$params setYBottomEnclosure 0
+$via setViaParams $params
+if {[shapes $via M4] ne $kept} {
+  error "the redrawn via changes more than M4: [shapes $via M4]"
 }
-lassign [m4_box $replacement 0 0] x1 y1 x2 y2
+lassign [m4_box $via 0 0] x1 y1 x2 y2
 if {[list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] ne {264 82}} {
-  error "the replacement via's M4 part is [expr {$x2 - $x1}] x [expr {$y2 - $y1}]"
+  error "the redrawn via's M4 part is [expr {$x2 - $x1}] x [expr {$y2 - $y1}]"
 }
-puts "ECO2 replacement via [$replacement getName]: [join [shapes $replacement {}] {, }]"
+puts "ECO2 redrawn via $via_name: [join [shapes $via {}] {, }]"
 
-# Swap the vias in place
-set changed 0
+set inside 0
 foreach target $targets {
-  lassign $target sbox via x y pin
-  if {![within [m4_box $replacement $x $y] $pin]} {
+  lassign $target sbox target_via x y pin
+  if {![within [m4_box $via $x $y] $pin]} {
     error "the new M4 part at $x $y leaves the memory pin $pin"
   }
-  set swire [$sbox getSWire]
-  set shape_type [$sbox getWireShapeType]
-  odb::dbSBox_destroy $sbox
-  odb::dbSBox_create $swire $replacement $x $y $shape_type
-  incr changed
+  incr inside
 }
-if {$changed == 0} {
+if {$inside == 0} {
   error "no grid via lands on a memory supply pin"
 }
-puts "ECO2 vias changed: $changed of [llength $targets] on memory supply pins"
+puts "ECO2 vias changed: $inside of [llength $targets] on memory supply pins"
 
 save_stage eco2
 

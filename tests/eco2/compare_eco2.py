@@ -165,59 +165,44 @@ def main():
 
     released_vias = vias(released["VIAS"])
     eco_vias = vias(eco["VIAS"])
-    for name, (definition, _) in released_vias.items():
-        if name not in eco_vias:
-            failures.append(f"via {name} is gone")
-        elif eco_vias[name][0] != definition:
-            failures.append(f"via {name} is redefined")
-    new_vias = sorted(set(eco_vias) - set(released_vias))
+    if set(released_vias) != set(eco_vias):
+        failures.append(f"the via definitions differ in name: {sorted(set(released_vias) ^ set(eco_vias))}")
+    redrawn = sorted(name for name in set(released_vias) & set(eco_vias) if released_vias[name][0] != eco_vias[name][0])
+
+    # Every wire and via of the special nets keeps its text, so each via
+    # keeps its place and its name.
+    if released["SPECIALNETS"] != eco["SPECIALNETS"]:
+        failures.append("the special nets' wiring differs")
 
     pins = memory_pins(released_text, arguments.lef, set(arguments.memories))
 
-    # Released grid vias whose M4 part lies wholly on a memory supply pin
-    expected = Counter()
+    # Released grid vias whose M4 part lies wholly on a memory supply pin,
+    # and every use of a redrawn via
+    expected = 0
+    changed = Counter()
+    sizes = Counter()
     for (net, kind, text), count in special_segments(released["SPECIALNETS"]).items():
         match = VIA_SEGMENT.match(text) if kind == "segment" else None
         if not match or match.group(5) not in released_vias:
             continue
-        shapes = released_vias[match.group(5)][1]
-        if {layer for layer, *_ in shapes} != {"M4", "V4", "M5"}:
+        name = match.group(5)
+        x, y = int(match.group(3)), int(match.group(4))
+        shapes = released_vias[name][1]
+        on_pin = False
+        if {layer for layer, *_ in shapes} == {"M4", "V4", "M5"}:
+            box = m4_box(shapes, x, y)
+            on_pin = any(pin == net and inside(box, pin_box) for pin, pin_box in pins)
+            expected += count * on_pin
+        if name not in redrawn:
             continue
-        box = m4_box(shapes, int(match.group(3)), int(match.group(4)))
-        if any(pin == net and inside(box, pin_box) for pin, pin_box in pins):
-            expected[(net, text)] += count
-
-    released_segments = special_segments(released["SPECIALNETS"])
-    eco_segments = special_segments(eco["SPECIALNETS"])
-    removed = released_segments - eco_segments
-    added = eco_segments - released_segments
-
-    # Each removed segment must be such a via, and come back at the same place
-    # and shape type with a new via of the same cuts and M5 part.
-    changed = Counter()
-    sizes = Counter()
-    for (net, kind, text), count in removed.items():
-        if expected[(net, text)] < count:
-            failures.append(f"{net}: {text} changed but is not a grid via on a memory supply pin")
+        if not on_pin:
+            failures.append(f"{net}: {text} is redrawn but is not a grid via on a memory supply pin")
             continue
-        old = VIA_SEGMENT.match(text)
-        old_shapes = released_vias[old.group(5)][1]
-        replacements = [key for key in added if key[0] == net and key[1] == "segment"
-                        and (match := VIA_SEGMENT.match(key[2]))
-                        and match.group(1, 2, 3, 4) == old.group(1, 2, 3, 4)]
-        if len(replacements) != 1 or added[replacements[0]] != count:
-            failures.append(f"{net}: {text} has no single replacement")
+        new_shapes = eco_vias[name][1]
+        if [shape for shape in new_shapes if shape[0] != "M4"] != [shape for shape in shapes if shape[0] != "M4"]:
+            failures.append(f"via {name} changes more than M4")
+            redrawn.remove(name)
             continue
-        key = replacements[0]
-        added[key] -= count
-        new = VIA_SEGMENT.match(key[2])
-        if new.group(5) not in new_vias:
-            failures.append(f"{net}: {text} became {new.group(5)}, which is not a new via")
-            continue
-        new_shapes = eco_vias[new.group(5)][1]
-        if [s for s in new_shapes if s[0] != "M4"] != [s for s in old_shapes if s[0] != "M4"]:
-            failures.append(f"{net}: via {new.group(5)} changes more than M4")
-        x, y = int(new.group(3)), int(new.group(4))
         box = m4_box(new_shapes, x, y)
         height = box[3] - box[1]
         if height % 24 == 0 and 48 <= height <= 480 and (height // 24) % 2 == 0:
@@ -226,11 +211,8 @@ def main():
             failures.append(f"{net}: the new M4 part at {x} {y} leaves the memory pin")
         changed[net] += count
         sizes[(box[2] - box[0], height)] += count
-    for key, count in added.items():
-        if count > 0:
-            failures.append(f"{key[0]}: {key[2]} was added")
 
-    total_expected = sum(expected.values())
+    total_expected = expected
     total_changed = sum(changed.values())
     if total_changed != total_expected:
         failures.append(f"{total_changed} vias changed, but the released layout has {total_expected} grid vias on memory supply pins")
@@ -240,7 +222,7 @@ def main():
     size_text = ", ".join(f"{count} of {width / 1000:.3f} x {height / 1000:.3f} um" for (width, height), count in sorted(sizes.items()))
     print(f"{arguments.label}: {total_changed} of {total_expected} grid vias on memory supply pins changed "
           f"({', '.join(f'{net} {count}' for net, count in sorted(changed.items()))}); new M4 parts: {size_text or 'none'}; "
-          f"new vias: {', '.join(new_vias) or 'none'}; {len(pins)} memory supply pin shapes")
+          f"redrawn vias: {', '.join(redrawn) or 'none'}; {len(pins)} memory supply pin shapes")
     for failure in failures:
         print(f"FAIL {arguments.label}: {failure}")
     print(f"{'PASS' if not failures else 'FAIL'} {arguments.label}")

@@ -21,8 +21,8 @@ check-eco2-target:
 	done; exit $$failed
 
 # Bad ECO'd slices: each must fail, with the finding named beside it.
-ECO2_FAULTS := unchanged:0-of-602 via_left:601-vias-changed rail_via:is-not-a-grid-via-on-a-memory \
-    cell_moved:differ-outside tall_m4:an-even-multiple
+ECO2_FAULTS := unchanged:0-of-602 rail_via:is-not-a-grid-via-on-a-memory cell_moved:differ-outside \
+    via_moved:wiring-differs tall_m4:an-even-multiple past_pin:leaves-the-memory-pin cuts_moved:changes-more-than-M4
 
 check-eco2-target-fault:
 	@mkdir -p $(ECO2_CHECKS)/fault
@@ -39,3 +39,10 @@ check-eco2-target-fault:
 	done; exit $$failed
 
 .PHONY: check-eco2-target check-eco2-target-fault
+
+# The ECO 2 tops' DEFs against the shipping tops' of release 1.4. Sign-off
+# refuses a [frozen] start that equals the final layout, so this check holds
+# the tops' own layout in its place.
+ECO2_TOP_DEFS_RECORD ?= runs/release-1.4-eco2-top-defs.sha256
+ECO2_TOP_DEFS := gsch_top-eco2/final/gsch_top.def gsch_top-rev2-eco2/final/gsch_top.def 1ghz/gsch_top-eco2/final/gsch_top.def
+$(eval $(call defs_check,eco2-top,ECO2_TOP_DEFS_RECORD,ECO2_TOP_DEFS,1.4,the ECO 2 tops,gsch_top-eco2/final/gsch_top.def))
