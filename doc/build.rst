@@ -34,6 +34,11 @@ handoff-1ghz``). They run the base's target with ``GRADE=1ghz`` into
    * - ``make eco1``
      - runs ECO 1 on the released tops of both revisions (``make
        gds-gsch_top-eco1``, ``make gds-gsch_top-rev2-eco1``)
+   * - ``make eco2``, ``make GRADE=1ghz eco2``
+     - runs ECO 2 on the released partitions of a grade (``make
+       gds-gsch_slice-eco2``, ``make gds-gsch_engine-eco2``) and streams
+       that grade's ECO 2 tops (``make gds-gsch_top-eco2``, ``make
+       gds-gsch_top-rev2-eco2``, ``make gds-gsch_top_1ghz-eco2``)
    * - ``make pictures``, ``make pictures-eco1``, ``make pictures-1ghz``
      - the small pictures in ``runs/``
 
@@ -48,8 +53,10 @@ handoff-1ghz``). They run the base's target with ``GRADE=1ghz`` into
      - the early sign-off of a level, on its placed DEF where one is
        built and otherwise on its synthesized netlist
    * - ``make signoff-LEVEL``, ``make signoff-gsch_top-eco1``, ``make
-       signoff-gsch_top-rev2-eco1``
-     - one whole sign-off
+       signoff-gsch_top-rev2-eco1``, ``make signoff-LEVEL-eco2``, ``make
+       signoff-gsch_top-rev2-eco2``, ``make signoff-gsch_slice_1ghz-eco2``
+     - one whole sign-off (the release run signs off the seven ECO 2
+       levels)
    * - ``make check-floorplan-LEVEL``, ``make check-floorplan-gsch_top-rev2``
      - the floorplan and scan targets of a placed level
    * - ``make checks``, ``make checks-eco1``
@@ -61,8 +68,12 @@ handoff-1ghz``). They run the base's target with ``GRADE=1ghz`` into
        flat-timing-gsch_top-rev2-eco1``
      - flat timing of the whole block in both modes at SS and FF
    * - ``make check-blackbox-markers-eco1``, ``-rev2-eco1``, ``-1ghz``
-     - the tops' M4.W.3 markers, none of which may lie off a memory's
-       supply pin
+     - the ECO 1 tops' M4.W.3 markers, none of which may lie off a
+       memory's supply pin (no longer in the release run, since those tops
+       no longer ship)
+   * - ``make check-eco2-target``, ``make check-eco2-top-defs``
+     - each ECO 2 partition's DEF against its released one, and the ECO 2
+       tops' DEFs against release 1.4's record
    * - ``make check-eco1-defs``, ``make check-eco1-model``
      - the ECO's final DEFs and timing models against the released ones
        (the models after ``make handoff-released``)
@@ -80,7 +91,7 @@ flat-timing-rev2`` and so on), which the release run no longer calls.
    * - Target
      - What it does
    * - ``make handoff``
-     - the views of both revisions from the ECO 1 tops, with the pin
+     - the views of both revisions from the ECO 2 levels, with the pin
        comparison and an SDC of every level, mode and corner
    * - ``make handoff-released``
      - the release 1.2 tops' models and LEF, for the ECO's comparisons

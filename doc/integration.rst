@@ -1354,12 +1354,12 @@ hold buffers to each revision's top (see `ECO 1 in the shipping tops`_).
      - OPEN
      - OPEN
 
-Both tops are open on one listed item alone, the M4.W.3 markers on the
-memories' supply pins (1,960 in the base, 1,507 in the second revision,
-where the deck samples other windows). This is a limit of the sign-off
-command, which draws no memory pin inside a partition at the top, and the
-project's own marker check stands in for it and passes in both revisions.
-Every other check passes, the mutant bar included (27 of 30).
+The ECO 1 tops were open on one listed item alone, the M4.W.3 markers on
+the memories' supply pins (1,960 in the base, 1,507 in the second revision,
+where the deck samples other windows). With ECO 2 the partitions' grid vias
+no longer break the rule when the memories have no layout, and drc passes
+at both revisions' ECO 2 tops (release-9, `ECO 2 in the shipping
+partitions`_). Every other check passes, the mutant bar included (27 of 30).
 
 Both revisions' abstracts share the base's frame. The second revision's
 database keeps the die's lower-left corner at (0, 18.72), and the router
@@ -1425,6 +1425,49 @@ moves other arcs by a fraction of a picosecond at FF and at most 1.3 ps at
 SS (``scan_out[2]`` of the second revision), and the pins' capacitance by at
 most 0.04 fF. Every bound and its cause is in
 ``tests/eco/model_bounds.txt``. Both checks passed in both revisions.
+
+ECO 2 in the shipping partitions
+--------------------------------
+
+The slice and engine of both grades ship with one change to their supply
+grid. The M4-M5 via that joins each partition's M5 stripes to a memory's
+M4 supply pins had an M4 part of 0.216 x 0.096 um, which breaks M4.W.3
+(an M4 height may not be an even multiple of 24 nm) wherever the memory's
+own pin is not drawn, as inside a partition's GDS at the top or in a chip
+whose DRC takes the memories as black boxes. ECO 2 redrew that via's
+definition on the released routed partitions: both V4 cuts and the M5 part
+are kept, and the M4 part is 0.264 x 0.082 um, inside the 0.096 um pin. It
+is the only change (eco2-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slice
+     - Engine
+   * - vias redrawn (each grade)
+     - 602
+     - 2,628
+   * - starts from
+     - ``build/gsch_slice/final``
+     - ``build/gsch_engine/final``
+   * - ECO'd views
+     - ``build/gsch_slice/eco2``
+     - ``build/gsch_engine/eco2``
+   * - sign-off configuration
+     - ``signoff/gsch_slice_eco2.toml`` (grade ``gsch_slice_1ghz_eco2``)
+     - ``signoff/gsch_engine_eco2.toml`` (grade ``gsch_engine_1ghz_eco2``)
+
+The shipping tops (``gsch_top-eco2``, ``gsch_top-rev2-eco2`` and
+``gsch_top_1ghz-eco2``) are the ECO 1 tops and the grade's top
+unchanged, streamed again around the ECO'd partitions, and both revisions
+read the same slice and engine. ``make check-eco2-target`` finds in each
+partition's DEF no other change than that via's definition line, and ``make
+check-eco2-top-defs`` finds the tops' DEFs equal to release 1.4's. The
+netlists and LEFs of every level, and the tops' Liberty and SPEF, equal
+release 1.5's. The partitions' extraction moves a few capacitances in
+their last printed digit, and the engine's SS and FF Liberty one pin
+capacitance by 0.000001 fF.
 
 The 1.0 GHz speed grade
 -----------------------
