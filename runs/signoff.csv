@@ -44,6 +44,21 @@ gsch_slice,setup_slack_ns,0.060621
 gsch_slice,synth_cells,6456
 gsch_slice,timed_endpoints,14322
 gsch_slice,wire_length_um,61703.8
+gsch_slice-eco2,bench_cycles_per_100_arrivals,200
+gsch_slice-eco2,bench_grant_latency_cycles,15
+gsch_slice-eco2,bench_refill_cycles_per_message,16.07
+gsch_slice-eco2,cell_area_um2,1700.04
+gsch_slice-eco2,core_area_um2,4716.05
+gsch_slice-eco2,die_area_um2,5017.91
+gsch_slice-eco2,excepted_endpoints,0
+gsch_slice-eco2,exceptions,2
+gsch_slice-eco2,hold_slack_ns,0.010083
+gsch_slice-eco2,period_ns,1.111
+gsch_slice-eco2,power_mw,43.3428
+gsch_slice-eco2,setup_slack_ns,0.064256
+gsch_slice-eco2,synth_cells,6456
+gsch_slice-eco2,timed_endpoints,14322
+gsch_slice-eco2,wire_length_um,61922.2
 gsch_slice_1ghz,bench_cycles_per_100_arrivals,200
 gsch_slice_1ghz,bench_grant_latency_cycles,15
 gsch_slice_1ghz,bench_refill_cycles_per_message,16.07
@@ -59,6 +74,21 @@ gsch_slice_1ghz,setup_slack_ns,0.124101
 gsch_slice_1ghz,synth_cells,6448
 gsch_slice_1ghz,timed_endpoints,14322
 gsch_slice_1ghz,wire_length_um,61554.3
+gsch_slice_1ghz-eco2,bench_cycles_per_100_arrivals,200
+gsch_slice_1ghz-eco2,bench_grant_latency_cycles,15
+gsch_slice_1ghz-eco2,bench_refill_cycles_per_message,16.07
+gsch_slice_1ghz-eco2,cell_area_um2,1695.1
+gsch_slice_1ghz-eco2,core_area_um2,4716.05
+gsch_slice_1ghz-eco2,die_area_um2,5017.91
+gsch_slice_1ghz-eco2,excepted_endpoints,0
+gsch_slice_1ghz-eco2,exceptions,2
+gsch_slice_1ghz-eco2,hold_slack_ns,0.010564
+gsch_slice_1ghz-eco2,period_ns,1
+gsch_slice_1ghz-eco2,power_mw,48.2351
+gsch_slice_1ghz-eco2,setup_slack_ns,0.124101
+gsch_slice_1ghz-eco2,synth_cells,6448
+gsch_slice_1ghz-eco2,timed_endpoints,14322
+gsch_slice_1ghz-eco2,wire_length_um,61554.3
 gsch_top,bench_cycles_per_100_arrivals,200
 gsch_top,bench_grant_latency_cycles,15
 gsch_top,bench_refill_cycles_per_message,16.07
