@@ -14,6 +14,21 @@ gsch_engine,setup_slack_ns,0.026656
 gsch_engine,synth_cells,31619
 gsch_engine,timed_endpoints,31378
 gsch_engine,wire_length_um,279994
+gsch_engine-eco2,bench_cycles_per_100_arrivals,200
+gsch_engine-eco2,bench_grant_latency_cycles,15
+gsch_engine-eco2,bench_refill_cycles_per_message,16.07
+gsch_engine-eco2,cell_area_um2,5912.67
+gsch_engine-eco2,core_area_um2,17326.7
+gsch_engine-eco2,die_area_um2,17901.7
+gsch_engine-eco2,excepted_endpoints,0
+gsch_engine-eco2,exceptions,2
+gsch_engine-eco2,hold_slack_ns,0.007212
+gsch_engine-eco2,period_ns,1.111
+gsch_engine-eco2,power_mw,32.8614
+gsch_engine-eco2,setup_slack_ns,0.026656
+gsch_engine-eco2,synth_cells,31619
+gsch_engine-eco2,timed_endpoints,31378
+gsch_engine-eco2,wire_length_um,279994
 gsch_engine_1ghz,bench_cycles_per_100_arrivals,200
 gsch_engine_1ghz,bench_grant_latency_cycles,15
 gsch_engine_1ghz,bench_refill_cycles_per_message,16.07
