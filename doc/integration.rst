@@ -1350,16 +1350,21 @@ hold buffers to each revision's top (see `ECO 1 in the shipping tops`_).
    * - SLVT share of the top's cells
      - 5.0%
      - 4.4%
-   * - sign-off verdict
+   * - sign-off verdict, ECO 1 top (release-8)
      - OPEN
      - OPEN
+   * - sign-off verdict, ECO 2 top (run with ``--record``)
+     - SIGNOFF PASS
+     - not finished when this was written
 
 The ECO 1 tops were open on one listed item alone, the M4.W.3 markers on
 the memories' supply pins (1,960 in the base, 1,507 in the second revision,
 where the deck samples other windows). With ECO 2 the partitions' grid vias
 no longer break the rule when the memories have no layout, and drc passes
 at both revisions' ECO 2 tops (release-9, `ECO 2 in the shipping
-partitions`_). Every other check passes, the mutant bar included (27 of 30).
+partitions`_). In release-9 every other check passed there, the mutant
+bar included (27 of 30), but the record item, which the new levels had
+no row for yet.
 
 Both revisions' abstracts share the base's frame. The second revision's
 database keeps the die's lower-left corner at (0, 18.72), and the router

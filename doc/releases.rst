@@ -299,3 +299,33 @@ Left open:
   counts.
 * not run: a whole sign-off under another seed of the drc windows, and the
   grade's CI testbench step, which printed that it was not run
+
+After release 1.5: ECO 2
+------------------------
+
+ECO 2 (commits 7515157 to ab59bc4) redraws one via of the partitions'
+supply grid in both grades, so that the tops pass drc with the memories
+as black boxes (eco2-1). The via from the M5 stripes to the memories'
+M4 supply pins keeps its two cuts and its M5 part, and its M4 part becomes
+0.264 x 0.082 um, inside the 0.096 um pin. 602 vias changed in each slice
+and 2,628 in each engine. The ECO 2 tops are the release 1.5 tops
+unchanged, streamed around the ECO'd partitions. The ECO 2 levels are the
+whole sign-offs of ``make signoff`` and the source of the hand-off, and
+the ECO 1 tops, the grade's top and the unECO'd partitions are still built
+but no longer signed off.
+
+* New checks: ``check-eco2-target`` holds each ECO'd partition's DEF to
+  its released one, and ``check-eco2-top-defs`` the tops' DEFs to release
+  1.4's record. Each has a fault case.
+* The clock check's two ``clk_axi`` figures were explained: the insertion
+  is the latest late arrival and the skew line the mean of early and late,
+  as sign-off measures (integration notes, Clocks). The script was right
+  and is unchanged.
+
+The release run release-9 on ab59bc4 failed every ECO 2 sign-off on its
+record item alone (and a top's levels item on its partitions' reports),
+since ``runs/signoff.csv`` had no row for the new levels. drc passed at
+all three tops. The rows are recorded afterwards by whole runs with
+``--record`` (five of seven levels when this was written), so release 1.6
+waits for a release run that includes them.
+

@@ -819,6 +819,36 @@ sources the run used.
      - 0
      - 1,960, 1,507 and 1,948 (M4.W.3, tool rows)
      - 64 of 67 steps: slices and engines PASS, three tops OPEN on the tool row alone; every own check and fault case passes; the seven shipping levels' final DEFs equal release 1.4's; the grade's views renamed, both grades in one library pass (release 1.5)
+   * - eco2-1
+     - ccca019 to ab59bc4
+     - partitions of both grades, ECO 2; the base's ECO 2 top
+     - metal-only ECO, drc of the top
+     - unchanged
+     - 0
+     - unchanged
+     - 0
+     - 0 M4.W.3 at gsch_top-eco2 (drc alone, 111 windows)
+     - 602 vias redrawn in each slice and 2,628 in each engine; frozen check of the slice 25 of 25; target check and its seven fault cases pass
+   * - release-9
+     - ab59bc4
+     - the seven ECO 2 levels, with every level built from empty
+     - release run from empty
+     - +0.020 (base), +0.034 (second revision), +0.010 (grade)
+     - 0
+     - +0.011, +0.010, +0.011
+     - 0
+     - 0 at the three tops
+     - 68 of 75 steps: the seven ECO 2 sign-offs FAIL on the record item alone (the tops also on levels, which reads the partitions' reports); drc passes at the three tops; every own check and fault case passes; figures equal release-8's
+   * - eco2-record
+     - ab59bc4 and the recorded rows
+     - the seven ECO 2 levels
+     - whole sign-off with --record, working checkout
+     - as release-9
+     - 0
+     - as release-9
+     - 0
+     - 0
+     - rows of runs/signoff.csv written for five levels; SIGNOFF PASS at gsch_slice-eco2, gsch_engine-eco2, gsch_top-eco2, gsch_slice_1ghz-eco2 and gsch_engine_1ghz-eco2; the second revision's and the grade's tops not finished when this was written
 
 Records
 -------
@@ -849,3 +879,5 @@ Records
 * `Release run release-7 <release-7.rst>`_
 * `The grade's views under names of their own <handoff-names-1.rst>`_
 * `Release run release-8 <release-8.rst>`_
+* `ECO 2: grid vias that are legal with the memories black-boxed <eco2-1.rst>`_
+* `Release run release-9 <release-9.rst>`_

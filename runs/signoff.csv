@@ -44,6 +44,21 @@ gsch_engine_1ghz,setup_slack_ns,0.06407
 gsch_engine_1ghz,synth_cells,31557
 gsch_engine_1ghz,timed_endpoints,31378
 gsch_engine_1ghz,wire_length_um,286252
+gsch_engine_1ghz-eco2,bench_cycles_per_100_arrivals,200
+gsch_engine_1ghz-eco2,bench_grant_latency_cycles,15
+gsch_engine_1ghz-eco2,bench_refill_cycles_per_message,16.07
+gsch_engine_1ghz-eco2,cell_area_um2,6006.38
+gsch_engine_1ghz-eco2,core_area_um2,17326.7
+gsch_engine_1ghz-eco2,die_area_um2,17901.7
+gsch_engine_1ghz-eco2,excepted_endpoints,0
+gsch_engine_1ghz-eco2,exceptions,2
+gsch_engine_1ghz-eco2,hold_slack_ns,0.013172
+gsch_engine_1ghz-eco2,period_ns,1
+gsch_engine_1ghz-eco2,power_mw,36.6954
+gsch_engine_1ghz-eco2,setup_slack_ns,0.06407
+gsch_engine_1ghz-eco2,synth_cells,31557
+gsch_engine_1ghz-eco2,timed_endpoints,31378
+gsch_engine_1ghz-eco2,wire_length_um,286252
 gsch_slice,bench_cycles_per_100_arrivals,200
 gsch_slice,bench_grant_latency_cycles,15
 gsch_slice,bench_refill_cycles_per_message,16.07
@@ -136,6 +151,22 @@ gsch_top-eco1,setup_slack_ns,0.02043
 gsch_top-eco1,synth_cells,3840
 gsch_top-eco1,timed_endpoints,9016
 gsch_top-eco1,wire_length_um,58396.2
+gsch_top-eco2,bench_cycles_per_100_arrivals,200
+gsch_top-eco2,bench_grant_latency_cycles,15
+gsch_top-eco2,bench_refill_cycles_per_message,16.07
+gsch_top-eco2,cell_area_um2,1301.56
+gsch_top-eco2,core_area_um2,47381.4
+gsch_top-eco2,die_area_um2,53475.6
+gsch_top-eco2,excepted_endpoints,4
+gsch_top-eco2,exceptions,6
+gsch_top-eco2,hold_slack_ns,0.011324
+gsch_top-eco2,max_delays_ns,2.222
+gsch_top-eco2,period_ns,1.111
+gsch_top-eco2,power_mw,207.448
+gsch_top-eco2,setup_slack_ns,0.02043
+gsch_top-eco2,synth_cells,3840
+gsch_top-eco2,timed_endpoints,9016
+gsch_top-eco2,wire_length_um,58396.2
 gsch_top-rev2,bench_cycles_per_100_arrivals,200
 gsch_top-rev2,bench_grant_latency_cycles,15
 gsch_top-rev2,bench_refill_cycles_per_message,16.07
