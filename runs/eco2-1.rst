@@ -114,8 +114,8 @@ Views
 
 Against release 1.5's hand-off, the views that changed are the partitions'
 DEFs and databases (the via definition), the tops' GDS (the partitions'
-GDS inside), the partitions' SPEF in the last digit of a few capacitances
-near the memories (two lines of the slice's, a few of the engine's), the
+GDS inside), the partitions' SPEF in the last printed digit of a few
+capacitances (2 to 4 values of a slice, 39 to 59 of an engine, release-9), the
 engine's SS and FF Liberty in one pin capacitance (``root2_key[1]``,
 10.176108 to 10.176107 fF at SS), and the SDCs' first line, which names
 the database they came from. The netlists, the LEFs, the tops' Liberty and
@@ -124,6 +124,8 @@ SPEF, and every constraint line are equal.
 Not done
 --------
 
-The deck was run on single vias and on the sampled windows of the base's
-top; the whole sign-offs are in the release run. The via's name still says
-96, since it keeps its name.
+The deck ran on single vias and, in sign-off, on sampled windows of each
+top (111 of 551 in the base and the grade, 99 of 493 in the second
+revision). No drc ran under another seed. The whole sign-offs are in
+release-9 and in the runs with ``--record`` that followed it. The via's
+name still says 96, since it keeps its name.
