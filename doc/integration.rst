@@ -1355,7 +1355,7 @@ hold buffers to each revision's top (see `ECO 1 in the shipping tops`_).
      - OPEN
    * - sign-off verdict, ECO 2 top (run with ``--record``)
      - SIGNOFF PASS
-     - not finished when this was written
+     - SIGNOFF PASS
 
 The ECO 1 tops were open on one listed item alone, the M4.W.3 markers on
 the memories' supply pins (1,960 in the base, 1,507 in the second revision,

@@ -326,6 +326,6 @@ The release run release-9 on ab59bc4 failed every ECO 2 sign-off on its
 record item alone (and a top's levels item on its partitions' reports),
 since ``runs/signoff.csv`` had no row for the new levels. drc passed at
 all three tops. The rows are recorded afterwards by whole runs with
-``--record`` (five of seven levels when this was written), so release 1.6
-waits for a release run that includes them.
+``--record``, and each of those seven runs was SIGNOFF PASS, so release 1.6
+waits only for a release run that includes the rows.
 

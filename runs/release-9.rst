@@ -69,7 +69,7 @@ record, which it writes.
      - 1.44%, 1.45% (same)
      - 207.43 (same)
      - FAIL, record and levels
-     - not finished when this was written
+     - PASS
    * - ``gsch_slice_1ghz-eco2`` (``gsch_slice_1ghz``)
      - +124.1, +10.6 (same)
      - 0.83%, 0.78% (same)
@@ -87,7 +87,7 @@ record, which it writes.
      - 1.55%, 1.61% (same)
      - 231.06 (same)
      - FAIL, record and levels
-     - not finished when this was written
+     - PASS
 
 Every figures line of release-9 equals release-8's for the level that it
 replaces. The excerpts are ``release-9-*.txt``.

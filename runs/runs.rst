@@ -848,7 +848,7 @@ sources the run used.
      - as release-9
      - 0
      - 0
-     - rows of runs/signoff.csv written for five levels; SIGNOFF PASS at gsch_slice-eco2, gsch_engine-eco2, gsch_top-eco2, gsch_slice_1ghz-eco2 and gsch_engine_1ghz-eco2; the second revision's and the grade's tops not finished when this was written
+     - rows of runs/signoff.csv written for the seven levels; SIGNOFF PASS at all seven
 
 Records
 -------

@@ -201,6 +201,23 @@ gsch_top-rev2-eco1,setup_slack_ns,0.034395
 gsch_top-rev2-eco1,synth_cells,3840
 gsch_top-rev2-eco1,timed_endpoints,9016
 gsch_top-rev2-eco1,wire_length_um,59144.4
+gsch_top-rev2-eco2,bench_cycles_per_100_arrivals,200
+gsch_top-rev2-eco2,bench_grant_latency_cycles,15
+gsch_top-rev2-eco2,bench_refill_cycles_per_message,16.07
+gsch_top-rev2-eco2,cell_area_um2,1337.9
+gsch_top-rev2-eco2,core_area_um2,47075.2
+gsch_top-rev2-eco2,die_area_um2,48128
+gsch_top-rev2-eco2,excepted_endpoints,4
+gsch_top-rev2-eco2,exceptions,6
+gsch_top-rev2-eco2,hold_slack_ns,0.010334
+gsch_top-rev2-eco2,max_delays_ns,2.222
+gsch_top-rev2-eco2,outline_ratio,1.69551
+gsch_top-rev2-eco2,period_ns,1.111
+gsch_top-rev2-eco2,power_mw,207.426
+gsch_top-rev2-eco2,setup_slack_ns,0.034395
+gsch_top-rev2-eco2,synth_cells,3840
+gsch_top-rev2-eco2,timed_endpoints,9016
+gsch_top-rev2-eco2,wire_length_um,59144.4
 gsch_top_1ghz,bench_cycles_per_100_arrivals,200
 gsch_top_1ghz,bench_grant_latency_cycles,15
 gsch_top_1ghz,bench_refill_cycles_per_message,16.07
@@ -217,3 +234,19 @@ gsch_top_1ghz,setup_slack_ns,0.010398
 gsch_top_1ghz,synth_cells,3808
 gsch_top_1ghz,timed_endpoints,9016
 gsch_top_1ghz,wire_length_um,59182.4
+gsch_top_1ghz-eco2,bench_cycles_per_100_arrivals,200
+gsch_top_1ghz-eco2,bench_grant_latency_cycles,15
+gsch_top_1ghz-eco2,bench_refill_cycles_per_message,16.07
+gsch_top_1ghz-eco2,cell_area_um2,1311.05
+gsch_top_1ghz-eco2,core_area_um2,47381.4
+gsch_top_1ghz-eco2,die_area_um2,53475.6
+gsch_top_1ghz-eco2,excepted_endpoints,4
+gsch_top_1ghz-eco2,exceptions,6
+gsch_top_1ghz-eco2,hold_slack_ns,0.011117
+gsch_top_1ghz-eco2,max_delays_ns,2
+gsch_top_1ghz-eco2,period_ns,1
+gsch_top_1ghz-eco2,power_mw,231.058
+gsch_top_1ghz-eco2,setup_slack_ns,0.010398
+gsch_top_1ghz-eco2,synth_cells,3808
+gsch_top_1ghz-eco2,timed_endpoints,9016
+gsch_top_1ghz-eco2,wire_length_um,59182.4
