@@ -298,7 +298,7 @@ The bench has these known weaknesses:
   at most about 20 are outstanding and no traffic reaches the case. This is
   reasoning, not a proof.
 * A mutant that makes total bank 0's pull test read bank 1's read queue
-  survives, and we found no legal traffic that shows it at the ports. The
+  survives, and no legal traffic that shows it at the ports was found. The
   two differ only while another pull's total read is still queued, which is
   in the first two cycles after that pull, and two pulls never pass their
   tests two cycles apart in practice. After a pull its slice shows the
@@ -335,8 +335,8 @@ The bench has these known weaknesses:
   pop of a total bank's read queue while it holds two reads
   (``gsch_engine_banks``, line 288), which the fourth point explains, and
   the forwarded key in a slice's leaf (``gsch_slice_leaf``, line 82). The
-  slice's own sign-off reports all 51 of its branches covered, and we have
-  not looked into why the two reports differ.
+  slice's own sign-off reports all 51 of its branches covered; why the two
+  reports differ has not been looked into.
 
 Review of the 1.0 GHz speed grade
 ---------------------------------

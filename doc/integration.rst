@@ -9,7 +9,8 @@ engine (``gsch_engine``) as hardened partitions. Ports, formats and
 registers are in the interface specification, and the design is in the
 specification.
 
-Three view sets ship in release 1.5.
+Three view sets ship in release 1.6. Each is built from a top of ECO 2,
+which reads the partitions of ECO 2 (`ECO 2 in the shipping partitions`_).
 
 .. list-table::
    :header-rows: 1
@@ -20,17 +21,17 @@ Three view sets ship in release 1.5.
      - Die (um)
      - Built by
    * - base
-     - ``gsch_top-eco1``
+     - ``gsch_top-eco2``
      - 1.111 ns
      - 285.66 x 187.20
      - ``make handoff``, into ``build/handoff/base``
    * - second revision
-     - ``gsch_top-rev2-eco1``
+     - ``gsch_top-rev2-eco2``
      - 1.111 ns
      - 285.66 x 168.48
      - ``make handoff``, into ``build/handoff/rev2``
    * - 1.0 GHz grade
-     - ``gsch_top_1ghz``
+     - ``gsch_top_1ghz-eco2``
      - 1.000 ns
      - 285.66 x 187.20
      - ``make handoff-1ghz``, into ``build/1ghz/handoff/base``
@@ -209,7 +210,7 @@ project's constraints above its line. The first line names the script,
 the database with its SHA-256 and the project's SDC, and the second the
 corner and its SPEF.
 
-We change the writer's output in two places. It names the session's
+The hand-off changes the writer's output in two places. It names the session's
 library in ``set_driving_cell``, and the integrator's copy of the kit may
 name its libraries otherwise, so that option is dropped and the cell is
 found by name. The numbers are in ps and fF and the derates assume
@@ -358,8 +359,8 @@ Pins
 ----
 
 Every one of the 257 signal pins is on the west, east or north edge, and
-none on the south. Their coordinates are equal in both revisions, which
-we checked by script on the two routed DEFs. A coordinate is a pin's
+none on the south. Their coordinates are equal in both revisions, as a script
+finds on the two routed DEFs. A coordinate is a pin's
 centre in um in the base's frame, and "first" is the lowest y (west, east)
 or x (north).
 ``clk`` is on M7 at x = 142.992 um, centred 0.035 um below the north edge
@@ -1353,7 +1354,7 @@ hold buffers to each revision's top (see `ECO 1 in the shipping tops`_).
    * - sign-off verdict, ECO 1 top (release-8)
      - OPEN
      - OPEN
-   * - sign-off verdict, ECO 2 top (run with ``--record``)
+   * - sign-off verdict, ECO 2 top (release-10, release 1.6)
      - SIGNOFF PASS
      - SIGNOFF PASS
 
@@ -1361,10 +1362,8 @@ The ECO 1 tops were open on one listed item alone, the M4.W.3 markers on
 the memories' supply pins (1,960 in the base, 1,507 in the second revision,
 where the deck samples other windows). With ECO 2 the partitions' grid vias
 no longer break the rule when the memories have no layout, and drc passes
-at both revisions' ECO 2 tops (release-9, `ECO 2 in the shipping
-partitions`_). In release-9 every other check passed there, the mutant
-bar included (27 of 30), but the record item, which the new levels had
-no row for yet.
+at both revisions' ECO 2 tops (`ECO 2 in the shipping partitions`_). In
+release-10 every check passed there, the mutant bar included.
 
 Both revisions' abstracts share the base's frame. The second revision's
 database keeps the die's lower-left corner at (0, 18.72), and the router

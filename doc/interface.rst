@@ -79,8 +79,8 @@ and the AXI4-Lite ready outputs are low while the
 register file is in reset. The first cycle in which ready is high again
 accepts transfers as usual.
 
-The end of the sweep is fixed in cycles of ``clk``. We number the rising
-edges of ``clk`` from the first one at which ``rst_n`` is sampled high,
+The end of the sweep is fixed in cycles of ``clk``. The rising
+edges of ``clk`` are numbered from the first one at which ``rst_n`` is sampled high,
 which is edge 0. ``arr_ready`` rises at edge 261 or 262, whichever is also
 a rising edge of ``s_axil_aclk``, so the first arrival can be transferred at
 edge 262 or 263. ``STATUS.ready`` rises at the same edge: a STATUS read whose

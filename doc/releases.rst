@@ -48,10 +48,17 @@ release run shared the machine.
      - release-8
      - 64 of 67, 125 minutes
      - 12 of 12, 1,058 s
+   * - 1.6
+     - be35d6e
+     - release-10
+     - 75 of 75, 150 minutes
+     - 12 of 12, 1,151 s
 
-In every release the steps that did not pass are the tops' whole
-sign-offs, each SIGNOFF OPEN on its M4.W.3 'tool:' row alone. So no release
-is signed off. The slices and engines have passed in every release.
+In releases 1.0 to 1.5 the steps that did not pass are the tops' whole
+sign-offs, each SIGNOFF OPEN on its M4.W.3 'tool:' row alone, so none of
+those releases is signed off. The slices and engines have passed in every
+release. Release 1.6 is the first in which every step passed and every
+shipping level is SIGNOFF PASS.
 
 Release 1.0
 -----------
@@ -300,9 +307,10 @@ Left open:
 * not run: a whole sign-off under another seed of the drc windows, and the
   grade's CI testbench step, which printed that it was not run
 
-After release 1.5: ECO 2
-------------------------
+Release 1.6: ECO 2
+------------------
 
+Release 1.6 is commit be35d6e, signed off by the release run release-10.
 ECO 2 (commits 7515157 to ab59bc4) redraws one via of the partitions'
 supply grid in both grades, so that the tops pass drc with the memories
 as black boxes (eco2-1). The via from the M5 stripes to the memories'
@@ -326,6 +334,30 @@ The release run release-9 on ab59bc4 failed every ECO 2 sign-off on its
 record item alone (and a top's levels item on its partitions' reports),
 since ``runs/signoff.csv`` had no row for the new levels. drc passed at
 all three tops. The rows are recorded afterwards by whole runs with
-``--record``, and each of those seven runs was SIGNOFF PASS, so release 1.6
-waits only for a release run that includes the rows.
+``--record``, and each of those seven runs was SIGNOFF PASS.
+
+The release run release-10 on be35d6e, which holds those rows, passed 75
+of 75 steps: the seven ECO 2 levels SIGNOFF PASS, and every own check and
+fault case. Its figures equal release-9's, and its hand-off views equal
+release-9's byte for byte. Against release 1.5 the partitions' DEF, odb
+and SPEF, the tops' GDS and the base engine's SS and FF Liberty differ,
+for the reasons that release-9's record gives; every netlist and LEF is
+equal.
+
+Left open:
+
+* a whole sign-off under another seed of the drc windows; the windows
+  that release-10 drew are 111 of 551 at the base and the grade and 99 of
+  493 at the second revision
+* the ECO 2 tops have no [frozen] table, since sign-off refuses a start
+  that is the final layout itself; ``check-eco2-top-defs`` holds their DEFs
+  to release 1.4's record instead
+* the ECO's M4 part is 0.264 x 0.082 um, not the first design's 0.216 x
+  0.072 um, which cannot hold the via's two cuts (eco2-1), and the via keeps its generated name, which still
+  says 96
+* the kit's deck does not flag a V4 cut with no M4 enclosure on one pair
+  of sides (a 0.216 x 0.082 um part passed on a probe), so it would not
+  have caught a too-narrow M4 part
+* carried over from 1.5: the names check's limits, and the release 1.2
+  tops, which are not signed off
 

@@ -335,7 +335,7 @@ The floor makes the whole list refill at that rate, not four times faster.
 Right after a pull the yielding slice still shows the pulled key as its
 root, which is a lower bound on what it holds next, and every other root is
 at least as large. So no other slice may yield until the first one shows
-its next root. We accept this because the alternative, pulling from all
+its next root. The design accepts this because the alternative, pulling from all
 four slices at once, is what lets a large message overtake smaller ones in
 the slice that just yielded. The refill run measured 16.07 cycles per
 message (seed 1, in every whole sign-off of release-7). Completions of listed messages, one
@@ -521,7 +521,7 @@ The slice
 
 A heap whose entries move would have to rewrite its message-to-slot map for
 every entry that moves, up to ten per operation, against two write ports.
-We avoid this by keeping each message at a fixed slot and holding the heap
+The design avoids this by keeping each message at a fixed slot and holding the heap
 as a tournament. The slot store holds every message's current key at its
 slot. Each node of levels 0 to 9 holds the smaller of its two children as a
 key and a local ID. A node at level ``k`` keeps only the ID bits below it,
@@ -926,7 +926,7 @@ spare. The boundary paths have up to 100 ps of skew between partitions on
 top of their delay.
 
 The partition ports are registered, so the budget of a port is only its
-flop and the wire to the pin. We give each partition a quarter of the
+flop and the wire to the pin. Each partition gets a quarter of the
 period on each side of a boundary. That sets the input and output delays
 of every partition port at 0.75 of the period (833 ps) for setup and 0 for
 hold, counted from the mean clock arrival at the partition's registers.
@@ -1016,7 +1016,7 @@ from SS to FF faster than the pessimism does. Release 1.2 kept
 9.1 ps at FF, and its model missed hold by up to 13.5 ps (3.0 ps at TT,
 handoff-model-3).
 
-We keep 50 ps at FF in the block on every AXI4-Lite input, with the
+The block keeps 50 ps at FF on every AXI4-Lite input, with the
 interface's minimum input delay of 0 and an ideal input edge, as the model
 is written. That is the 40 ps that the 1.0 GHz grade's flow adds to the
 inputs' hold requirement on top of the flow's usual 10 ps hold margin. It
@@ -1377,7 +1377,7 @@ figure, so the base's 2,222 ps cannot be carried over by mistake.
 The insertion caps of 595 ps on ``clk`` and 714 ps on ``clk_axi`` and the
 100 ps of skew stay the same in picoseconds, with the segments of `Clock
 insertion`_. Static drop stays at 1% inside a partition and 2% in the top.
-The memories draw more at the faster clock, so we count 2.25 mW for a
+The memories draw more at the faster clock, so the budget counts 2.25 mW for a
 two-port macro and 4.5 mW for a fakeram_256x128, the 900 MHz figures scaled
 by 1.111 and rounded up.
 

@@ -8,16 +8,16 @@ width. At a partition the drawn memory pin merges with it, but inside a
 partition's GDS at the top the memories have no layout, so the shape stands
 alone. ECO 2 redraws that via on the released routed partitions of both
 grades, and the tops are streamed again around the ECO'd partitions. This
-was the fourth attempt at the rows, and the first that changes our own
+was the fourth attempt at the rows, and the first that changes the project's own
 shapes.
 
 The via has two cuts
 --------------------
 
-The plan assumed one V4 cut and an M4 part of 0.216 x 0.072 um. The
+The ECO's first design assumed one V4 cut and an M4 part of 0.216 x 0.072 um. The
 released via (``via4_5_216_96_2_1_250_58``, from the rule
 ``M5_M4widePWR0p864``) has two cuts of 0.216 x 0.024 um, 34 nm apart, so
-the cuts span 82 nm and a 72 nm M4 part cannot hold them. We probed the
+the cuts span 82 nm and a 72 nm M4 part cannot hold them. A probe ran the
 kit's KLayout deck on a small GDS with one via of each candidate shape:
 
 .. list-table:: The flow's KLayout deck on single vias
@@ -27,7 +27,7 @@ kit's KLayout deck on a small GDS with one via of each candidate shape:
      - Markers
    * - 0.216 x 0.096 (released)
      - M4.W.3
-   * - 0.216 x 0.072 (the plan)
+   * - 0.216 x 0.072 (first design)
      - V4.AUX.1 on both cuts (V4 must lie inside M4)
    * - 0.216 x 0.082
      - none
@@ -36,7 +36,7 @@ kit's KLayout deck on a small GDS with one via of each candidate shape:
 
 The deck's V4.M4.EN.1 did not flag 0.216 x 0.082, although M4 then
 encloses the cuts by 0 nm on every side, while the rule's text asks for
-11 nm on two opposite sides. We took 0.264 x 0.082 um: 24 nm beyond the
+11 nm on two opposite sides. ECO 2 uses 0.264 x 0.082 um: 24 nm beyond the
 cuts to the west and east, which keeps M4's vertical edges on their 24 nm
 grid (M4.AUX.1), and exactly the cuts' span in height, so the part stays
 inside the 0.096 um pin. The cuts and the M5 part are unchanged.

@@ -28,7 +28,7 @@ Derates
 The first comparison read the model without derates. Every setup and hold
 of the core clock then agreed within 0.1 ps, but every clock-to-output of the
 core clock was about 5% early at SS and 5% late at FF (``arr_ready``
-562.91 ps against the block's 590.76 ps at SS). We wrote the SS model again
+562.91 ps against the block's 590.76 ps at SS). The SS model was written again
 from the same session with the derates at 1.0: the clock-to-output arcs
 stayed as they were and every setup value moved (``arr_valid`` from 130.74
 to 98.51 ps). The model's delay arcs and clock tree delays are therefore
@@ -44,7 +44,7 @@ The divided clock
 Every AXI4-Lite port, the scan chain on ``scan_in[26]`` and
 ``scan_out[26]``, the hold of ``scan_en`` and the latest ``clk`` insertion
 still differed, by up to 332 ps. All of them end at or start from
-``clk_axi`` registers. We wrote the base's SS model again from the same
+``clk_axi`` registers. The base's SS model was written again from the same
 session three ways: with ``clk_axi`` defined by ``-edges {1 3 5}`` (the
 same file came out), with the ``s_axil_aclk`` clock and every port delay
 removed, and with ``clk_axi`` defined at the inverter that feeds the clock
@@ -54,7 +54,7 @@ the last left without an arc. Neither the clock's definition nor the port
 budgets are the cause. ``u_clock_divider.u_clock_buffer`` drives both the
 ``clk_axi`` tree and the ``s_axil_aclk`` pin, whose model has a load table
 up to 184.32 fF. The routed top's ``clk_axi`` registers move with that
-load. We timed the routed top again with ``set_load -min 0`` and
+load. The routed top was timed again with ``set_load -min 0`` and
 ``set_load -max 184.32`` on ``s_axil_aclk``, and the differences fell as
 the table shows.
 
@@ -90,7 +90,7 @@ the table shows.
 The model thus takes the early clock of the ``clk_axi`` registers with
 0 fF on ``s_axil_aclk`` and the late clock with 184 fF. Its checks are the
 tighter ones, but its latest insertion (784.47 ps in the base) is far from
-the block's (504.34 ps, a ``clk_axi`` register at 10 fF). We also read the
+the block's (504.34 ps, a ``clk_axi`` register at 10 fF). The run also read the
 latest ``clk_axi`` register at SS against that load: 504.3, 526.0, 576.9,
 661.7 and 831.0 ps at 10, 20, 46, 92 and 184 fF in the base, and 521.5 to
 850.8 ps in the second revision, so the 714 ps insertion limit holds at
@@ -123,8 +123,8 @@ at ``u_axi_reset_sync.sync_stage1``, with the model's figure exactly.
 The AXI4-Lite link at chip level
 --------------------------------
 
-The model relates every AXI4-Lite arc to ``clk``. We timed the base's SS
-wrapper once more with ``s_axil_aclk`` generated on the model's pin and the
+The model relates every AXI4-Lite arc to ``clk``. The base's SS
+wrapper was timed once more with ``s_axil_aclk`` generated on the model's pin and the
 interface's 1,100 ps budgets against it: ``s_axil_awvalid`` missed setup by
 337.8 ps and ``s_axil_rvalid`` by 635.0 ps, where the routed top under
 its own constraints meets them with 852.6 and 862.6 ps. Each path is
@@ -136,7 +136,7 @@ land on the edge that the block uses.
 What failed or was not checked
 ------------------------------
 
-Before the check was taken as working we fed its judge bad figures by hand:
+Before the check was taken as working, its judge was fed bad figures by hand:
 a missing port, an unparsed figure, a missing and a cut-off figure file, a
 figure on one side only, a bound set below its difference and a listed
 difference that no port shows. Each gave a FAIL line and exit 1. The first

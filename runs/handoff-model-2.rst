@@ -115,8 +115,8 @@ and FF, and -25, -19 and -16 ps on the latest insertion.
 The new failure is ``s_axil_aclk``. The models of this layout carry no
 arc from ``clk`` to it at any corner, in either revision. The pin is
 written as a clock output with no timing group, where the release-3
-models had a ``rising_edge`` arc of 406.6 ps and more at SS. We wrote the
-base's SS model again by hand, to a scratch folder and not into the
+models had a ``rising_edge`` arc of 406.6 ps and more at SS. The
+base's SS model was written again by hand, to a scratch folder and not into the
 hand-off, three ways: from this database with the project's SDC (no arc),
 from this database with the ``s_axil_aclk`` clock removed and its budgets
 moved to ``clk_axi`` (no arc), and from the release-3 database with the
@@ -200,8 +200,8 @@ difference (the model's own setup arcs take up to 4 ps from it, and
 ``s_axil_aresetn`` its synchronizer stage), and the early 438.29 ps plus
 54.97 is the 493.26 ps of every input hold difference.
 
-To see what the context file gives once the model has the arc, we ran
-the base's SS wrapper once more by hand, with the forwarded clock's source
+To see what the context file gives once the model has the arc, the
+base's SS wrapper ran once more by hand, with the forwarded clock's source
 latency set to the block's 500.00 ps late and 438.29 ps early. Every slack
 then came within -54.96 to -58.98 ps of the block and ``s_axil_aresetn``
 setup within -157.28 ps, the model being the pessimistic side in every
@@ -230,7 +230,7 @@ What failed or was not checked
 
 Both revisions fail ``check-handoff-model`` on ``s_axil_aclk`` and
 ``check-handoff-model-context`` on the same missing arc. Both stay in as
-misses. Before the context check was taken as working we fed its judge
+misses. Before the context check was taken as working, its judge was fed
 bad figures by hand: a missing and a cut-off figure file, an unparsed
 figure, no forwarded clock line, a model without the arc, a slack on one
 side only, a relation that differs, a port on one side only, a bound set

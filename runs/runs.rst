@@ -849,6 +849,16 @@ sources the run used.
      - 0
      - 0
      - rows of runs/signoff.csv written for the seven levels; SIGNOFF PASS at all seven
+   * - release-10
+     - be35d6e
+     - the seven ECO 2 levels, with every level built from empty
+     - release run from empty (release 1.6)
+     - +0.020 (base), +0.034 (second revision), +0.010 (grade)
+     - 0
+     - +0.011, +0.010, +0.011
+     - 0
+     - 0 at the three tops
+     - 75 of 75 steps: SIGNOFF PASS at all seven shipping levels; every own check and fault case passes; figures equal release-9's; hand-off views equal release-9's byte for byte
 
 Records
 -------
@@ -881,3 +891,4 @@ Records
 * `Release run release-8 <release-8.rst>`_
 * `ECO 2: grid vias that are legal with the memories black-boxed <eco2-1.rst>`_
 * `Release run release-9 <release-9.rst>`_
+* `Release run release-10, release 1.6 <release-10.rst>`_
