@@ -93,12 +93,17 @@ SIGNOFF_CHECKS := check-base-defs check-grade-defs check-shipping-defs $(foreach
     check-handoff-model-context-floor-fault-1ghz
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 
+# Flags of every whole sign-off. The release run gives --release, which
+# applies sign-off's release bars: nothing may be open, and an extra bench
+# no longer counts towards the mutants and coverage.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY))
-	@echo "Release run on $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes'), $$(signoff --version)" > $(SIGNOFF_SUMMARY)
+	@echo "Release run on $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes'), $$(signoff --version), whole sign-offs with --release" > $(SIGNOFF_SUMMARY)
 	@for step in $(foreach level,$(GDS_LEVELS),gds-$(level)) $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)) $(SIGNOFF_CHECKS); do \
 	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory -j 4 $$step > build/signoff/$$step.log 2>&1; status=$$?; \
+	    $(MAKE) --no-print-directory -j 4 SIGNOFF_FLAGS=--release $$step > build/signoff/$$step.log 2>&1; status=$$?; \
 	    verdict=$$(grep -hoE '^SIGNOFF [A-Z]+' build/signoff/$$step.log | tail -1); \
 	    if [ $$status -ne 0 ]; then result=FAILED; \
 	    elif [ -n "$$verdict" ] && [ "$$verdict" != "SIGNOFF PASS" ]; then result="$${verdict#SIGNOFF }"; \
@@ -110,7 +115,7 @@ signoff:
 	test $$passed -eq $$steps
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-%
-	signoff run signoff/$*$(GRADE_SUFFIX).toml
+	signoff run signoff/$*$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS)
 
 signoff-gsch_top-rev2: gds-gsch_top-rev2
-	signoff run signoff/gsch_top_rev2.toml
+	signoff run signoff/gsch_top_rev2.toml $(SIGNOFF_FLAGS)

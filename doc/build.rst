@@ -9,8 +9,8 @@ checkout keeps its stages. The GDS merge, the pictures and the partitions'
 timing views follow dates and are made again there, in a few minutes.
 
 ``make ci`` is what CI runs on every landing, and ``make signoff`` is the
-release run. The release run takes about two hours (126 minutes in
-release-7), so it runs outside CI. Each of them runs every step even after
+release run. The release run takes about two and a half hours (150
+minutes in release-10), so it runs outside CI. Each of them runs every step even after
 a failure and counts the steps at the end.
 
 Single targets
@@ -56,7 +56,9 @@ handoff-1ghz``). They run the base's target with ``GRADE=1ghz`` into
        signoff-gsch_top-rev2-eco1``, ``make signoff-LEVEL-eco2``, ``make
        signoff-gsch_top-rev2-eco2``, ``make signoff-gsch_slice_1ghz-eco2``
      - one whole sign-off (the release run signs off the seven ECO 2
-       levels)
+       levels). ``SIGNOFF_FLAGS=--release`` applies sign-off's release
+       bars, as the release run does: nothing may be open, and the slices'
+       own testbench no longer counts towards their mutants and coverage
    * - ``make check-floorplan-LEVEL``, ``make check-floorplan-gsch_top-rev2``
      - the floorplan and scan targets of a placed level
    * - ``make checks``, ``make checks-eco1``

@@ -344,6 +344,13 @@ and SPEF, the tops' GDS and the base engine's SS and FF Liberty differ,
 for the reasons that release-9's record gives; every netlist and LEF is
 equal.
 
+release-10 ran its sign-offs without sign-off's release bars
+(``--release``). The seven levels were then run whole with ``--release``
+on release-10's clone and build, and all seven were SIGNOFF PASS; without
+their own testbench the slices catch 90.0% of the mutants (release-10-bars).
+From the next commit on, ``make signoff`` gives ``--release`` to every
+whole sign-off.
+
 Left open:
 
 * a whole sign-off under another seed of the drc windows; the windows

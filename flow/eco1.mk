@@ -45,7 +45,7 @@ $(LAYOUT_BUILD)/$(1)/final/gsch_top.png: $(LAYOUT_BUILD)/$(1)/final/gsch_top.odb
 eco-$(1): $(LAYOUT_BUILD)/$(1)/eco/gsch_top.odb
 gds-$(1): $(LAYOUT_BUILD)/$(1)/final/gsch_top.gds $(LAYOUT_BUILD)/$(1)/final/gsch_top.png
 signoff-$(1): gds-$(1)
-	signoff run $(ECO1_CONFIG_$(1))
+	signoff run $(ECO1_CONFIG_$(1)) $(SIGNOFF_FLAGS)
 
 check-clock-$(1): $(LAYOUT_BUILD)/$(1)/final/gsch_top.odb
 	$(call run_router,$(call eco1_environment,$(1)),flow/check_clock.tcl,$(LAYOUT_BUILD)/$(1)/check_clock.log)

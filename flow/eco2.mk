@@ -41,7 +41,7 @@ eco2_$(1)_VIEWS := $(foreach view,gds lef ss.lib tt.lib ff.lib,$(LAYOUT_BUILD)/$
 eco-$(1)-eco2: $(LAYOUT_BUILD)/$(1)/eco2/$(1).odb
 gds-$(1)-eco2: $$(eco2_$(1)_VIEWS)
 signoff-$(1)-eco2: gds-$(1)-eco2
-	signoff run signoff/$(1)$(GRADE_SUFFIX)_eco2.toml
+	signoff run signoff/$(1)$(GRADE_SUFFIX)_eco2.toml $(SIGNOFF_FLAGS)
 .PHONY: eco-$(1)-eco2 gds-$(1)-eco2 signoff-$(1)-eco2
 endef
 
@@ -64,7 +64,7 @@ $(LAYOUT_BUILD)/$(1)/final/gsch_top.gds: $(LAYOUT_BUILD)/$(1)/final/gsch_top.def
 
 gds-$(1): $(foreach kind,$(ECO2_TOP_FILES) gds,$(LAYOUT_BUILD)/$(1)/final/gsch_top.$(kind))
 signoff-$(1): gds-$(1)
-	signoff run signoff/$(subst -,_,$(subst gsch_top,gsch_top$(GRADE_SUFFIX),$(1))).toml
+	signoff run signoff/$(subst -,_,$(subst gsch_top,gsch_top$(GRADE_SUFFIX),$(1))).toml $(SIGNOFF_FLAGS)
 .PHONY: gds-$(1) signoff-$(1)
 endef
 

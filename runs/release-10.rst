@@ -102,6 +102,40 @@ The check reports differ only in the clone's path that they print. What
 differs against release 1.5's views, and why, is in release-9's record and
 in the integration notes.
 
+With the release bars
+---------------------
+
+``make signoff`` ran the whole sign-offs without ``--release``, which
+applies sign-off's release bars: nothing may be open, and an extra bench
+(the slices' own testbench, ``gsch_slice_tb``) no longer counts towards
+mutants and coverage. After release-10, each of the seven levels was run
+again whole with ``--release`` in the same clone and build folder
+(``signoff run signoff/CONFIG.toml --release -j 4 --out ...``, two to three
+at a time). All seven were SIGNOFF PASS, with every report's ``release``
+set (``release-10-bars.txt``). Every figure equals release-10's but the testbench's run time, and at
+the two slices the bench figures without their own testbench:
+
+.. list-table:: Slices' bench figures, release-10 against the run with ``--release``
+   :header-rows: 1
+
+   * - Figure
+     - release-10
+     - ``--release``
+   * - mutants caught, all
+     - 93.3%
+     - 90.0%
+   * - mutants caught, control logic
+     - 100%
+     - 95.0%
+   * - branches covered
+     - 100%
+     - 98.0%
+
+Both slices stay above the bars (26 of 30 and 14 of 20 mutants). From
+the commit after release 1.6, ``make signoff`` gives every whole sign-off
+``--release`` (``SIGNOFF_FLAGS``), so the next release run applies the
+bars itself.
+
 Not run
 -------
 

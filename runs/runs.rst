@@ -859,6 +859,16 @@ sources the run used.
      - 0
      - 0 at the three tops
      - 75 of 75 steps: SIGNOFF PASS at all seven shipping levels; every own check and fault case passes; figures equal release-9's; hand-off views equal release-9's byte for byte
+   * - release-10-bars
+     - be35d6e
+     - the seven ECO 2 levels, on release-10's build
+     - whole sign-off with --release, same clone
+     - as release-10
+     - 0
+     - as release-10
+     - 0
+     - 0 at the three tops
+     - SIGNOFF PASS at all seven under the release bars; slices' mutants 90.0%, control 95.0%, branches 98.0% without their own testbench
 
 Records
 -------
