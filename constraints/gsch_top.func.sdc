@@ -39,8 +39,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Core reset
-# rst_n also closes arr_ready in the first cycle of a reset, so its budget leaves room for
-# that path to the west port.
+# rst_n also closes arr_ready in the first cycle of a reset.
 set_input_delay {*}$core -max 450 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 

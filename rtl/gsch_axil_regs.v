@@ -1,11 +1,16 @@
 // AXI4-Lite register file on clk_axi.
 // Address and data of a write are taken independently and held until the
 // response has been accepted, and a read is held the same way, so one write
-// and one read are in progress at most. The ready and valid outputs use the
-// first stage of the reset pipeline, so that they fall a cycle before the
-// rest of the file is reset and rise as soon as it leaves reset.
+// and one read are in progress at most. The readies use the first stage of
+// the reset pipeline, so that they fall a cycle before the rest of the file
+// is reset and rise as soon as it leaves reset. s_axil_aresetn itself clears
+// bvalid, rvalid and the held flags, so that the valids are low from the
+// first edge that samples the reset, and no response is offered after it for
+// a transaction that the reset dropped (AMBA AXI protocol specification,
+// Reset).
 module gsch_axil_regs (
   input  wire        clk,
+  input  wire        s_axil_aresetn,
   input  wire        reset_early_n,
   input  wire        reset_n,
 
@@ -99,8 +104,8 @@ module gsch_axil_regs (
 
   // Write address and data
   always @(posedge clk) begin
-    address_held_q <= address_held_next;
-    data_held_q <= data_held_next;
+    address_held_q <= address_held_next & s_axil_aresetn;
+    data_held_q <= data_held_next & s_axil_aresetn;
   end
 
   always @(posedge clk) begin
@@ -129,7 +134,7 @@ module gsch_axil_regs (
   end
 
   always @(posedge clk) begin
-    if (!reset_early_n)
+    if (!reset_early_n || !s_axil_aresetn)
       bvalid_q <= 1'b0;
     else if (write_now)
       bvalid_q <= 1'b1;
@@ -138,7 +143,7 @@ module gsch_axil_regs (
   end
 
   always @(posedge clk) begin
-    if (!reset_early_n)
+    if (!reset_early_n || !s_axil_aresetn)
       rvalid_q <= 1'b0;
     else if (read_now)
       rvalid_q <= 1'b1;
@@ -167,7 +172,7 @@ module gsch_axil_regs (
 
   // Read
   always @(posedge clk) begin
-    read_held_q <= read_held_next;
+    read_held_q <= read_held_next & s_axil_aresetn;
   end
 
   always @(posedge clk) begin

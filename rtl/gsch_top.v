@@ -144,6 +144,7 @@ module gsch_top (
   // Register file
   gsch_axil_regs u_axil_regs (
     .clk               (clk_axi),
+    .s_axil_aresetn    (s_axil_aresetn),
     .reset_early_n     (axi_reset_stage_q),
     .reset_n           (axi_reset_n_q),
     .s_axil_awvalid    (s_axil_awvalid),

@@ -194,6 +194,7 @@ module gsch_tb;
   bit          read_address_fire;
   bit          read_data_fire;
   bit          read_hold;
+  bit          write_hold;
   int          read_address;
   int unsigned read_result;
   int unsigned read_capture;
@@ -602,7 +603,7 @@ module gsch_tb;
     s_axil_wvalid = write_busy && !write_data_done && write_data_delay == 0;
     s_axil_wdata = write_data;
     s_axil_wstrb = 4'(write_strobe);
-    s_axil_bready = write_busy && write_address_done && write_data_done;
+    s_axil_bready = write_busy && write_address_done && write_data_done && !write_hold;
     s_axil_arvalid = read_busy && !read_address_done;
     s_axil_araddr = 8'(read_address);
     s_axil_rready = read_busy && read_address_done && !read_hold;
@@ -626,6 +627,8 @@ module gsch_tb;
         && (s_axil_awready === 1'b1 || s_axil_wready === 1'b1 || s_axil_arready === 1'b1))
       fail($sformatf("AXI4-Lite ready high at edge %0d of s_axil_aresetn (aw %b w %b ar %b)",
                      axi_reset_edges + 1, s_axil_awready, s_axil_wready, s_axil_arready));
+    if (reset_checks && !s_axil_aresetn && axi_reset_edges >= 1 && (s_axil_bvalid === 1'b1 || s_axil_rvalid === 1'b1))
+      fail($sformatf("bvalid %b rvalid %b after an edge that sampled s_axil_aresetn low", s_axil_bvalid, s_axil_rvalid));
     if (reset_checks && s_axil_aresetn && !(write_busy && write_address_done && write_data_done) && s_axil_bvalid === 1'b1)
       fail("bvalid without a write in progress");
     if (reset_checks && s_axil_aresetn && !(read_busy && read_address_done) && s_axil_rvalid === 1'b1)
@@ -651,9 +654,7 @@ module gsch_tb;
     repeat (count) @(tick);
   endtask
 
-  task automatic axi_write(int address, int data, int strobe = 4'hf, int address_delay = 0, int data_delay = 0);
-    longint started;
-    wait (!write_busy);
+  task automatic axi_write_start(int address, int data, int strobe = 4'hf, int address_delay = 0, int data_delay = 0);
     write_address = address;
     write_data = data;
     write_strobe = strobe;
@@ -664,6 +665,12 @@ module gsch_tb;
     write_accept_time = -1;
     write_done = 0;
     write_busy = 1;
+  endtask
+
+  task automatic axi_write(int address, int data, int strobe = 4'hf, int address_delay = 0, int data_delay = 0);
+    longint started;
+    wait (!write_busy);
+    axi_write_start(address, data, strobe, address_delay, data_delay);
     started = cycle;
     while (!write_done) begin
       @(tick);
@@ -691,6 +698,18 @@ module gsch_tb;
         abort($sformatf("read of 0x%02h got no response", address));
     end
     data = read_result;
+  endtask
+
+  // s_axil_aresetn low for exactly the given number of rising edges of s_axil_aclk
+  task automatic axi_reset_pulse(int edges);
+    axi_reset_request = 1;
+    while (s_axil_aresetn !== 1'b0)
+      @(tick);
+    while (axi_reset_edges < edges - 1)
+      @(tick);
+    axi_reset_request = 0;
+    while (s_axil_aresetn !== 1'b1)
+      @(tick);
   endtask
 
   task automatic expect_register(int address, int unsigned expected, string what);
@@ -981,7 +1000,8 @@ module gsch_tb;
       @(tick);
     if (model.active_count != 0)
       fail($sformatf("refill: %0d messages never granted", model.active_count));
-    figure_hundredths = int'((100 * (last_arrival_time - start_time)) / messages);
+    // The 32 messages listed at the start are never pulled.
+    figure_hundredths = int'((100 * (last_arrival_time - start_time)) / (messages - 32));
     $display("FIGURE refill_cycles_per_message %0d.%02d", figure_hundredths / 100, figure_hundredths % 100);
     if (figure_hundredths > REFILL_LIMIT_HUNDREDTHS)
       fail($sformatf("refill: %0d.%02d cycles per message, above %0d", figure_hundredths / 100,
@@ -1018,7 +1038,7 @@ module gsch_tb;
     end
     if (completed < 400)
       fail($sformatf("refill with decreases: only %0d of 400 messages completed", completed));
-    figure_hundredths = int'((100 * (cycle - start_time)) / 400);
+    figure_hundredths = int'((100 * (cycle - start_time)) / (400 - 32));
     $display("refill: %0d.%02d cycles per message with decreases climbing", figure_hundredths / 100,
              figure_hundredths % 100);
     if (figure_hundredths > REFILL_LIMIT_HUNDREDTHS)
@@ -1163,6 +1183,25 @@ module gsch_tb;
     else
       $display("axi_reset: rank-0 descriptor %0d cycles after the release", watch_time - released);
     watch_id = -1;
+
+    // A response waits when a reset of one or two edges comes. BVALID and
+    // RVALID are low from the first edge that samples the reset (AMBA AXI,
+    // Reset), and the dropped transaction gets no response after it.
+    for (int edges = 1; edges <= 2; edges++) begin
+      read_hold = 1;
+      axi_read_start(ADDRESS_ID);
+      wait_cycles(12);
+      axi_reset_pulse(edges);
+      read_hold = 0;
+      wait_cycles(12);
+      write_hold = 1;
+      axi_write_start(ADDRESS_WINDOW, 'h1234);
+      wait_cycles(12);
+      axi_reset_pulse(edges);
+      write_hold = 0;
+      wait_cycles(12);
+      expect_register(ADDRESS_WINDOW, 'h2000, $sformatf("a write dropped by an AXI reset of %0d edges", edges));
+    end
     settle_and_check("axi_reset");
     check_counters("axi_reset");
   endtask
@@ -2053,6 +2092,7 @@ module gsch_tb;
     read_address_fire = 0;
     read_data_fire = 0;
     read_hold = 0;
+    write_hold = 0;
     read_done = 0;
     stream_step = 0;
     latency_largest = 0;
