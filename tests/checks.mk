@@ -144,19 +144,17 @@ check-pins-frame-fault:
 	    echo "PASS check-pins-frame-fault: the comparison refused the unframed LEF"; \
 	else echo "FAIL check-pins-frame-fault: exit $$status, the unframed LEF was not refused"; exit 1; fi
 
-# Final DEFs against a release's record, so that a release run shows which
-# layouts did not move: the 900 MHz base and second revision against
-# release 1.2's (runs/release-1.2-final-defs.sha256), and the 1.0 GHz grade
-# against release 1.3's (runs/release-1.3-grade-final-defs.sha256), and
-# every level that ships (the partitions, the ECO 1 tops and the grade)
-# against release 1.4's (runs/release-1.4-final-defs.sha256). Lines that
-# differ are printed.
-BASE_DEFS_RECORD ?= runs/release-1.2-final-defs.sha256
+# Final DEFs against the release's record, so that a release run shows that
+# it built the recorded layouts: the 900 MHz base and second revision, the
+# 1.0 GHz grade, and every level that ships (the partitions, the ECO 1 tops
+# and the grade). The partitions' lines are also those of releases 1.2 to
+# 1.6. Lines that differ are printed.
+BASE_DEFS_RECORD ?= runs/release-1.7-base-defs.sha256
 BASE_DEFS := gsch_slice/final/gsch_slice.def gsch_engine/final/gsch_engine.def \
     gsch_top/final/gsch_top.def gsch_top-rev2/final/gsch_top.def
-GRADE_DEFS_RECORD ?= runs/release-1.3-grade-final-defs.sha256
+GRADE_DEFS_RECORD ?= runs/release-1.7-grade-defs.sha256
 GRADE_DEFS := 1ghz/gsch_slice/final/gsch_slice.def 1ghz/gsch_engine/final/gsch_engine.def 1ghz/gsch_top/final/gsch_top.def
-SHIPPING_DEFS_RECORD ?= runs/release-1.4-final-defs.sha256
+SHIPPING_DEFS_RECORD ?= runs/release-1.7-shipping-defs.sha256
 SHIPPING_DEFS := gsch_slice/final/gsch_slice.def gsch_engine/final/gsch_engine.def \
     gsch_top-eco1/final/gsch_top.def gsch_top-rev2-eco1/final/gsch_top.def $(GRADE_DEFS)
 
@@ -181,14 +179,19 @@ check-$(1)-defs-fault:
 	    echo "PASS check-$(1)-defs-fault: the changed top hash alone was caught"; \
 	else echo "FAIL check-$(1)-defs-fault: exit $$$$status, the changed top hash alone was not caught"; exit 1; fi
 
-# Writes the record from the build as it stands. Run it only on a build of
+# Writes the record from the build as it stands, and the fault case from the
+# record with the top hash's last digit changed. Run it only on a build of
 # the released sources.
 record-$(1)-defs:
 	@{ echo "# Final DEFs of $(5), paths in build/"; \
 	   echo "# Written by 'make record-$(1)-defs' on the build of commit $$$$(git rev-parse --short HEAD)"; \
 	   cd $(abspath build) && sha256sum $($(3)); } > $$($(2)).new
 	mv $$($(2)).new $$($(2))
+	@mkdir -p tests/cases/$(1)_defs
+	@{ echo "# $$($(2)) with the last digit of the top's hash changed, written by 'make record-$(1)-defs'"; \
+	   grep -v '^#' $$($(2)) | awk '$$$$2 == "$(6)" { last = substr($$$$1, 64, 1); $$$$1 = substr($$$$1, 1, 63) (last == "0" ? "1" : "0") } { print $$$$1 "  " $$$$2 }'; } \
+	   > tests/cases/$(1)_defs/top_changed.sha256
 endef
-$(eval $(call defs_check,base,BASE_DEFS_RECORD,BASE_DEFS,1.2,the base and the second revision,gsch_top/final/gsch_top.def))
-$(eval $(call defs_check,grade,GRADE_DEFS_RECORD,GRADE_DEFS,1.3,the 1.0 GHz grade,1ghz/gsch_top/final/gsch_top.def))
-$(eval $(call defs_check,shipping,SHIPPING_DEFS_RECORD,SHIPPING_DEFS,1.4,every shipping level,gsch_top-eco1/final/gsch_top.def))
+$(eval $(call defs_check,base,BASE_DEFS_RECORD,BASE_DEFS,1.7,the base and the second revision,gsch_top/final/gsch_top.def))
+$(eval $(call defs_check,grade,GRADE_DEFS_RECORD,GRADE_DEFS,1.7,the 1.0 GHz grade,1ghz/gsch_top/final/gsch_top.def))
+$(eval $(call defs_check,shipping,SHIPPING_DEFS_RECORD,SHIPPING_DEFS,1.7,every shipping level,gsch_top-eco1/final/gsch_top.def))

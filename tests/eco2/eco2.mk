@@ -40,9 +40,9 @@ check-eco2-target-fault:
 
 .PHONY: check-eco2-target check-eco2-target-fault
 
-# The ECO 2 tops' DEFs against the shipping tops' of release 1.4. Sign-off
-# refuses a [frozen] start that equals the final layout, so this check holds
-# the tops' own layout in its place.
-ECO2_TOP_DEFS_RECORD ?= runs/release-1.4-eco2-top-defs.sha256
+# The ECO 2 tops' DEFs against the release's record. Sign-off refuses a
+# [frozen] start that equals the final layout, so this check holds the tops'
+# own layout in its place.
+ECO2_TOP_DEFS_RECORD ?= runs/release-1.7-eco2-top-defs.sha256
 ECO2_TOP_DEFS := gsch_top-eco2/final/gsch_top.def gsch_top-rev2-eco2/final/gsch_top.def 1ghz/gsch_top-eco2/final/gsch_top.def
-$(eval $(call defs_check,eco2-top,ECO2_TOP_DEFS_RECORD,ECO2_TOP_DEFS,1.4,the ECO 2 tops,gsch_top-eco2/final/gsch_top.def))
+$(eval $(call defs_check,eco2-top,ECO2_TOP_DEFS_RECORD,ECO2_TOP_DEFS,1.7,the ECO 2 tops,gsch_top-eco2/final/gsch_top.def))
