@@ -16,7 +16,7 @@ gsch_engine,timed_endpoints,31378
 gsch_engine,wire_length_um,279994
 gsch_engine-eco2,bench_cycles_per_100_arrivals,200
 gsch_engine-eco2,bench_grant_latency_cycles,15
-gsch_engine-eco2,bench_refill_cycles_per_message,16.07
+gsch_engine-eco2,bench_refill_cycles_per_message,17.21
 gsch_engine-eco2,cell_area_um2,5912.67
 gsch_engine-eco2,core_area_um2,17326.7
 gsch_engine-eco2,die_area_um2,17901.7
@@ -46,7 +46,7 @@ gsch_engine_1ghz,timed_endpoints,31378
 gsch_engine_1ghz,wire_length_um,286252
 gsch_engine_1ghz-eco2,bench_cycles_per_100_arrivals,200
 gsch_engine_1ghz-eco2,bench_grant_latency_cycles,15
-gsch_engine_1ghz-eco2,bench_refill_cycles_per_message,16.07
+gsch_engine_1ghz-eco2,bench_refill_cycles_per_message,17.21
 gsch_engine_1ghz-eco2,cell_area_um2,6006.38
 gsch_engine_1ghz-eco2,core_area_um2,17326.7
 gsch_engine_1ghz-eco2,die_area_um2,17901.7
@@ -76,7 +76,7 @@ gsch_slice,timed_endpoints,14322
 gsch_slice,wire_length_um,61703.8
 gsch_slice-eco2,bench_cycles_per_100_arrivals,200
 gsch_slice-eco2,bench_grant_latency_cycles,15
-gsch_slice-eco2,bench_refill_cycles_per_message,16.07
+gsch_slice-eco2,bench_refill_cycles_per_message,17.21
 gsch_slice-eco2,cell_area_um2,1700.04
 gsch_slice-eco2,core_area_um2,4716.05
 gsch_slice-eco2,die_area_um2,5017.91
@@ -106,7 +106,7 @@ gsch_slice_1ghz,timed_endpoints,14322
 gsch_slice_1ghz,wire_length_um,61554.3
 gsch_slice_1ghz-eco2,bench_cycles_per_100_arrivals,200
 gsch_slice_1ghz-eco2,bench_grant_latency_cycles,15
-gsch_slice_1ghz-eco2,bench_refill_cycles_per_message,16.07
+gsch_slice_1ghz-eco2,bench_refill_cycles_per_message,17.21
 gsch_slice_1ghz-eco2,cell_area_um2,1695.1
 gsch_slice_1ghz-eco2,core_area_um2,4716.05
 gsch_slice_1ghz-eco2,die_area_um2,5017.91
