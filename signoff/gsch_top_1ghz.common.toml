@@ -124,5 +124,5 @@ reason = "the divider's reset takes s_axil_aresetn through a two-flop synchroniz
 [[crossing]]
 scheme = "other"
 from = ["s_axil_aresetn"]
-to = ["axi_reset_stage_q*"]
-reason = "the AXI reset pipeline samples s_axil_aresetn on clk_axi as a synchronous input, within its port budget at s_axil_aclk"
+to = ["axi_reset_stage_q*", "u_axil_regs.bvalid_q*", "u_axil_regs.rvalid_q*", "u_axil_regs.address_held_q*", "u_axil_regs.data_held_q*", "u_axil_regs.read_held_q*"]
+reason = "the AXI reset pipeline, the response valids and the held flags sample s_axil_aresetn on clk_axi as a synchronous input, within its port budget at s_axil_aclk"
