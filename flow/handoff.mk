@@ -240,7 +240,9 @@ check-handoff-sdc:
 
 # The same comparison on a copy of the base top's functional SDC at SS in
 # which arr_valid's late input delay is 20 ps more (tests/cases/handoff).
-# It must fail on that port's setup at SS alone.
+# It must fail on that port's setup at SS alone. The line of all paths may
+# fail too, only where arr_valid then has the worst slack, so that both
+# lines give the same hand-off slack.
 HANDOFF_FAULT := $(HANDOFF_CHECK)/fault/base/gsch_top.func
 HANDOFF_FAULT_SDC := $(HANDOFF_CHECK)/fault/gsch_top.func.ss.sdc
 
@@ -257,9 +259,13 @@ check-handoff-sdc-fault:
 	-$(MAKE) --no-print-directory -k $(addprefix $(HANDOFF_FAULT)/,$(addsuffix .txt,$(HANDOFF_CHECK_SESSIONS)))
 	@mkdir -p $(HANDOFF_CHECK); status=0; tclsh tests/handoff/compare_sdc.tcl $(HANDOFF_CHECK)/fault.rpt $(HANDOFF_FAULT) > $(HANDOFF_CHECK)/fault.out || status=$$?; \
 	cat $(HANDOFF_CHECK)/fault.out; \
-	if [ $$status -eq 1 ] && [ "$$(grep -cE '^FAIL ' $(HANDOFF_CHECK)/fault.out)" -eq 2 ] \
-	    && grep -qE '^FAIL base/gsch_top.func ss setup arr_valid: .* difference -(19\.99|20\.00)' $(HANDOFF_CHECK)/fault.out; then \
-	    echo "PASS check-handoff-sdc-fault: the comparison failed on arr_valid's setup at SS alone"; \
+	port=$$(grep -E '^FAIL base/gsch_top.func ss setup arr_valid: .* difference -(19\.99|20\.00)' $(HANDOFF_CHECK)/fault.out); \
+	all_paths=$$(grep -E '^FAIL base/gsch_top.func ss setup \(all paths\): ' $(HANDOFF_CHECK)/fault.out); \
+	handoff_slack() { echo "$$1" | sed -E 's/.* hand-off ([-0-9.]+) ps.*/\1/'; }; \
+	if [ $$status -eq 1 ] && [ -n "$$port" ] && [ "$$(grep -E '^FAIL ' $(HANDOFF_CHECK)/fault.out | grep -vc '(all paths)')" -eq 2 ] \
+	    && { [ -z "$$all_paths" ] || [ "$$(handoff_slack "$$all_paths")" = "$$(handoff_slack "$$port")" ]; }; then \
+	    if [ -n "$$all_paths" ]; then also=", and on all paths with the same slack"; else also=""; fi; \
+	    echo "PASS check-handoff-sdc-fault: the comparison failed on arr_valid's setup at SS alone$$also"; \
 	else echo "FAIL check-handoff-sdc-fault: exit $$status, arr_valid's later input delay alone was not caught"; exit 1; fi
 
 # The layouts as they stand, without remaking them. Make then takes every

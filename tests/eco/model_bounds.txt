@@ -12,12 +12,13 @@
 # within 0.0005 ps or fF.
 
 # direction  port      figure         corner  bound  cause
-input        s_axil_*  hold_*         FF      60     The ECO's hold buffers on the AXI4-Lite input paths lower the hold values by their delay (HB4xp67 about 44 ps at FF). Up to 50.3 ps was seen.
-input        s_axil_*  hold_*         TT      85     The same buffers at TT. Up to 69.9 ps was seen.
-input        s_axil_*  hold_*         SS      130    The same buffers at SS. Up to 104.7 ps was seen.
-input        s_axil_*  setup_*        FF      60     The same buffers raise the setup values of these inputs by their delay. Up to 52.7 ps was seen.
-input        s_axil_*  setup_*        TT      85     The same at TT. Up to 74.9 ps was seen.
-input        s_axil_*  setup_*        SS      130    The same at SS. Up to 115.9 ps was seen.
-*            (cell)    area           *       4.5    The cell's area grows by that of the ECO's 39 hold buffers, 3.908 um2 in the base and 3.937 um2 in the second revision.
-*            *         capacitance    *       0.05   The ECO's new wires couple to the port nets near the AXI4-Lite registers, which moves their extracted capacitance. Up to 0.038 fF was seen.
-*            *         *              *       2      The same coupling moves the extracted delay of neighbouring nets, among them clock and scan nets, by a fraction of a picosecond at FF and up to 1.3 ps at SS (scan_out[2] of the second revision). Every other arc of the model keeps within this bound.
+input        s_axil_*  hold_*         FF      60     The ECO's hold buffers on the AXI4-Lite input paths lower the hold values by their delay (HB4xp67 about 44 ps at FF). Up to 51.2 ps is seen.
+input        s_axil_*  hold_*         TT      85     The same buffers at TT. Up to 69.3 ps is seen.
+input        s_axil_*  hold_*         SS      130    The same buffers at SS. Up to 106.3 ps is seen.
+input        s_axil_*  setup_*        FF      60     The same buffers raise the setup values of these inputs by their delay. Up to 54.6 ps is seen.
+input        s_axil_*  setup_*        TT      85     The same at TT. Up to 77.4 ps is seen.
+input        s_axil_*  setup_*        SS      130    The same at SS. Up to 119.3 ps is seen.
+*            (cell)    area           *       4.5    The cell's area grows by that of the ECO's 39 hold buffers, 3.820 um2 in the base and 3.893 um2 in the second revision.
+output       s_axil_bvalid  capacitance    *       0.07   The port net's own wires are the same in both databases (check-eco1-defs), and the ECO's rerouted nets beside it add 0.054 fF of coupling in the base.
+*            *         capacitance    *       0.05   The ECO's new wires couple to the port nets near the AXI4-Lite registers, which moves their extracted capacitance. Up to 0.034 fF is seen at the other ports.
+*            *         *              *       2      The same coupling moves the extracted delay of neighbouring nets, among them clock and scan nets, by a fraction of a picosecond at FF and up to 0.63 ps at SS (scan_out[9] of the second revision). Every other arc of the model keeps within this bound.
