@@ -153,20 +153,20 @@ gsch_top-eco1,timed_endpoints,9016
 gsch_top-eco1,wire_length_um,58396.2
 gsch_top-eco2,bench_cycles_per_100_arrivals,200
 gsch_top-eco2,bench_grant_latency_cycles,15
-gsch_top-eco2,bench_refill_cycles_per_message,16.07
-gsch_top-eco2,cell_area_um2,1301.56
+gsch_top-eco2,bench_refill_cycles_per_message,17.21
+gsch_top-eco2,cell_area_um2,1303.67
 gsch_top-eco2,core_area_um2,47381.4
 gsch_top-eco2,die_area_um2,53475.6
 gsch_top-eco2,excepted_endpoints,4
 gsch_top-eco2,exceptions,6
-gsch_top-eco2,hold_slack_ns,0.011324
+gsch_top-eco2,hold_slack_ns,0.009572
 gsch_top-eco2,max_delays_ns,2.222
 gsch_top-eco2,period_ns,1.111
-gsch_top-eco2,power_mw,207.448
-gsch_top-eco2,setup_slack_ns,0.02043
-gsch_top-eco2,synth_cells,3840
+gsch_top-eco2,power_mw,207.478
+gsch_top-eco2,setup_slack_ns,0.037983
+gsch_top-eco2,synth_cells,3833
 gsch_top-eco2,timed_endpoints,9016
-gsch_top-eco2,wire_length_um,58396.2
+gsch_top-eco2,wire_length_um,58603.9
 gsch_top-rev2,bench_cycles_per_100_arrivals,200
 gsch_top-rev2,bench_grant_latency_cycles,15
 gsch_top-rev2,bench_refill_cycles_per_message,16.07
@@ -203,21 +203,21 @@ gsch_top-rev2-eco1,timed_endpoints,9016
 gsch_top-rev2-eco1,wire_length_um,59144.4
 gsch_top-rev2-eco2,bench_cycles_per_100_arrivals,200
 gsch_top-rev2-eco2,bench_grant_latency_cycles,15
-gsch_top-rev2-eco2,bench_refill_cycles_per_message,16.07
-gsch_top-rev2-eco2,cell_area_um2,1337.9
+gsch_top-rev2-eco2,bench_refill_cycles_per_message,17.21
+gsch_top-rev2-eco2,cell_area_um2,1268.18
 gsch_top-rev2-eco2,core_area_um2,47075.2
 gsch_top-rev2-eco2,die_area_um2,48128
 gsch_top-rev2-eco2,excepted_endpoints,4
 gsch_top-rev2-eco2,exceptions,6
-gsch_top-rev2-eco2,hold_slack_ns,0.010334
+gsch_top-rev2-eco2,hold_slack_ns,0.010228
 gsch_top-rev2-eco2,max_delays_ns,2.222
 gsch_top-rev2-eco2,outline_ratio,1.69551
 gsch_top-rev2-eco2,period_ns,1.111
-gsch_top-rev2-eco2,power_mw,207.426
-gsch_top-rev2-eco2,setup_slack_ns,0.034395
-gsch_top-rev2-eco2,synth_cells,3840
+gsch_top-rev2-eco2,power_mw,207.428
+gsch_top-rev2-eco2,setup_slack_ns,0.031956
+gsch_top-rev2-eco2,synth_cells,3833
 gsch_top-rev2-eco2,timed_endpoints,9016
-gsch_top-rev2-eco2,wire_length_um,59144.4
+gsch_top-rev2-eco2,wire_length_um,56973.7
 gsch_top_1ghz,bench_cycles_per_100_arrivals,200
 gsch_top_1ghz,bench_grant_latency_cycles,15
 gsch_top_1ghz,bench_refill_cycles_per_message,16.07
@@ -236,17 +236,17 @@ gsch_top_1ghz,timed_endpoints,9016
 gsch_top_1ghz,wire_length_um,59182.4
 gsch_top_1ghz-eco2,bench_cycles_per_100_arrivals,200
 gsch_top_1ghz-eco2,bench_grant_latency_cycles,15
-gsch_top_1ghz-eco2,bench_refill_cycles_per_message,16.07
-gsch_top_1ghz-eco2,cell_area_um2,1311.05
+gsch_top_1ghz-eco2,bench_refill_cycles_per_message,17.21
+gsch_top_1ghz-eco2,cell_area_um2,1306.53
 gsch_top_1ghz-eco2,core_area_um2,47381.4
 gsch_top_1ghz-eco2,die_area_um2,53475.6
 gsch_top_1ghz-eco2,excepted_endpoints,4
 gsch_top_1ghz-eco2,exceptions,6
-gsch_top_1ghz-eco2,hold_slack_ns,0.011117
+gsch_top_1ghz-eco2,hold_slack_ns,0.010442
 gsch_top_1ghz-eco2,max_delays_ns,2
 gsch_top_1ghz-eco2,period_ns,1
-gsch_top_1ghz-eco2,power_mw,231.058
-gsch_top_1ghz-eco2,setup_slack_ns,0.010398
-gsch_top_1ghz-eco2,synth_cells,3808
+gsch_top_1ghz-eco2,power_mw,231.024
+gsch_top_1ghz-eco2,setup_slack_ns,0.016003
+gsch_top_1ghz-eco2,synth_cells,3809
 gsch_top_1ghz-eco2,timed_endpoints,9016
-gsch_top_1ghz-eco2,wire_length_um,59182.4
+gsch_top_1ghz-eco2,wire_length_um,58502.1
