@@ -47,10 +47,11 @@ The plan review
        2 to 4 cycles. The list can drain below ``degree``.
      - risk (refill rate)
      - No FIFO stage on the operation and root paths, only the port
-       registers, for a round trip of about 16 cycles. The admission rule
-       of the second reading's first case serialises pulls across slices,
-       so the whole list refills at one message per round trip (16.07
-       cycles per message in the refill run). The specification states
+       registers, for a round trip of 17 cycles. The admission rule of the
+       second reading's first case serialises pulls across slices, so the
+       whole list refills at one message every 18 cycles, the round trip
+       and the wait for the slot's other cycle (17.21 cycles per message
+       pulled in axi-reset-1, refill run, seed 1). The specification states
        this. The arrival rate is not affected.
      - refill run, whose figure the specification quotes
    * - R4
@@ -105,7 +106,7 @@ The plan review
      - None. The limit is a ceiling, since synthesis settings alone move
        the count by half. The planned 24,000, 20,000 and 10,000 cells were
        an estimate that proved off. ``FLOP_LEVELS`` stays at 7, synthesis
-       gives 6,456, 31,619 and 3,840 cells, and the die-area goals of RTL
+       gives 6,456, 31,619 and 3,833 cells, and the die-area goals of RTL
        freeze now bound the size more tightly.
      - cell counts recorded at every synthesis in the run table
 
@@ -218,10 +219,10 @@ State of the cover
 ------------------
 
 Every run of the top-level testbench that the tables name passed in each
-whole sign-off of release-7, on the frozen RTL: ownership (R1, R2), totals
+whole sign-off of axi-reset-1, on the RTL of release 1.7: ownership (R1, R2), totals
 (R4, case 4), config (R5, case 3), axi_reset and core_reset (R5, R6), order
 (case 1, case 3), backpressure (case 2), refill (R3, with its rate judged
-against 18 cycles per message), latency, workload, errors and corners.
+against 18 cycles per message pulled), latency, workload, errors and corners.
 Each level's sign-off runs them in two of its checks.
 
 .. list-table:: Where the testbench ran in release-7
@@ -393,7 +394,7 @@ requirement was eased.
        in the grade.
      - risk
      - None. Every ceiling of the grade is twice that level's count at
-       900 MHz (6,456, 31,619 and 3,840 cells), since the requirements'
+       900 MHz (6,456, 31,619 and 3,833 cells), since the requirements'
        estimates proved off and synthesis for speed alone can add half. At
        40,000 an engine that grew by half (31,619 x 1.5, about 47,400
        cells) would fail. The slice and top ceilings are far below the

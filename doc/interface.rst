@@ -47,7 +47,8 @@ the first edge after the clock starts again. The clock divider is held only whil
 Power-up order: assert both resets, release ``rst_n`` first, and hold
 ``s_axil_aresetn`` low for at least 8 rising edges of ``s_axil_aclk`` after
 ``rst_n`` has risen. ``rst_n`` must be held low for at least 8 cycles of
-``clk``.
+``clk``. A reset of ``s_axil_aresetn`` alone needs only one rising edge of
+``s_axil_aclk`` that samples it low.
 
 .. list-table:: What a reset of one domain alone does
    :header-rows: 1
@@ -56,20 +57,27 @@ Power-up order: assert both resets, release ``rst_n`` first, and hold
      - Core domain
      - AXI4-Lite domain
    * - ``rst_n`` alone
-     - All messages are forgotten. Both FIFOs are emptied, grants waiting
-       in the grant FIFO are dropped, and the counters read 0. After
+     - All messages are forgotten. Both FIFOs are emptied and the counters
+       read 0. Descriptors are still transferred at the first three rising
+       edges of ``clk`` that sample ``rst_n`` low, ``gnt_valid`` is low
+       after that, and the descriptors still waiting are dropped. After
        release the engine and the slices clear their memories while
        ``arr_ready`` stays low and ``STATUS.ready`` reads 0, up to the
        edge given below.
      - CONTROL and WINDOW keep their values. Register accesses continue.
    * - ``s_axil_aresetn`` alone
      - Messages, FIFOs and counters are kept. The engine sees CONTROL and
-       WINDOW return to their reset values, and grants follow them at once
-       (see Grants).
-     - CONTROL and WINDOW return to their reset values. A transaction in
-       progress is dropped without a response. ``awready``, ``wready``
-       and ``arready`` fall within two cycles of ``s_axil_aclk`` after the
-       assertion and rise two cycles after the release.
+       WINDOW at their reset values within 8 cycles of ``clk`` after the
+       first rising edge of ``s_axil_aclk`` that samples ``s_axil_aresetn``
+       low, and grants follow them (see Grants).
+     - CONTROL and WINDOW return to their reset values. ``bvalid`` and
+       ``rvalid`` are low from the cycle after the first rising edge of
+       ``s_axil_aclk`` that samples ``s_axil_aresetn`` low, and a
+       transaction in progress is dropped without a response. ``awready``,
+       ``wready`` and ``arready`` are low in every cycle after the second
+       rising edge that samples ``s_axil_aresetn`` low, and high again
+       after the second edge that samples it high, so the third such edge
+       can take a transfer.
 
 No port accepts a transfer while the logic behind it is in reset or in its
 clearing sweep: ``arr_ready`` is low from the first clock edge at which
@@ -232,9 +240,9 @@ The block accepts one arrival every two cycles, sustained, for any mix of
 IDs (every arrival to one ID included), while ``gnt_ready`` is high. Shorter
 bursts of one arrival a cycle are absorbed by a 16-entry arrival FIFO and by
 the engine's own input buffer. After at least 100 cycles without an arrival,
-a burst of back-to-back arrivals is accepted for exactly 35 transfers in a
+a burst of back-to-back arrivals is accepted for exactly 34 transfers in a
 row when its first transfer is at an even edge (numbered from the core
-reset as in Clocks and resets), and for exactly 34 when it is at an odd
+reset as in Clocks and resets), and for exactly 35 when it is at an odd
 edge. ``arr_ready`` is low in the next cycle. The count depends only on the
 engine's two-cycle arrival slot, which starts from the core reset, and not
 on the arrival data or on ``gnt_ready``.
@@ -289,8 +297,14 @@ starts again from a last-sent offset of zero, so its next descriptor can
 repeat an offset sent before, or carry a lower one. The transmit scheduler
 keeps the highest offset that it has seen for each message. A message
 never gets a descriptor with an offset of zero, and none after its
-completion has been processed; descriptors already in the grant FIFO are
-still delivered.
+completion has been processed, but descriptors already on their way are
+still delivered. With ``gnt_ready`` high, the last of them is transferred
+within 59 cycles of the transfer of the arrival that completes the
+message, and each cycle in which ``gnt_ready`` is low adds at most one
+(specification, Descriptors after a completion). Nothing in a descriptor
+tells two messages with one ID apart. So a first packet that reuses the ID
+must not be transferred before that time, and the transmit scheduler must
+not carry the old message's highest offset over to the new one.
 
 The grant FIFO holds 16 descriptors and never drops one. While
 ``gnt_ready`` is low the engine keeps granting until fewer than 8 places are
@@ -316,26 +330,30 @@ never enters a list that has room while a slice still holds smaller ones.
 
 These rules give the following, which the testbench checks:
 
-- Settled order. When no arrival has been accepted for 1,000 cycles, the
-  list holds the ``min(32, active)`` messages of least remaining length,
-  and each of the first ``degree`` whose offset is above zero has been sent
-  a descriptor with its current offset, remaining length and rank.
+- Settled order. When no arrival has been accepted and no register
+  written for 1,000 cycles, with ``gnt_ready`` high for at least the last
+  100 of them, the list holds the ``min(32, active)`` messages of least
+  remaining length, and each of the first ``degree`` whose offset is above
+  zero has been sent a descriptor with its current offset, or a higher one
+  if the window was lowered.
 - Latency. An arrival that leaves its message strictly smaller than every
   other active message, in an otherwise idle block with ``gnt_ready`` high,
   gives that message a descriptor with rank 0 within 28 cycles of the
   arrival's transfer, if its offset rises.
 - Refill. After a pull the list waits for the yielding slice to show its
-  next root before it takes another message from any slice, so the list
-  refills at one message about every 16 cycles. A run of the
-  testbench whose arrivals follow the grants measures the rate. Averaged
-  over that run it must be at most 18 cycles per message.
+  next root before it takes another message from any slice, so with no
+  arrivals and distinct remaining lengths it takes one message every 18
+  cycles. A run of the testbench whose arrivals follow the grants measures
+  the rate. Averaged over that run it must be at most 18 cycles per
+  message pulled.
 
 Registers
 ---------
 
-Registers are 32 bits wide at 4-byte aligned byte addresses. Write strobes
-select bytes. Accesses to other addresses read zero and ignore writes. Every
-response is OKAY.
+Registers are 32 bits wide at 4-byte aligned byte addresses. The two low
+address bits are ignored. Write strobes select bytes. Bits outside the
+fields read 0, and writes to them are ignored. Accesses to other addresses
+read zero and ignore writes. Every response is OKAY.
 
 .. list-table::
    :header-rows: 1

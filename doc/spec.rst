@@ -40,12 +40,12 @@ partitions, and the top integrates them.
      -
      - arrival and grant FIFOs, register file, clock divider, reset
        pipelines
-     - 3,840
+     - 3,833
      - none
 
-That is 61,283 standard cells and 28 macros, with ``FLOP_LEVELS`` at 7.
+That is 61,276 standard cells and 28 macros, with ``FLOP_LEVELS`` at 7.
 The counts are those of the synthesized netlists in signoff-slice-9,
-signoff-engine-7 and signoff-top-7, without macros and partitions (the
+signoff-engine-7 and axi-reset-1 (top), without macros and partitions (the
 synthesis report counts the macros too, 6,462 in a slice and 31,623 in the
 engine). The requirements estimated 24,000 cells a slice, 20,000 in the
 engine and 10,000 in the top, about 126,000 in all. That estimate was off.
@@ -326,10 +326,11 @@ Refill rate
 ~~~~~~~~~~~
 
 A slice yields one pull per round trip, because the emptying ``SET`` must
-reach the root before the next root is known. The round trip is the
-engine's queue and output register, the slice latency of 11 cycles, the
-engine's input register and one cycle to use the new root, about 15 cycles,
-or 16 when the ``SET`` waits in the queue.
+reach the root before the next root is known. The round trip is 17 cycles:
+the refill choice, the list's two stages, the ``SET`` queue and the
+engine's operation register, the slice latency of 11 cycles and the
+engine's root register. Pulls enter the list only in the slot's other
+cycle, so the next pull waits one cycle more, 18 in all.
 
 The floor makes the whole list refill at that rate, not four times faster.
 Right after a pull the yielding slice still shows the pulled key as its
@@ -337,17 +338,19 @@ root, which is a lower bound on what it holds next, and every other root is
 at least as large. So no other slice may yield until the first one shows
 its next root. The design accepts this because the alternative, pulling from all
 four slices at once, is what lets a large message overtake smaller ones in
-the slice that just yielded. The refill run measured 16.07 cycles per
-message (seed 1, in every whole sign-off of release-7). Completions of listed messages, one
-every two cycles, then drain the list by 1/2 - 1/16 = 7/16 of a place a
-cycle, so the 24 places beyond the largest ``degree`` cover about
-24 / (7/16) = 55 cycles, or 27 back-to-back completions, before the granted
-places can run dry.
+the slice that just yielded. With no arrivals and distinct remaining
+lengths the list therefore takes one message every 18 cycles. Completions
+of listed messages, one every two cycles, then drain the list by
+1/2 - 1/18 = 4/9 of a place a cycle, so the 24 places beyond the largest
+``degree`` cover 24 / (4/9) = 54 cycles, or 27 back-to-back completions,
+before the granted places can run dry.
 
 The refill run of the testbench measures the rate with arrivals that follow
-the grants. The rate must average at most 18 cycles per message over the
-run, also while decreases of messages in the slices climb beside the pulls.
-Its figure is filled in from that run (see `Figures from runs`_).
+the grants. The rate must average at most 18 cycles per message pulled over
+the run, also while decreases of messages in the slices climb beside the
+pulls. In axi-reset-1 (refill run, seed 1) it measured 17.21 cycles per message
+pulled, and 17.00 in the part with decreases climbing (see `Figures from
+runs`_).
 
 Grants
 ------
@@ -563,7 +566,8 @@ the root at level 0 is the slice's smallest message. The empty key is
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - core clock, synchronous active-low reset
+     - core clock, synchronous active-low reset, which restarts the sweep
+       at any length from one cycle up
    * - ``op_valid``
      - in
      - 1
@@ -613,8 +617,8 @@ in the input register in cycle 0 is in the root output registers from cycle
 for each of levels 9 to 1. The root node is the output register itself. The
 latency L is therefore fixed at 11 cycles. ``SET`` operations take effect in
 order, and ``root_tag`` counts them as they reach the output register.
-``SET`` operations received before ``root_ready`` are ignored, and the
-engine sends none.
+``SET`` operations sampled before the edge at which ``root_ready`` rises
+are ignored, and the engine sends none.
 
 On equal keys the lower local ID wins. The left child always covers the
 lower local IDs, so a node takes its right child only when the right key is
@@ -666,10 +670,13 @@ engine under the engine's credit. The register file drives ``cfg_degree``
 and ``cfg_window`` to the engine and samples the engine's ``stat_``
 outputs for reads.
 
-The arrival ready at the block's port is the FIFO's registered ready gated
-by ``rst_n``, so the port accepts nothing in a cycle in which ``rst_n`` is
-low. The AXI4-Lite readies need no such gate, because an AXI manager keeps
-its valids low while it holds ``s_axil_aresetn`` low.
+The arrival ready at the block's port is driven straight from the FIFO's
+ready register, which samples ``rst_n`` itself rather than the reset
+pipeline. So ``arr_ready`` is low after the first edge that samples
+``rst_n`` low, and an arrival transferred at that edge is forgotten by the
+reset. The AXI4-Lite readies fall only after the second edge that samples
+``s_axil_aresetn`` low, which is enough because an AXI manager keeps its
+valids low while it holds ``s_axil_aresetn`` low.
 
 Clocks
 ~~~~~~
@@ -700,7 +707,11 @@ Resets
 Both resets are synchronous and active low, and no flop in the design has
 an asynchronous reset. ``rst_n`` passes two flops on ``clk`` in the top and
 then a third at each partition's input. ``s_axil_aresetn`` passes two flops
-on ``clk_axi`` before the register file.
+on ``clk_axi`` before the register file, whose ready outputs take the
+first of them. ``s_axil_aresetn`` itself clears ``bvalid``, ``rvalid`` and
+the flags of the held write and read, so the valids are low from the first
+edge that samples the reset, and one such edge is enough for a reset of the
+register file.
 
 The divider is reset only while both resets are asserted, so a reset of
 either domain alone never stops ``clk_axi`` or ``s_axil_aclk``. Its reset is
@@ -712,7 +723,9 @@ edge, later than the next ``clk`` edge, and the divider samples on every
 ``clk`` edge. Registering the reset on ``clk_axi`` first does not help,
 since that register and the divider would each wait for the other at
 power-up. The path into the first synchronizer flop is the design's only
-timing exception. It is not timed, because that flop may go metastable by
+timing exception. The constraints of both modes bound it by a maximum delay
+of one functional ``clk_axi`` period (2,222 ps, or 2,000 ps in the grade)
+and except only its hold check, because that flop may go metastable by
 design and the second flop resolves it. The paths from the first flop
 onward are timed as usual. While both resets are asserted the divider holds
 ``clk_axi`` low.
@@ -733,18 +746,24 @@ and the AXI domain's synchronous reset then sees ``clk_axi`` edges.
    * - ``rst_n`` alone
      - The FIFOs, the list, the ``SET`` queues and the counters are
        cleared, and the engine and slices run their sweeps. ``arr_ready``
-       is low from the first cycle of the reset until ``stat_ready`` is
-       seen, and descriptors in the grant FIFO are dropped.
+       is low after the first edge that samples ``rst_n`` low until
+       ``stat_ready`` is seen, and an arrival transferred at that edge is
+       forgotten. Descriptors are still transferred at the first three
+       rising edges of ``clk`` that sample ``rst_n`` low, ``gnt_valid`` is
+       low after that, and the descriptors still waiting are dropped.
      - The register file keeps CONTROL and WINDOW and serves accesses.
        ``clk_axi`` keeps running. STATUS and the counters read as reset a
        few cycles later.
    * - ``s_axil_aresetn`` alone
      - Messages, FIFOs and counters are kept. The engine sees the reset
-       values of CONTROL and WINDOW within 8 cycles and grants follow them
-       by the due rule.
-     - CONTROL and WINDOW return to their reset values, a transaction in
-       progress is dropped, and the readies stay low until the release.
-       ``clk_axi`` keeps running.
+       values of CONTROL and WINDOW within 8 cycles of ``clk`` after the
+       first rising edge of ``s_axil_aclk`` that samples
+       ``s_axil_aresetn`` low, and grants follow them by the due rule.
+     - CONTROL and WINDOW return to their reset values, ``bvalid`` and
+       ``rvalid`` are low from the first edge that samples the reset, a
+       transaction in progress is dropped, and the readies stay low until
+       the second edge that samples the release. ``clk_axi`` keeps
+       running.
 
 Modes
 ~~~~~
@@ -888,6 +907,33 @@ further bank access.
 
 An arrival that just misses a slot adds one cycle. That is about half of
 the 28 cycles allowed. The latency run measures the largest latency seen.
+
+Descriptors after a completion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Descriptors of a message can still be on their way when the arrival that
+completes it is transferred. The interface specification bounds at 59
+cycles the time from that transfer to the transfer of the message's last
+descriptor, with ``gnt_ready`` high. The completing arrival finds at most
+22 arrivals ahead of it that the engine has not taken yet. Up to 15 wait
+in the arrival FIFO, whose 16 places include its port register. Up to 7
+wait in the engine's input buffer and the two boundary registers in front
+of it. The engine's ready stays high while it holds at most 4 there, 4
+more can be on their way when it falls, and at least one is taken in the
+meantime. The engine takes one arrival per slot, so it takes the
+completing arrival within 2 x 23 = 46 cycles of its transfer.
+
+The list grants no entry in the cycle in which an arrival decides on it,
+so the message's last descriptor is registered at most 3 cycles after the
+completing arrival is taken, and it is written into the grant FIFO 2
+cycles later. The engine sends only while it sees the credit high, which
+means at most 8 places taken in the fifth cycle before the write, counting
+that cycle's write but not its load. With ``gnt_ready`` high, 5
+descriptors have left since then and at most 4 have come in, so the FIFO
+holds at most 7, this one included, and the descriptor leaves the port
+within 10 cycles of being registered. That makes 46 + 3 + 10 = 59 cycles.
+A cycle with ``gnt_ready`` low costs at most one load or one transfer, so
+it adds at most one cycle. No testbench run measures this time.
 
 Timing
 ~~~~~~
@@ -1273,14 +1319,16 @@ Figures from runs
      - about 14 cycles
      - 15 cycles (latency run, seed 1)
    * - refill rate, whole list
-     - 1 message every 16 cycles
-     - 16.07 cycles per message (refill run, seed 1)
+     - 1 message every 18 cycles
+     - 17.21 cycles per message pulled (axi-reset-1, refill run, seed 1)
    * - sustained arrival rate
      - 1 every 2 cycles
      - 200 cycles per 100 arrivals (workload run, seed 1)
 
-Each figure is the one that every whole sign-off of release-7 printed, on
-the RTL at 1.111 ns for the 900 MHz levels and at 1.000 ns for the grade's.
+The latency and arrival figures are those that every whole sign-off of
+release-7 printed, on the RTL at 1.111 ns for the 900 MHz levels and at
+1.000 ns for the grade's. The refill figure is the one that every whole
+sign-off of axi-reset-1 printed, at both periods.
 
 The 1.0 GHz speed grade
 -----------------------
@@ -1400,7 +1448,7 @@ design`_), rounded up, since synthesis for speed alone can add half.
      - 64,000
      - 40,000
    * - top
-     - 3,840
+     - 3,833
      - 8,000
      - 20,000
 
