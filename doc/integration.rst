@@ -9,7 +9,7 @@ engine (``gsch_engine``) as hardened partitions. Ports, formats and
 registers are in the interface specification, and the design is in the
 specification.
 
-Three view sets ship in release 1.6. Each is built from a top of ECO 2,
+Three view sets ship in release 1.7. Each is built from a top of ECO 2,
 which reads the partitions of ECO 2 (`ECO 2 in the shipping partitions`_).
 
 .. list-table::
@@ -43,14 +43,16 @@ loads one revision or the other. The grade is the base's block closed at
 1.0 GHz, with the base's die, pins and behaviour. A chip may load either
 revision together with the grade (see `Names in the views`_).
 
-Each 900 MHz top is the routed top of release 1.2 with 39 hold buffers
-added ahead of the AXI4-Lite capture registers (ECO 1), so that its timing
+Each 900 MHz top is laid out from the project's scripts with the register
+file of release 1.7, and ECO 1 then adds 39 hold buffers (``HB3xp67`` and
+``HB4xp67``) ahead of its AXI4-Lite capture registers, so that its timing
 model meets those inputs' hold in a chip at every corner with a minimum
 input delay of 0. Most of this page covers the two revisions. The grade's
 differences are in `The 1.0 GHz speed grade`_, and what a chip that used
 older views must change is in `Moving from earlier releases`_. Every figure
-names the run that gave it. Where a section names none, its figures come
-from the release run release-7, on commit 7b6ccaf.
+names the run that gave it. Where a section names none, the figures of the
+tops come from axi-reset-1, the build of the release 1.7 tops, and those of
+the partitions from the release run release-7, on commit 7b6ccaf.
 
 Hand-off
 --------
@@ -87,7 +89,8 @@ committed sources.
    * - pin comparison
      - every signal and clock pin's layer, rectangle and side in the DEF
        and in the LEF, of the second revision and the grade against the
-       base, and of the base's ECO 1 top against the release 1.2 top
+       base, and of the base's ECO 1 top against the base's top before
+       ECO 1
 
 The timing models are written from the functional constraints, with
 ``scan_en`` timed as an input as in the partitions' own models. A model
@@ -129,12 +132,12 @@ they are never loaded together.
 timer session at each corner, and both GDS into one layout. It fails on any
 cell or structure that both sets define with different content. Cells that
 both define alike, such as the kit's, pass. ``make
-check-handoff-names-fault`` is its fault case. In handoff-names-1 and
-again in release-8 the check passed on the renamed views, with 253 GDS
-structures shared and equal (kit cells, via cells and memories) and no
-other name shared, and the fault case, on the grade's views with the
-base's names, failed on exactly the three levels and their nine library
-names. The grade's views of releases 1.3 and 1.4 carry the base's names. Loaded beside the base's, the router
+check-handoff-names-fault`` is its fault case. In axi-reset-1 the check
+passed on the renamed views, with 254 GDS structures shared and equal (kit
+cells, via cells and memories) and no other name shared, and the fault
+case, on the grade's views with the base's names, failed on exactly the
+three levels and their nine library names. The grade's views of releases
+1.3 and 1.4 carry the base's names. Loaded beside the base's, the router
 keeps both Liberty libraries of one name with only a warning, and takes a
 shared cell's pins from the first and its delays from the last, so those
 views must not be loaded together with any base views.
@@ -168,13 +171,12 @@ constraints as the timer holds them. A port budget becomes a plain input or
 output delay with a ``-reference_pin``, the clock pin of the register that
 lies nearest the mean clock arrival at that corner. For example, the base
 top's ``arr_valid`` gets a late input delay of 450 ps from
-``u_arrival_fifo.g_entry[10].entry_data_q[7]$_DFF_P_/CLK`` in
-``gsch_top.func.ss.sdc``. Every port of a level shares the one reference
-pin of its corner, which is the same in both modes. The second revision's
-partitions are the base's databases, so it hands over the base's partition
-SDCs.
+``stat_err_inactive_q[9]$_DFF_P_/CLK`` in ``gsch_top.func.ss.sdc``. Every
+port of a level shares the one reference pin of its corner, which is the
+same in both modes. The second revision's partitions are the base's
+databases, so it hands over the base's partition SDCs.
 
-.. list-table:: Reference pin of every port budget (all ``/CLK``)
+.. list-table:: Reference pin of every port budget (all ``/CLK``), axi-reset-1
    :header-rows: 1
 
    * - Level
@@ -190,13 +192,13 @@ SDCs.
      - ``g_slice[1].u_port.g_table[25].id_q[2]$_DFF_P_``
      - ``u_list.x_remaining[1]$_DFF_P_``
    * - ``gsch_top``, base
-     - ``u_arrival_fifo.g_entry[10].entry_data_q[7]$_DFF_P_``
-     - ``u_grant_fifo.g_entry[12].entry_data_q[11]$_DFF_P_``
-     - ``u_arrival_fifo.input_data_q[19]$_DFFE_PP_``
+     - ``stat_err_inactive_q[9]$_DFF_P_``
+     - ``u_arrival_fifo.g_entry[5].entry_data_q[40]$_DFF_P_``
+     - ``u_arrival_fifo.g_entry[7].entry_data_q[29]$_DFF_P_``
    * - ``gsch_top``, second revision
-     - ``u_arrival_fifo.write_pointer_q[3]$_DFFE_PP_``
-     - ``u_grant_fifo.g_entry[0].entry_data_q[16]$_DFF_P_``
-     - ``u_grant_fifo.g_entry[2].entry_data_q[15]$_DFF_P_``
+     - ``u_arrival_fifo.g_entry[7].entry_data_q[44]$_DFF_P_``
+     - ``u_arrival_fifo.g_entry[10].entry_data_q[32]$_DFF_P_``
+     - ``u_arrival_fifo.g_entry[4].entry_data_q[0]$_DFF_P_``
 
 Besides the port delays, each file holds the clocks (at the top
 ``clk_axi`` on ``u_clock_divider.u_clock_buffer/Y`` and ``s_axil_aclk`` on
@@ -264,9 +266,10 @@ or when a hand-off SDC mentions ``sdc.tcl``, the helpers' procedures or a
 check-handoff-sdc-fault`` runs the same comparison with a copy of the base
 top's ``gsch_top.func.ss.sdc`` whose late input delay on ``arr_valid`` is
 20 ps more (``tests/cases/handoff``) and passes only when the comparison
-fails on that port alone.
+fails on that port alone. The line of the whole level may fail with it,
+where that port then has the level's worst path and the same slack.
 
-.. list-table:: Worst port slack in ps under the hand-off SDCs
+.. list-table:: Worst port slack in ps under the hand-off SDCs (axi-reset-1)
    :header-rows: 1
 
    * - Level, revision, mode
@@ -295,25 +298,25 @@ fails on that port alone.
      - +18.0
      - +7.3
    * - ``gsch_top``, base, ``func``
-     - +19.2
-     - +165.2
-     - +51.8
-     - +29.8
+     - +33.7
+     - +174.2
+     - +49.8
+     - +30.7
    * - ``gsch_top``, base, ``shift``
-     - +207.2
-     - +332.9
-     - +51.8
-     - +29.8
+     - +211.5
+     - +336.2
+     - +49.8
+     - +30.7
    * - ``gsch_top``, second, ``func``
-     - +33.3
-     - +180.8
-     - +58.0
-     - +35.9
+     - +28.8
+     - +169.5
+     - +46.2
+     - +27.7
    * - ``gsch_top``, second, ``shift``
-     - +189.2
-     - +322.9
-     - +58.0
-     - +35.9
+     - +214.5
+     - +339.1
+     - +46.2
+     - +27.7
 
 The project's constraints read at the same corner gave the same figures on
 all 13,520 port and level pairs (12,960 of them with a timed path), to the
@@ -330,12 +333,12 @@ The ceded strip runs from y = 0 to 18.72 um over the whole width
 (5,347.6 um2). The partitions keep their places, the lowest at
 y = 22.848 um.
 
-.. list-table:: Outline in the base's frame, in um
+.. list-table:: Outline in the base's frame, in um (axi-reset-1)
    :header-rows: 1
 
    * - Quantity
-     - Base (top-hold-1)
-     - Second revision (rev2-1)
+     - Base
+     - Second revision
    * - die box
      - 0 0 285.66 187.20
      - 0 18.72 285.66 187.20
@@ -352,8 +355,8 @@ y = 22.848 um.
 The die boxes are the DEF's DIEAREA and the core boxes its rows. In the
 base the core already starts above the strip, so nothing of the block lies
 in it. The second revision removes the 4 rows (and 35 tap cells) that were
-less than 1.08 um above the new edge (rev2-1 floorplan log). Neither the
-ECO nor any later layout change moved the die, rows or partitions.
+less than 1.08 um above the new edge (floorplan log of axi-reset-1).
+Neither ECO moves the die, rows or partitions.
 
 Pins
 ----
@@ -642,7 +645,7 @@ check-clock-gsch_top-eco1`` and ``check-clock-gsch_top-rev2-eco1``). The
 limits are 595 ps on ``clk``, 714 ps on ``clk_axi`` and 100 ps of skew. All
 of them hold in both revisions at both corners.
 
-.. list-table:: Insertion delay and skew in ps
+.. list-table:: Insertion delay and skew in ps (axi-reset-1)
    :header-rows: 1
 
    * - Figure
@@ -653,45 +656,47 @@ of them hold in both revisions at both corners.
      - Second FF
    * - ``clk`` insertion, latest sink
      - 595
-     - 324.3
-     - 212.3
-     - 335.3
-     - 217.8
+     - 318.0
+     - 206.5
+     - 341.9
+     - 215.2
    * - ``clk`` skew
      - 100
-     - 59.5
-     - 48.3
-     - 69.0
-     - 54.6
+     - 54.4
+     - 44.1
+     - 75.2
+     - 50.0
    * - ``clk_axi`` insertion, latest sink or pin
      - 714
-     - 506.0
-     - 305.1
-     - 525.4
-     - 312.5
+     - 500.6
+     - 301.2
+     - 496.8
+     - 298.4
    * - ``clk_axi`` skew
      - 100
-     - 2.2
-     - 2.5
-     - 2.4
-     - 2.7
+     - 1.7
+     - 1.8
+     - 1.3
+     - 1.5
    * - ``s_axil_aclk`` at its pin, early to late
      - 714
-     - 422.0 to 482.6
-     - 253.3 to 288.0
-     - 435.9 to 500.9
-     - 257.8 to 294.3
+     - 417.0 to 477.5
+     - 249.4 to 284.3
+     - 412.6 to 474.0
+     - 246.9 to 281.9
 
 The clock check's insertion line gives the latest late arrival of each
 clock at SS, while its skew line places every register midway between its
-early and late arrival, as sign-off does. At
-``u_axil_regs.read_word_q[5]`` in release-8 the early arrival is 439.0 ps
-and the late one 506.0 ps, so the skew line shows their mean of 472.5 ps,
-and both figures stand as printed. With the timing derates set to 1.0 in a
-probe session, the spread between early and late at that register fell
-from 67.0 to 19.8 ps.
+early and late arrival, as sign-off does. At ``u_axil_regs.window_q[6]``,
+the latest ``clk_axi`` register in the base, the insertion line gives its
+late arrival of 500.6 ps and the skew line places it at 467.2 ps, and both
+figures stand as printed. In a probe session on the layout of release-8,
+setting the timing derates to 1.0 narrowed the spread between early and
+late at ``u_axil_regs.read_word_q[5]`` from 67.0 to 19.8 ps, so most of
+the spread comes from the derates. That probe has not been repeated on the
+present tops.
 
-.. list-table:: Arrival of ``clk`` at the partitions' clock pins in ps, early to late
+.. list-table:: Arrival of ``clk`` at the partitions' clock pins in ps, early to late (axi-reset-1)
    :header-rows: 1
 
    * - Partition
@@ -700,30 +705,30 @@ from 67.0 to 19.8 ps.
      - Second SS
      - Second FF
    * - ``u_engine``
-     - 67.7 to 77.4
-     - 44.3 to 50.4
-     - 63.2 to 72.6
-     - 40.6 to 46.2
+     - 64.7 to 74.2
+     - 42.0 to 47.8
+     - 79.2 to 90.4
+     - 50.2 to 56.8
    * - ``u_slice0``
-     - 103.2 to 117.6
-     - 68.2 to 77.3
-     - 95.9 to 109.4
-     - 63.9 to 72.4
+     - 104.2 to 118.8
+     - 68.4 to 77.6
+     - 99.5 to 113.2
+     - 65.5 to 74.2
    * - ``u_slice1``
-     - 97.4 to 111.0
-     - 65.1 to 73.8
-     - 102.6 to 117.0
-     - 66.7 to 75.5
+     - 95.6 to 109.0
+     - 64.0 to 72.5
+     - 96.3 to 109.8
+     - 64.6 to 73.2
    * - ``u_slice2``
-     - 104.5 to 119.1
-     - 69.4 to 78.6
-     - 96.5 to 110.0
-     - 64.5 to 73.0
+     - 105.2 to 119.8
+     - 69.2 to 78.5
+     - 100.1 to 113.9
+     - 66.1 to 74.8
    * - ``u_slice3``
-     - 98.6 to 112.4
-     - 66.3 to 75.1
-     - 103.1 to 117.6
-     - 67.1 to 76.1
+     - 96.9 to 110.4
+     - 65.1 to 73.8
+     - 97.3 to 111.0
+     - 65.6 to 74.3
 
 ``s_axil_aclk`` is ``clk_axi`` forwarded to the north pin. The north
 neighbour clocks its side of the AXI4-Lite link with it, and the AXI4-Lite
@@ -823,9 +828,9 @@ indexed by the pin's load. The router writes the delay arcs and the clock
 tree delays without the SDC's 5% derates, and the setup and hold values
 with them. The chip must therefore time the model with the same derates on
 cell delays. Read without them, every clock-to-output of the core clock
-comes out about 5% early at SS (30.6 ps on ``arr_ready``) and 5% late at FF
-(17.1 ps), which is optimistic both ways. The models of the three corners
-differ as the corners do (``arr_ready`` 649.9 ps late at SS, 328.3 ps early
+comes out about 5% early at SS (29.7 ps on ``arr_ready``) and 5% late at FF
+(16.4 ps), which is optimistic both ways. The models of the three corners
+differ as the corners do (``arr_ready`` 629.2 ps late at SS, 316.5 ps early
 at FF), so the corners are not mixed.
 
 Comparison with the routed top
@@ -868,7 +873,7 @@ built and on a copy of the base's SS model whose ``gnt_ready`` setup asks
 30 ps more, and passes only when the copy adds exactly one failure, on
 ``gnt_ready``.
 
-.. list-table:: Largest difference per port group in ps, model less block, base
+.. list-table:: Largest difference per port group in ps, model less block, base (axi-reset-1)
    :header-rows: 1
 
    * - Group and figure
@@ -876,127 +881,131 @@ built and on a copy of the base's SS model whose ``gnt_ready`` setup asks
      - TT
      - FF
    * - arrival, late
-     - +0.31 (``arr_ready``)
      - +0.27 (``arr_ready``)
-     - +0.10 (``arr_ready``)
-   * - arrival, early
-     - -0.46 (``arr_ready``)
-     - -0.25 (``arr_ready``)
-     - -0.16 (``arr_ready``)
-   * - grant, late
-     - +0.42 (``gnt_data[33]``)
-     - +0.39 (``gnt_data[8]``)
-     - +0.18 (``gnt_data[8]``)
-   * - grant, early
-     - -0.42 (``gnt_data[7]``)
-     - -0.14 (``gnt_data[8]``)
-     - -0.22 (``gnt_data[22]``)
-   * - AXI4-Lite, late
-     - +3.46 (``s_axil_wvalid`` setup)
-     - +1.65 (``s_axil_wvalid`` setup)
-     - +0.75 (``s_axil_awvalid`` setup)
-   * - AXI4-Lite, early
-     - -0.72 (``s_axil_rdata[5]``)
-     - -0.51 (``s_axil_rdata[24]``)
-     - -0.38 (``s_axil_rdata[5]``)
-   * - reset, late and early
-     - 0.00
-     - 0.00
-     - 0.00
-   * - scan, late
-     - +0.58 (``scan_out[22]``)
-     - +0.61 (``scan_out[25]``)
-     - +0.30 (``scan_out[22]``)
-   * - scan, early
-     - -0.30 (``scan_out[20]``)
-     - -0.28 (``scan_out[19]``)
-     - -0.20 (``scan_out[7]``)
-   * - ``clk``, latest insertion
-     - -23.62
-     - -17.61
-     - -14.31
-   * - ``clk``, earliest insertion
-     - +3.16
-     - +2.49
-     - +2.15
-
-.. list-table:: Largest difference per port group in ps, model less block, second revision
-   :header-rows: 1
-
-   * - Group and figure
-     - SS
-     - TT
-     - FF
-   * - arrival, late
-     - +0.26 (``arr_ready``)
-     - +0.25 (``arr_ready``)
+     - +0.27 (``arr_ready``)
      - +0.09 (``arr_ready``)
    * - arrival, early
      - -0.18 (``arr_ready``)
-     - -0.25 (``arr_ready``)
-     - -0.22 (``arr_ready``)
+     - -0.26 (``arr_ready``)
+     - -0.21 (``arr_ready``)
    * - grant, late
-     - +0.37 (``gnt_data[23]``)
-     - +0.33 (``gnt_data[41]``)
-     - +0.19 (``gnt_data[41]``)
+     - +0.38 (``gnt_data[12]``)
+     - +0.29 (``gnt_data[25]``)
+     - +0.17 (``gnt_data[41]``)
    * - grant, early
-     - -0.47 (``gnt_data[41]``)
-     - -0.26 (``gnt_data[6]``)
-     - -0.24 (``gnt_data[22]``)
+     - -0.19 (``gnt_data[13]``)
+     - -0.23 (``gnt_valid``)
+     - -0.23 (``gnt_data[11]``)
    * - AXI4-Lite, late
-     - +3.99 (``s_axil_awvalid`` setup)
-     - +1.85 (``s_axil_awvalid`` setup)
-     - +0.99 (``s_axil_awvalid`` setup)
+     - +3.05 (``s_axil_awvalid`` setup)
+     - +1.44 (``s_axil_arvalid`` setup)
+     - +0.77 (``s_axil_awvalid`` setup)
    * - AXI4-Lite, early
-     - -0.71 (``s_axil_rdata[5]``)
-     - -0.55 (``s_axil_rdata[5]``)
-     - -0.38 (``s_axil_rdata[5]``)
+     - -0.67 (``s_axil_bvalid``)
+     - -0.42 (``s_axil_bvalid``)
+     - -0.34 (``s_axil_bvalid``)
    * - reset, late and early
      - 0.00
      - 0.00
      - 0.00
    * - scan, late
-     - +0.55 (``scan_out[16]``)
-     - +0.57 (``scan_out[15]``)
-     - +0.29 (``scan_out[19]``)
+     - +0.56 (``scan_out[6]``)
+     - +0.59 (``scan_out[25]``)
+     - +0.27 (``scan_out[17]``)
    * - scan, early
-     - -0.58 (``scan_out[9]``)
-     - -0.30 (``scan_out[19]``)
-     - -0.24 (``scan_out[26]``)
+     - -0.47 (``scan_out[14]``)
+     - -0.28 (``scan_out[18]``)
+     - -0.22 (``scan_out[15]``)
    * - ``clk``, latest insertion
-     - -24.54
-     - -18.15
-     - -14.66
+     - -23.37
+     - -17.40
+     - -14.13
    * - ``clk``, earliest insertion
-     - +2.93
-     - +2.28
-     - +1.95
+     - +3.02
+     - +2.37
+     - +2.03
+
+.. list-table:: Largest difference per port group in ps, model less block, second revision (axi-reset-1)
+   :header-rows: 1
+
+   * - Group and figure
+     - SS
+     - TT
+     - FF
+   * - arrival, late
+     - +0.49 (``arr_ready``)
+     - +0.40 (``arr_ready``)
+     - +0.19 (``arr_ready``)
+   * - arrival, early
+     - -0.32 (``arr_ready``)
+     - -0.13 (``arr_ready``)
+     - -0.11 (``arr_ready``)
+   * - grant, late
+     - +0.35 (``gnt_data[4]``)
+     - +0.27 (``gnt_data[11]``)
+     - +0.15 (``gnt_data[38]``)
+   * - grant, early
+     - -0.43 (``gnt_data[3]``)
+     - -0.23 (``gnt_data[16]``)
+     - -0.24 (``gnt_data[10]``)
+   * - AXI4-Lite, late
+     - +3.07 (``s_axil_awvalid`` setup)
+     - +1.43 (``s_axil_arvalid`` setup)
+     - +0.77 (``s_axil_awvalid`` setup)
+   * - AXI4-Lite, early
+     - -0.59 (``s_axil_rdata[22]``)
+     - -0.34 (``s_axil_rdata[24]``)
+     - -0.31 (``s_axil_rdata[22]``)
+   * - reset, late and early
+     - 0.00
+     - 0.00
+     - 0.00
+   * - scan, late
+     - +0.52 (``scan_out[20]``)
+     - +0.63 (``scan_out[11]``)
+     - +0.27 (``scan_out[20]``)
+   * - scan, early
+     - -0.49 (``scan_out[25]``)
+     - -0.27 (``scan_out[20]``)
+     - -0.23 (``scan_out[25]``)
+   * - ``clk``, latest insertion
+     - -23.14
+     - -17.22
+     - -13.98
+   * - ``clk``, earliest insertion
+     - +4.64
+     - +3.70
+     - +3.20
 
 Every arrival, grant, AXI4-Lite, reset and scan port (``scan_in[26]`` and
 ``scan_out[26]`` on ``clk_axi`` included), ``scan_en`` and ``s_axil_aclk``
 itself agree within 5 ps at every corner. ``s_axil_aclk`` leaves the model
-473.1 ps after the ``clk`` edge at SS against 472.6 ps in the block
-(latest, base), and 411.8 ps against 411.8 ps earliest. One cause remains
+468.2 ps after the ``clk`` edge at SS against 467.8 ps in the block
+(latest, base), and 405.8 ps against 405.8 ps earliest. One cause remains
 above 5 ps, in 3 of the 1,386 figures of each revision.
 
 The latest insertion of ``clk`` is 5% lower in the model, because its
 clock tree delays are written without the derates. The latest sink is a
 ``clk_axi`` register of the top, whose whole clock path takes the late
 derate in the block, and the model gives the block's figure divided by
-1.05 (472.43 ps against 496.05 ps at SS in the base, 490.77 against
-515.31 ps in the second revision). Balance the chip's clock to the block's
+1.05 (467.48 ps against 490.85 ps at SS in the base, 462.94 against
+486.08 ps in the second revision). Balance the chip's clock to the block's
 figures in `Clocks`_, not to the model's. The earliest sinks are in the
 partitions, whose own tree delays carry no derate on either side, so the
-earliest insertion differs by the top's trunk alone (2 to 3 ps).
+earliest insertion differs by the top's trunk alone (2.0 to 4.6 ps).
 
 The model drops the SDC's ``set_max_delay`` and ``set_false_path -hold``
 to ``u_axi_reset_sync.sync_stage1*/D`` and times the first synchronizer
-stage against the next ``clk`` edge. In the ECO 1 tops the hold buffer
-ahead of ``axi_reset_stage_q`` makes that register's path the worst for
-``s_axil_aresetn`` with or without those exceptions, so the model gives
-the block's figures at every corner.
+stage against the next ``clk`` edge. ``s_axil_aresetn`` also reaches the
+register file, whose response valids and the flags that hold a write or
+read in progress sample it on ``clk_axi``. In the ECO 1 tops, with or
+without those exceptions, its worst setup path ends at one of these
+registers behind its hold buffer (``u_axil_regs.read_held_q`` in the base,
+``u_axil_regs.bvalid_q`` in the second revision) and its worst hold path at
+``axi_reset_stage_q``, so the model gives the block's figures at every
+corner.
 
-.. list-table:: ``s_axil_aresetn`` in ps, model and block, base and second revision
+.. list-table:: ``s_axil_aresetn`` in ps, model and block, base and second revision (axi-reset-1)
    :header-rows: 1
 
    * - Figure
@@ -1004,23 +1013,23 @@ the block's figures at every corner.
      - TT
      - FF
    * - setup
-     - -163.07, -179.81
-     - -152.32, -161.81
-     - -140.84, -147.02
+     - -69.53, -68.10
+     - -88.80, -87.92
+     - -94.59, -93.29
    * - hold
-     - 304.64, 326.01
-     - 239.48, 251.88
-     - 206.08, 214.19
+     - 287.04, 290.11
+     - 226.95, 228.28
+     - 196.77, 200.02
 
 The load on s_axil_aclk
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 The port buffer keeps the north neighbour's load off the ``clk_axi``
 registers. Timed by hand at SS with 10 to 184 fF on the pin, the capture
-edge at ``u_axil_regs.read_word_q[5]`` does not move in either revision
-(aclk-port-1, on the release 1.2 tops, whose clock trees ECO 1 kept). The
-pin's own arrival grows with the load, as the model's arc does, and it
-counts in the 714 ps insertion limit of ``clk_axi``.
+edge at ``u_axil_regs.read_word_q[5]`` did not move in either revision
+(aclk-port-1, on the release 1.2 tops). The pin's own arrival grows with
+the load, as the model's arc does, and it counts in the 714 ps insertion
+limit of ``clk_axi``.
 
 .. list-table:: Latest arrival of ``s_axil_aclk`` at its pin at SS against its load (aclk-port-1)
    :header-rows: 1
@@ -1041,10 +1050,12 @@ counts in the 714 ps insertion limit of ``clk_axi``.
      - 786.2
      - 804.3
 
-The pin meets the 714 ps limit with 92 fF and misses it with 184 fF, so
-the north neighbour must keep its load at 92 fF or less. The port budgets
-assume 10 fF. On the ECO 1 tops the clock check reads 482.6 and 500.9 ps
-at 10 fF.
+On those tops the pin met the 714 ps limit with 92 fF and missed it with
+184 fF, so the north neighbour must keep its load at 92 fF or less. The
+port budgets assume 10 fF. The sweep has not been repeated on the present
+tops, whose clock trees were built again, so the 92 fF figure has not been
+measured on them. At 10 fF their clock check reads 477.5 ps in the base and
+474.0 ps in the second revision.
 
 The AXI4-Lite link
 ^^^^^^^^^^^^^^^^^^
@@ -1108,7 +1119,7 @@ Every relation is the block's (2,222 ps for setup, 0 for hold on all 73
 ports with a path, at every corner, in both revisions). Every slack is
 lower in the model, by the same amount on nearly every port.
 
-.. list-table:: AXI4-Lite slack in ps, model with the context against block, base
+.. list-table:: AXI4-Lite slack in ps, model with the context against block, base (axi-reset-1)
    :header-rows: 1
 
    * - Ports and check
@@ -1116,33 +1127,33 @@ lower in the model, by the same amount on nearly every port.
      - TT
      - FF
    * - inputs, setup: worst model, worst block, difference
-     - 624.70, 662.69, -37.99 to -34.53
-     - 782.21, 810.93, -28.72 to -27.07
-     - 864.51, 888.04, -23.59 to -22.83
+     - 613.63, 647.39, -36.82 to -33.76
+     - 775.73, 802.16, -27.87 to -26.43
+     - 860.71, 882.90, -22.96 to -22.18
    * - inputs, hold
-     - 99.29, 133.46, -34.18 to -34.17
-     - 54.69, 81.37, -26.69 to -26.68
-     - 28.73, 51.29, -22.57 to -22.56
+     - 97.62, 131.09, -33.48 to -33.47
+     - 57.78, 83.83, -26.06 to -26.05
+     - 29.33, 51.27, -21.95 to -21.94
    * - outputs, setup
-     - 768.03, 802.52, -34.84 to -34.33
-     - 868.50, 895.82, -27.32 to -26.85
-     - 925.69, 948.36, -22.92 to -22.59
+     - 770.08, 803.82, -34.04 to -33.54
+     - 869.53, 896.18, -26.84 to -26.33
+     - 926.40, 948.43, -22.31 to -21.96
    * - outputs, hold
-     - 68.79, 103.59, -35.25 to -34.80
-     - 43.44, 70.66, -27.58 to -27.19
-     - 28.59, 51.55, -23.22 to -22.93
+     - 70.32, 104.38, -34.44 to -34.06
+     - 44.45, 71.06, -26.86 to -26.56
+     - 29.33, 51.67, -22.53 to -22.30
    * - ``s_axil_aresetn`` setup
-     - 777.00, 811.53, -34.53
-     - 888.37, 915.44, -27.07
-     - 944.11, 966.94, -22.83
+     - 688.36, 722.12, -33.76
+     - 829.00, 855.43, -26.43
+     - 901.47, 923.66, -22.19
 
 The forwarded clock and the capturing or launching ``clk_axi`` register
 share the clock path from the ``clk`` pin to the divider's output. The
 block removes that path's derate pessimism from each of these checks. In
 the model the two clocks are separate arcs, which a timer cannot credit, so
-the model is pessimistic by that amount: 34 to 38 ps at SS, 27 to 29 ps at
-TT and 22 to 24 ps at FF. The second revision gives the same picture
-(-38.66 to -34.42 ps at SS). These are listed, with their bounds, in
+the model is pessimistic by that amount: 33 to 37 ps at SS, 26 to 28 ps at
+TT and 22 to 23 ps at FF. The second revision gives the same picture
+(-38.72 to -35.37 ps at SS). These are listed, with their bounds, in
 ``tests/handoff/context_differences.txt``.
 
 The hold of the AXI4-Lite inputs is where this matters. The chip times
@@ -1151,7 +1162,7 @@ every shipping model meets their hold at every corner. The specification
 derives the margin (AXI4-Lite input hold). A chip needs no extra minimum
 input delay on these inputs.
 
-.. list-table:: Least AXI4-Lite input hold slack in ps with a minimum input delay of 0, model in its chip context (block in brackets)
+.. list-table:: Least AXI4-Lite input hold slack in ps with a minimum input delay of 0, model in its chip context (block in brackets), axi-reset-1
    :header-rows: 1
 
    * - View set
@@ -1159,23 +1170,23 @@ input delay on these inputs.
      - TT
      - FF
    * - base
-     - 99.29 (133.46)
-     - 54.69 (81.37)
-     - 28.73 (51.29)
+     - 97.62 (131.09)
+     - 57.78 (83.83)
+     - 29.33 (51.27)
    * - second revision
-     - 94.13 (128.55)
-     - 55.56 (82.38)
-     - 31.60 (54.27)
+     - 99.54 (134.91)
+     - 58.18 (85.47)
+     - 30.31 (53.25)
    * - 1.0 GHz grade
-     - 97.01 (131.19)
-     - 56.49 (83.29)
-     - 29.56 (52.32)
+     - 105.26 (140.25)
+     - 58.17 (85.44)
+     - 29.08 (52.06)
 
 ``make check-handoff-model-context-floor-fault`` runs the floors on the
-release 1.2 base top and model, which ``make handoff-released`` writes, at
-SS, TT and FF. It must fail on the floor of exactly the inputs and corners
-whose model hold is negative there, and on nothing else. It does, on 39 of
-them.
+base's top before ECO 1 and its model, which ``make handoff-released``
+writes, at SS, TT and FF. It must fail on the floor of exactly the inputs
+and corners whose model hold is negative there, and on nothing else. It
+does, on 35 of them.
 
 ``make check-handoff-model-context-fault`` runs the same comparison on the
 base with a copy of the context file from which
@@ -1195,7 +1206,7 @@ What is not compared
   drivers and ``scan_en`` held at 0, the AXI4-Lite inputs of an earlier
   layout (42ee062) had 5.4 to 10.3 ps less setup slack and 5.5 to 8.4 ps
   more hold slack at SS, and the outputs moved by less than 2 ps
-  (handoff-model-2). This has not been measured on the ECO 1 tops.
+  (handoff-model-2). This has not been measured on the present tops.
 * Loads other than those of the port budgets, except the ``s_axil_aclk``
   sweep above, at SS alone and by hand.
 * The ``shift`` mode, from which no model is written.
@@ -1273,28 +1284,28 @@ the straps comes on top of the block's figures.
 The static IR-drop limit of 3% per rail is shared between the levels,
 because their drops add. The top's grid takes 2%, from the M9 straps to
 the partitions' M6 pins, and each partition 1% inside. The drops below are
-those of the whole sign-off of each level.
+those of the whole sign-off of each level in axi-reset-1.
 
-.. list-table:: Static IR drop per rail, of 0.7 V
+.. list-table:: Static IR drop per rail, of 0.7 V (axi-reset-1)
    :header-rows: 1
 
    * - Level
      - Share
      - VDD
      - VSS
-   * - ``gsch_top-eco1``, base
+   * - ``gsch_top-eco2``, base
      - 2%
      - 1.39%
      - 1.45%
-   * - ``gsch_top-rev2-eco1``, second revision
+   * - ``gsch_top-rev2-eco2``, second revision
      - 2%
      - 1.44%
      - 1.45%
-   * - ``gsch_slice``
+   * - ``gsch_slice-eco2``
      - 1%
      - 0.75%
      - 0.70%
-   * - ``gsch_engine``
+   * - ``gsch_engine-eco2``
      - 1%
      - 0.29%
      - 0.26%
@@ -1309,12 +1320,13 @@ those of the whole sign-off of each level.
 
 The worst nodes of the top are at the slices' supply pins (``u_slice0`` at
 x = 37.3 um in both revisions, and ``u_slice2`` for VSS in the second), so
-the slice's own drop is the one that adds. The figures rest on 207.4 mW at
-TT in both revisions (power check of each top's sign-off). Each slice
-counts with the 43.34 mW of its own sign-off and the engine with its
-32.86 mW, which leaves about 1.2 mW for the top's own cells. The activity
-comes from the testbench's sustained workload run, simulated without cell
-delays, so glitch power is left out.
+the slice's own drop is the one that adds. The figures rest on 207.5 mW at
+TT in the base and 207.4 mW in the second revision (power check of each
+top's sign-off in axi-reset-1). Each slice counts with the 43.34 mW of its
+own sign-off and the engine with its 32.86 mW, which leaves about 1.2 mW
+for the top's own cells. The activity comes from the testbench's
+sustained workload run, simulated without cell delays, so glitch power is
+left out.
 
 Second revision
 ---------------
@@ -1325,45 +1337,51 @@ the new core, and the top is placed again and given a new clock tree and
 routing. The netlist changes only by buffering, sizing and clock-tree
 cells, and the four slices and the engine are the base's databases,
 untouched, at the same places. The sign-off compares the second
-revision's ports, logic, pins and pin order with the base's final DEF and
-finds no change (frozen check of the second revision's top in release-6,
-before ECO 1, which changes neither). ECO 1 then adds the same kind of
-hold buffers to each revision's top (see `ECO 1 in the shipping tops`_).
+revision's ports, logic, pins and pin order with the base's final DEF. In
+release-6 that frozen check found no change on the earlier layout of the
+tops. It has not been run on the present tops, where ``make check-pins``
+finds every pin of the second revision where the base has it. ECO 1 then
+adds the same kind of hold buffers to each revision's top (see `ECO 1 in
+the shipping tops`_).
 
-.. list-table:: Results of both revisions
+.. list-table:: Results of both revisions (axi-reset-1 unless named)
    :header-rows: 1
 
    * - Figure
      - Base
      - Second revision
    * - cells in the top, cell area
-     - 7,841, 1,301.6 um2
-     - 8,290, 1,337.9 um2
-   * - setup at SS, hold at FF, routed top (flow, eco1-1)
-     - +17.9, +11.8 ps
-     - +27.9, +7.7 ps
+     - 7,844, 1,303.7 um2
+     - 7,540, 1,268.2 um2
+   * - setup at SS, hold at FF, routed top (flow)
+     - +30.8, +11.5 ps
+     - +27.2, +11.1 ps
    * - flat timing, setup at SS and hold at FF, both modes
      - +47.4, +10.3 ps
-     - +47.4, +7.7 ps
-   * - sign-off setup and hold, worst over modes and corners
-     - +20.4, +11.3 ps
-     - +34.4, +10.3 ps
+     - +47.4, +10.3 ps
+   * - sign-off setup and hold of the ECO 2 top, worst over modes and
+       corners
+     - +38.0, +9.6 ps
+     - +32.0, +10.2 ps
    * - SLVT share of the top's cells
-     - 5.0%
-     - 4.4%
-   * - sign-off verdict, ECO 1 top (release-8)
+     - 5.3%
+     - 4.6%
+   * - sign-off verdict, ECO 1 top of the earlier layout (release-8)
      - OPEN
      - OPEN
-   * - sign-off verdict, ECO 2 top (release-10, release 1.6)
+   * - sign-off verdict, ECO 2 top (axi-reset-1)
      - SIGNOFF PASS
      - SIGNOFF PASS
 
-The ECO 1 tops were open on one listed item alone, the M4.W.3 markers on
-the memories' supply pins (1,960 in the base, 1,507 in the second revision,
-where the deck samples other windows). With ECO 2 the partitions' grid vias
-no longer break the rule when the memories have no layout, and drc passes
-at both revisions' ECO 2 tops (`ECO 2 in the shipping partitions`_). In
-release-10 every check passed there, the mutant bar included.
+In release-8 the ECO 1 tops of the earlier layout were open on one listed
+item alone, the M4.W.3 markers on the memories' supply pins (1,960 in the
+base, 1,507 in the second revision, where the deck samples other windows).
+With ECO 2 the partitions' grid vias no longer break the rule when the
+memories have no layout, and drc passes at both revisions' ECO 2 tops
+(`ECO 2 in the shipping partitions`_), on the 111 of 551 windows that
+sign-off drew in the base and 99 of 493 in the second revision. In
+axi-reset-1 the whole sign-off of each ECO 2 top passed every check that
+applies, mutants included.
 
 Both revisions' abstracts share the base's frame. The second revision's
 database keeps the die's lower-left corner at (0, 18.72), and the router
@@ -1388,13 +1406,16 @@ ECO 1 in the shipping tops
 Each 900 MHz top carries one hold buffer (``HB3xp67`` or ``HB4xp67``, RVT)
 ahead of each of the 39 AXI4-Lite capture registers whose hold from an
 input was short of the margin that the specification derives (AXI4-Lite
-input hold), next to the register's D pin. ECO 1 added them as a script on
-the released routed tops. The partitions, the pins, the clock trees and
-every other cell kept their places, and only the 39 split nets and the 39
-new nets were routed again (eco1-1). The frozen design is untouched, so
-``make`` still rebuilds the release 1.2 tops, and ``make check-base-defs``
-still finds their final DEFs equal to release 1.2's. ``flow/eco1.tcl`` is
-the ECO's script and ``make eco1`` runs it on both revisions.
+input hold), close to the register's D pin. ECO 1 adds them as a script on
+the routed tops. The partitions, the pins, the clock trees and every other
+cell keep their places, and only the 39 split nets and the 39 new nets are
+routed again. The buffers lie in the register file at the north end of the
+centre column, with their lower-left corners within x = 135.8 to 142.7 um
+and y = 177.6 to 185.8 um in both revisions. The frozen design is
+untouched, so ``make`` still rebuilds the tops as they are before ECO 1,
+and ``make check-base-defs`` finds their final DEFs equal to release 1.7's
+record. ``flow/eco1.tcl`` is the ECO's script and ``make eco1`` runs it on
+both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -1406,11 +1427,11 @@ the ECO's script and ``make eco1`` runs it on both revisions.
      - ``build/gsch_top/final``
      - ``build/gsch_top-rev2/final``
    * - hold buffers added
-     - 34 ``HB4xp67``, 5 ``HB3xp67``
-     - 36 ``HB4xp67``, 3 ``HB3xp67``
+     - 28 ``HB4xp67``, 11 ``HB3xp67``
+     - 33 ``HB4xp67``, 6 ``HB3xp67``
    * - cells of the top
-     - 7,841 (7,802 before)
-     - 8,290 (8,251 before)
+     - 7,844 (7,805 before)
+     - 7,540 (7,501 before)
    * - sign-off configuration
      - ``signoff/gsch_top_eco1.toml``
      - ``signoff/gsch_top_rev2_eco1.toml``
@@ -1418,16 +1439,18 @@ the ECO's script and ``make eco1`` runs it on both revisions.
      - ``build/handoff/base``
      - ``build/handoff/rev2``
 
-``make check-eco1-defs`` compares each ECO'd final DEF with the released one
-and finds the 39 buffers on 39 split nets, the fillers that gave way beside
-them, and no other change: no other cell, connection, pin or supply shape,
-and no other net's wiring. ``make check-eco1-model`` compares the models
-with the released ones arc by arc at SS, TT and FF. Only the AXI4-Lite
-inputs' setup and hold arcs move by the buffers' delay (up to 52.7 ps at
-FF, 74.9 ps at TT and 115.9 ps at SS, eco1-1). Coupling to the new wires
-moves other arcs by a fraction of a picosecond at FF and at most 1.3 ps at
-SS (``scan_out[2]`` of the second revision), and the pins' capacitance by at
-most 0.04 fF. Every bound and its cause is in
+``make check-eco1-defs`` compares each ECO'd final DEF with the one that
+the ECO starts from and finds the 39 buffers on 39 split nets, the fillers
+that gave way beside them, and no other change: no other cell, connection,
+pin or supply shape, and no other net's wiring. ``make check-eco1-model``
+compares the models with those of the tops before ECO 1, which ``make
+handoff-released`` writes, arc by arc at SS, TT and FF. Only the AXI4-Lite
+inputs' setup and hold arcs move by the buffers' delay (up to 54.6 ps at
+FF, 77.4 ps at TT and 119.3 ps at SS). Coupling to the new wires moves
+other arcs by a fraction of a picosecond at FF and at most 0.63 ps at SS
+(``scan_out[9]`` of the second revision), and the pins' capacitance by at
+most 0.034 fF, except ``s_axil_bvalid`` in the base at 0.054 fF, whose own
+wires are unchanged. Every bound and its cause is in
 ``tests/eco/model_bounds.txt``. Both checks passed in both revisions.
 
 ECO 2 in the shipping partitions
@@ -1467,11 +1490,11 @@ The shipping tops (``gsch_top-eco2``, ``gsch_top-rev2-eco2`` and
 unchanged, streamed again around the ECO'd partitions, and both revisions
 read the same slice and engine. ``make check-eco2-target`` finds in each
 partition's DEF no other change than that via's definition line, and ``make
-check-eco2-top-defs`` finds the tops' DEFs equal to release 1.4's. The
-netlists and LEFs of every level, and the tops' Liberty and SPEF, equal
-release 1.5's. The partitions' extraction moves a few capacitances in
-their last printed digit, and the engine's SS and FF Liberty one pin
-capacitance by 0.000001 fF.
+check-eco2-top-defs`` finds the tops' DEFs equal to release 1.7's record,
+which holds the DEFs of the ECO 1 tops and of the grade's top. The
+partitions' netlists and LEFs equal release 1.5's. Their extraction moves
+a few capacitances in their last printed digit, and the engine's SS and FF
+Liberty one pin capacitance by 0.000001 fF.
 
 The 1.0 GHz speed grade
 -----------------------
@@ -1499,12 +1522,13 @@ floorplan unchanged. Only what differs from the base is given here.
    * - ``s_axil_aclk`` output delay against ``clk``, late
      - 397 ps
      - 286 ps
-   * - ``clk`` insertion and skew at SS
-     - 324.3 ps, 59.5 ps
-     - 327.9 ps, 58.1 ps
+   * - ``clk`` insertion and skew at SS (axi-reset-1)
+     - 318.0 ps, 54.4 ps
+     - 343.9 ps, 66.9 ps
    * - ``clk_axi`` insertion at SS, ``s_axil_aclk`` at its pin
-     - 506.0 ps, 422.0 to 482.6 ps
-     - 505.9 ps, 420.8 to 481.7 ps
+       (axi-reset-1)
+     - 500.6 ps, 417.0 to 477.5 ps
+     - 537.1 ps, 445.6 to 509.8 ps
    * - names in the views
      - ``gsch_top``, ``gsch_slice``, ``gsch_engine``
      - ``gsch_top_1ghz``, ``gsch_slice_1ghz``, ``gsch_engine_1ghz``
@@ -1528,16 +1552,29 @@ with the base's hand-off, which ``make handoff-base`` builds first.
 
 The grade's timing models are written as the base's, one corner a session,
 and compared with the routed grade top in the same way. Their differences
-are listed apart from the base's, and the only one above 5 ps is again the
-latest ``clk`` insertion, 472.6 ps in the model against 496.2 ps in the
-block at SS (handoff-1ghz-1, and the same in release-7). In the chip
-context, with the same ``gsch_top.model_context.tcl`` as the base's, the
-model loses 22.8 to 34.2 ps of hold and up to 38.6 ps of setup to the
-common clock path pessimism on every AXI4-Lite slack. The grade's layout
-keeps 40 ps more hold on its AXI4-Lite inputs for that reason, so the model
-meets their hold at every corner with a minimum input delay of 0 (see the
-table in `The AXI4-Lite link`_, least model slack 29.6 ps at FF on
-``s_axil_aresetn``).
+are listed apart from the base's. Two are above 5 ps. One is again the
+latest ``clk`` insertion, 493.9 ps in the model against 518.6 ps in the
+block at SS. The other is the setup of ``s_axil_aresetn``, for which the
+model asks 71.2 ps more than the block at SS (55.4 ps at TT, 41.4 ps at
+FF). The model has no ``set_max_delay`` to the divider's reset
+synchronizer, so its worst path from that port is the synchronizer's first
+stage against the next ``clk`` edge, as in the block without its
+exceptions. With them the block's worst path goes to
+``u_axil_regs.data_held_q``, which samples the pin. In the 900 MHz tops
+the buffers of ECO 1 make a buffered path into the register file the worst
+from this port in the model and the block alike, and the grade has no
+ECO 1. On this port the model is the more demanding side, so a chip that
+meets the model meets the block.
+
+In the chip context, with the same ``gsch_top.model_context.tcl`` as the
+base's, the model loses 23.0 to 36.4 ps of hold and up to 38.5 ps of setup
+to the common clock path pessimism on every AXI4-Lite slack. On the setup
+of ``s_axil_aresetn`` it loses 106.5 ps at SS, the 71.2 ps of the
+synchronizer path included. The grade's layout keeps 40 ps more hold on
+its AXI4-Lite inputs because of that pessimism, so the model meets their
+hold at every corner with a minimum input delay of 0 (see the table in
+`The AXI4-Lite link`_, least model slack 29.1 ps at FF on
+``s_axil_wdata[5]``).
 
 What rests on typical-only SRAM views
 -------------------------------------
@@ -1549,9 +1586,9 @@ Liberty view and the specification's 2 mW per two-port macro and 4 mW per
 ``fakeram_256x128`` give (2.25 and 4.5 mW in the grade). Every figure that
 contains a memory's timing or power is therefore an estimate. That covers
 the partitions' slack and their Liberty models, the flat timing, the power
-of 207.4 mW (231.1 mW in the grade) and every IR drop on this page. The
-clock figures, the outline and the pin coordinates do not depend on these
-views.
+of 207.5 mW (231.0 mW in the grade, both in axi-reset-1) and every IR drop on
+this page. The clock figures, the outline and the pin coordinates do not
+depend on these views.
 
 Reset order at power-up
 -----------------------
@@ -1582,16 +1619,31 @@ the divider keeps running.
 Moving from earlier releases
 ----------------------------
 
-A chip that loaded the release 1.2 or 1.3 models of the 900 MHz
-``gsch_top`` must take every view of its revision from release 1.4 or later
-together: the GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF. The
-pins, the die and the library and cell names are unchanged, so the chip's
-floorplan, netlist and scripts stand. The Liberty changes on the AXI4-Lite
-inputs' setup and hold arcs and within 1.3 ps elsewhere (`ECO 1 in the
-shipping tops`_). The older models asked for at least 14 ps of minimum
-input delay on the AXI4-Lite inputs at FF, and a chip that added it can
-remove it. The released GDS must not be mixed with the new models, since
-the new models time buffers that only the new layout holds.
+Release 1.7 changes the register file's reset. In it ``s_axil_aresetn``
+itself clears ``bvalid``, ``rvalid`` and the flags that hold a write or
+read in progress, so ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from
+the cycle after the first rising edge of ``s_axil_aclk`` that samples
+``s_axil_aresetn`` low. A reset of one edge is enough, and a write or read
+that the reset drops gets no response after it. The readies keep their
+timing. The behaviour at the ports is in the interface specification
+(Clocks and resets).
+
+The new register file gives every top a new netlist, so the three tops
+(both revisions and the grade) are laid out again from the same scripts,
+and ECO 1 again adds 39 hold buffers to each 900 MHz revision. The views
+that follow a top's layout are therefore new: its netlist, the timing
+models at SS, TT and FF, the SPEF, the DEF, the GDS and the hand-off SDCs,
+whose reference pins are in `Constraints`_. A chip takes all of them
+together and must not mix them with the top views of an earlier release,
+since each model times the cells and wires of its own layout. The pins
+(`Pins`_), the die and the names of the levels, cells and libraries are
+unchanged, so the chip's floorplan, netlist connections and scripts stand.
+The partitions' views of both grades are those of release 1.6, unchanged.
+
+Since release 1.4 the models of the 900 MHz tops meet the AXI4-Lite
+inputs' hold at FF with a minimum input delay of 0. The release 1.2 and 1.3
+models asked for at least 14 ps there, and a chip that added it can remove
+it.
 
 The grade's views of releases 1.3 and 1.4 carry the base's names
 (``gsch_top``, libraries ``gsch_top_ss`` and so on), so they cannot be loaded

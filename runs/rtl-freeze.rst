@@ -1,9 +1,11 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 9920a90, the last commit that changed rtl/.
-Later RTL changes need a reason from a report, a review or a failing test,
-and coverage runs in CI from here on.
+The RTL was frozen at commit 9920a90. Later RTL changes need a reason from
+a report, a review or a failing test, and coverage runs in CI from here on.
+The one change since is the register file's reset at commit d6df204, for
+the failing axi_reset case of the testbench (axi-reset-1), which makes the
+top 3,833 cells after synthesis.
 
 .. list-table::
    :header-rows: 1

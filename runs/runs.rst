@@ -869,6 +869,16 @@ sources the run used.
      - 0
      - 0 at the three tops
      - SIGNOFF PASS at all seven under the release bars; slices' mutants 90.0%, control 95.0%, branches 98.0% without their own testbench
+   * - axi-reset-1
+     - d6df204 to 761363d
+     - the three tops laid out again with the new register file; the seven ECO 2 levels
+     - testbench, layout, ECO 1, own checks, whole sign-off with --record
+     - +0.038 (base), +0.032 (second revision), +0.016 (grade)
+     - 0
+     - +0.010, +0.010, +0.010
+     - 0
+     - 0 at the three tops (sampled windows)
+     - axi_reset fails on release 1.6's RTL and passes on d6df204; refill 17.21 per message pulled; partitions' DEFs unchanged; 3,833 cells in the top; three hand-off checks failed first and list their causes; SIGNOFF PASS at all seven
 
 Records
 -------
@@ -902,3 +912,4 @@ Records
 * `ECO 2: grid vias that are legal with the memories black-boxed <eco2-1.rst>`_
 * `Release run release-9 <release-9.rst>`_
 * `Release run release-10, release 1.6 <release-10.rst>`_
+* `AXI reset of the register file, and the tops laid out again <axi-reset-1.rst>`_
