@@ -75,16 +75,16 @@ handoff-1ghz``). They run the base's target with ``GRADE=1ghz`` into
        no longer ship)
    * - ``make check-eco2-target``, ``make check-eco2-top-defs``
      - each ECO 2 partition's DEF against its released one, and the ECO 2
-       tops' DEFs against release 1.4's record
+       tops' DEFs against release 1.7's record
    * - ``make check-eco1-defs``, ``make check-eco1-model``
      - the ECO's final DEFs and timing models against the released ones
        (the models after ``make handoff-released``)
    * - ``make check-base-defs``, ``make check-grade-defs``, ``make
        check-shipping-defs``
-     - the final DEFs against the records of releases 1.2 (the release 1.2
-       tops), 1.3 (the grade) and 1.4 (every level that ships)
+     - the final DEFs against release 1.7's records: the base and the
+       second revision before ECO 1, the grade, and every level that ships
 
-The release 1.2 tops keep their own targets (``make check-clock``, ``make
+The 900 MHz tops before ECO 1 keep their own targets (``make check-clock``, ``make
 flat-timing-rev2`` and so on), which the release run no longer calls.
 
 .. list-table:: Hand-off
@@ -96,7 +96,8 @@ flat-timing-rev2`` and so on), which the release run no longer calls.
      - the views of both revisions from the ECO 2 levels, with the pin
        comparison and an SDC of every level, mode and corner
    * - ``make handoff-released``
-     - the release 1.2 tops' models and LEF, for the ECO's comparisons
+     - the models and LEF of the 900 MHz tops before ECO 1, for the ECO's
+       comparisons
    * - ``make check-handoff-sdc``
      - the hand-off SDCs against the project's constraints, read at the
        same corner
