@@ -5,8 +5,9 @@ A release is a commit whose sources a release run built and judged: ``make
 signoff`` on a clean clone with an empty build folder, which builds every
 level to GDS, runs the whole sign-off of each level that ships and then the
 project's own checks, the hand-off and the fault cases. A step counts as
-passed only with exit 0 and, for a sign-off, SIGNOFF PASS. The RTL of every
-release is the one frozen at commit 9920a90 (rtl-freeze). CI ran on a
+passed only with exit 0 and, for a sign-off, SIGNOFF PASS. The RTL of releases
+1.0 to 1.6 is the one frozen at commit 9920a90 (rtl-freeze), and release
+1.7 changes the register file's reset (axi-reset-1). CI ran on a
 fresh clone of each release commit with an empty home folder while the
 release run shared the machine.
 
@@ -53,12 +54,18 @@ release run shared the machine.
      - release-10
      - 75 of 75, 150 minutes
      - 12 of 12, 1,151 s
+   * - 1.7
+     - 761363d
+     - release-11
+     - 75 of 75, 69 minutes
+     - 12 of 12, 569 s
 
 In releases 1.0 to 1.5 the steps that did not pass are the tops' whole
 sign-offs, each SIGNOFF OPEN on its M4.W.3 'tool:' row alone, so none of
 those releases is signed off. The slices and engines have passed in every
 release. Release 1.6 is the first in which every step passed and every
-shipping level is SIGNOFF PASS.
+shipping level is SIGNOFF PASS, and release 1.7 the first whose release
+run applied sign-off's release bars.
 
 Release 1.0
 -----------
@@ -367,4 +374,52 @@ Left open:
   have caught a too-narrow M4 part
 * carried over from 1.5: the names check's limits, and the release 1.2
   tops, which are not signed off
+
+Release 1.7: AXI reset of the register file
+-------------------------------------------
+
+Release 1.7 is commit 761363d, signed off by the release run release-11.
+``s_axil_aresetn`` itself now clears the register file's ``bvalid``,
+``rvalid`` and held write and read (commit d6df204), so both valids are low
+from the first edge that samples the reset and a reset of one edge drops a
+waiting response without offering it again (axi-reset-1). The testbench's
+axi_reset run checks it and failed on release 1.6's RTL. The same
+testbench counts the refill figure per message pulled, 17.21 cycles.
+
+The tops were laid out again in both revisions and the grade from the
+same scripts, ECO 1 added 39 hold buffers to each 900 MHz revision again,
+and ECO 2 streams the new tops around the unchanged ECO 2 partitions. The
+partitions' DEFs equal release 1.6's byte for byte. The DEF records are
+now release 1.7's (``runs/release-1.7-*-defs.sha256``), and the rows of
+``runs/signoff.csv`` for the seven levels come from whole runs with
+``--record`` on the new build.
+
+* Three hand-off checks failed first on the new tops, and their lists of
+  allowed differences now carry the causes that the reports gave: the
+  grade's model and chip context on ``s_axil_aresetn``'s setup (the
+  model's worst path is the synchronizer, whose maximum delay it drops),
+  and ``s_axil_bvalid``'s coupling after ECO 1 (0.054 fF, bound 0.07 fF for
+  that port). The SDC fault case of the grade accepts the line of all
+  paths with the port's own slack (axi-reset-1).
+* ``make signoff`` gives ``--release`` to every whole sign-off.
+
+The release run release-11 on 761363d, with ``--release`` on every whole
+sign-off, passed 75 of 75 steps: the seven ECO 2 levels SIGNOFF PASS, and
+every own check and fault case. Every final DEF equals release 1.7's
+records, and every hand-off view equals axi-reset-1's byte for byte. Under
+the release bars the slices and the tops catch 90.0% of the mutants
+without the slices' own testbench.
+
+Left open:
+
+* a whole sign-off under another seed of the drc windows (111 of 551 at
+  the base and the grade and 99 of 493 at the second revision)
+* the ECO 2 tops have no [frozen] table; ``check-eco2-top-defs`` holds
+  their DEFs to release 1.7's record instead
+* the bound of 59 cycles from a completing arrival to the message's last
+  descriptor (interface specification, Grants) is derived from the RTL,
+  and no testbench run measures it
+* carried over from 1.6: the ECO's M4 part and generated via name, the
+  kit deck's V4.M4.EN.1 gap, the names check's limits, and the 900 MHz
+  tops before ECO 1, which are not signed off
 

@@ -879,6 +879,16 @@ sources the run used.
      - 0
      - 0 at the three tops (sampled windows)
      - axi_reset fails on release 1.6's RTL and passes on d6df204; refill 17.21 per message pulled; partitions' DEFs unchanged; 3,833 cells in the top; three hand-off checks failed first and list their causes; SIGNOFF PASS at all seven
+   * - release-11
+     - 761363d
+     - the seven ECO 2 levels, with every level built from empty
+     - release run from empty with --release (release 1.7)
+     - +0.038 (base), +0.032 (second revision), +0.016 (grade)
+     - 0
+     - +0.010, +0.010, +0.010
+     - 0
+     - 0 at the three tops
+     - 75 of 75 steps: SIGNOFF PASS at all seven under the release bars; every own check and fault case passes; final DEFs equal release 1.7's records; hand-off views equal axi-reset-1's byte for byte
 
 Records
 -------
@@ -913,3 +923,4 @@ Records
 * `Release run release-9 <release-9.rst>`_
 * `Release run release-10, release 1.6 <release-10.rst>`_
 * `AXI reset of the register file, and the tops laid out again <axi-reset-1.rst>`_
+* `Release run release-11, release 1.7 <release-11.rst>`_
